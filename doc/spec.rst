@@ -1,0 +1,512 @@
+Yaupon-CPA specification
+========================
+
+Yaupon-CPA is the column-parallel pixel processor of the smart-camera chip.
+Thirty-two processing elements (PEs) execute one broadcast instruction per
+cycle, each on its own 20 columns of a 640-pixel line, with line memory in
+eight 512x32 SRAMs (``sky130_sram_2kbyte_1rw1r_32x512_8``). The block is a
+sky130hd strip between the sensor interface to the north and the host
+subsystem to the south, clocked at 80 MHz (12.5 ns). It is built at two
+levels. The top level ``yaupon_cpa`` holds the SRAMs and its own control logic
+and places the hardened partition ``pe_cluster``, eight PEs, four times in
+orientation R0 as ``u_cluster_0`` to ``u_cluster_3`` from west to east.
+
+The ports, the instruction set, the configuration registers and the outcome of
+every conflict are given in the interface description. This document gives
+the structure and timing behind them, and derives the main sizes.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 72
+
+   * - unit
+     - level
+     - job
+   * - ``pe``
+     - partition
+     - 16-bit ALU, 8x8 MAC into a 24-bit accumulator, register file of
+       ``RF_ENTRIES`` x 16 flops, flag, outbox and receive buffer
+   * - ``msg_node``
+     - partition
+     - one bus node: two lane registers, address compare, delivery and
+       injection
+   * - ``pe_cluster``
+     - partition
+     - op register, eight PEs and nodes in bus order, memory request and load
+       data registers, OR of stall, pending and outbox flags
+   * - ``op_issue``
+     - top
+     - op link, decode of top-level instructions, issue holds, op broadcast
+   * - ``cfg_decoder``
+     - top
+     - configuration packets, CRC-16/CCITT, staged and committed registers
+   * - ``sync_hub``
+     - top
+     - the stall, pending and outbox-busy registers at the die centre, and
+       their broadcast
+   * - ``mem_lane``
+     - top, x8
+     - port-0 arbitration, BIST multiplexer, read capture, loader and reader
+       row registers, message drain for its four PEs
+   * - ``pix_loader``
+     - top
+     - sensor words into the lanes' row registers, armed by ``LDLINE``
+   * - ``res_reader``
+     - top
+     - lanes' row registers to the result link, armed by ``RDLINE``, output
+       skid buffer
+   * - ``bist_ctrl``
+     - top
+     - March C- and byte-mask test on all eight SRAMs at once
+   * - ``sram_512x32``
+     - top, x8
+     - wrapper of the SRAM macro, instances ``u_mem_0`` to ``u_mem_7`` beside
+       the lanes ``u_lane_0`` to ``u_lane_7``, macro ``u_macro`` inside
+   * - ``clock_gate``
+     - both
+     - wrapper of ``sky130_fd_sc_hd__sdlclkp``, test enable on ``test_mode``
+
+There is one clock, ``clk``, and no synchronizer. ``RF_ENTRIES`` (8 to 14)
+sets the register-file size; this build uses 12 (see `Sizes`_).
+
+Line memory
+-----------
+
+SRAM ``k`` serves PEs ``4k`` to ``4k+3``, and PE ``4k+b`` owns bits
+``[8b+7:8b]`` of each word. Partition ``p`` therefore holds PEs ``8p`` to
+``8p+7`` and uses SRAMs ``2p`` and ``2p+1``. A line takes 20 words of every
+SRAM at addresses ``20 L + slot``, so lines 0 to 24 fill addresses 0 to 499.
+
+Only port 0 is used. Port 1 is tied off (``csb1`` high), because its pins face
+the die edge. Each cycle port 0 of each SRAM serves one requester, in this
+order:
+
+1. BIST, in BIST mode only;
+2. a PE ``LD`` or ``ST`` (all eight SRAMs, one address, a byte mask from each
+   PE's condition);
+3. a loader row write (all eight SRAMs, one address);
+4. a reader row read (all eight SRAMs, one address);
+5. a message drain write (one SRAM, its own address and byte mask).
+
+Pixel word ``j`` of a line holds columns ``4j`` to ``4j+3``, which is SRAM
+``j mod 8`` at slot ``j div 8``. The loader therefore puts word ``j`` in the
+row register of lane ``j mod 8`` and writes the eight row registers of one slot
+as one row. The row registers are double-buffered by slot parity. A row is
+complete when its lane-7 word is taken, and must be written before lane 0 of
+the slot after next is overwritten, eight cycles later at the full rate. The
+reader reads one row into the other set of row registers while it sends the
+previous one in column order. So a line takes 20 row cycles to load and 20 to
+read.
+
+Port-0 schedule
+~~~~~~~~~~~~~~~
+
+A PE request reaches port 0 three cycles after issue and cannot wait there, so
+``op_issue`` schedules the port. At cycle ``t`` the ops in stages X+1, X and D
+own the port in cycles ``t``, ``t+1`` and ``t+2``. A load or store at I is held
+for one cycle when the number of waiting row requests (loader and reader, 0 to
+2) exceeds the number of those three cycles that carry no load or store. A
+waiting row is therefore served within four cycles, and each row costs at most
+one hold. At the full pixel and result rates a line costs at most 40 holds, and
+neither the sensor nor the host is ever held off by PE traffic. Message drains
+take whatever cycles remain. A drain that is starved fills its receive buffers,
+and the resulting stall stops issue, so the drains always finish.
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 68
+
+   * - cycle
+     - where
+     - what
+   * - I
+     - ``op_issue``, south centre
+     - the word is taken from the link into a two-entry input buffer, decoded
+       and held or issued
+   * - D
+     - ``pe_cluster`` op register
+     - the op is broadcast to the four partitions
+   * - X
+     - ``pe``
+     - register read, ALU, register write, flag write; ``MUL`` and ``MAC``
+       multiply; ``SEND`` loads the outbox; a load or store request is
+       registered at the partition's north edge
+   * - X+1
+     - ``mem_lane``
+     - the request passes arbitration and the BIST multiplexer to the SRAM
+       pins; ``MAC`` accumulates
+   * - X+2
+     - SRAM
+     - read data is valid after the falling edge and is captured in
+       ``mem_lane``
+   * - X+3
+     - partition north edge
+     - the load byte is registered on entry
+   * - X+4
+     - ``pe``
+     - the load byte is written to the register file
+   * - X+5
+     - ``pe``
+     - the op issued five cycles after the load reads it
+
+The load latency is five cycles and never changes. After issue nothing stalls,
+so a stall only stops issue and the message bus.
+
+Issue holds
+~~~~~~~~~~~
+
+The sequencer cannot predict the bubbles that stalls, ``SEND`` spacing,
+``SYNC``, configuration commits and port scheduling insert, so no result may
+depend on issue timing. ``op_issue`` holds the word at I while any of these
+holds:
+
+- the array stall register is set;
+- the op reads or writes the destination register of an ``LD`` issued in the
+  last four cycles (a per-register countdown, all PEs alike);
+- the op is ``RDACC`` and a ``MUL`` or ``MAC`` issued in the previous cycle;
+- the op is a ``SEND`` and a ``SEND`` is in D, X or X+1, or the outbox-busy
+  register is set;
+- the op is ``LD`` or ``ST`` and the port-0 rule above asks for a hold;
+- the op is ``SYNC`` and pending is high;
+- the op is ``LDLINE`` or ``RDLINE`` and that queue is full;
+- the word is the CRC word of a packet that writes ``RX_LINE``, its CRC
+  matches, and pending is high.
+
+A dependent op thus issues five or more cycles after its load, and an older
+load never overwrites a younger result. The register file has an ALU write
+port and a load write port, and the countdown keeps them from ever naming the
+same register in one cycle. ``MAC`` accumulates in X+1, so an op that reads
+the accumulator issues at least two cycles after the last ``MAC``. Two
+``MAC`` ops in a row need no hold, because each accumulates one cycle after the
+other.
+
+``LDLINE`` and ``RDLINE`` travel through D and X like PE ops and arm their
+unit in X+1. A store issued before ``RDLINE`` therefore reaches port 0 before
+the reader's first row read.
+
+The link
+~~~~~~~~
+
+``op_ready`` comes straight from a register, because the link's budget
+(6.25 ns in and out) leaves no room for a path from ``op_valid`` or
+``op_data`` to it. The input buffer holds two words. ``op_ready`` is high when
+the buffer will have room for a word in the next cycle, counted before that
+cycle's issue. So a full rate of one op a cycle is sustained whenever nothing
+is held.
+
+Message bus
+-----------
+
+A message is 26 bits: destination PE (5), column slot (5) and payload (16).
+Every node holds one register per lane, eastbound and westbound, so a message
+moves one hop per cycle. Each cycle node ``n`` looks at the message in the
+eastbound register of node ``n-1`` and in the westbound register of node
+``n+1``. It delivers a message addressed to it, from either lane, into its
+receive buffer, and passes the others into its own lane registers. It injects
+its outbox message into the lane toward the destination only when that lane's
+slot is free in this cycle, so passing traffic always wins. A message to itself
+enters on the eastbound side, only in a cycle in which the eastbound lane
+delivers nothing to this node, and is delivered at once. When two messages
+enter one buffer in one cycle, the eastbound one (or the message to itself)
+enters first. The top ties the eastbound input of ``u_cluster_0`` and the
+westbound input of ``u_cluster_3`` to zero, so there is no wrap.
+
+A message from PE ``s`` to PE ``d`` takes ``|d - s|`` cycles from injection to
+delivery, or one cycle to itself. The lane registers of the edge PEs are the
+partition's bus outputs, so every boundary crossing starts at a register.
+
+Receive buffer and stall
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The receive buffer holds five 21-bit entries (slot and payload). Its head is
+drained by the ``mem_lane`` of its SRAM without any op: the low byte of the
+payload to line ``RX_LINE`` and the high byte to line ``RX_LINE + 1`` at the
+message's slot, when port 0 is free. ``mem_lane`` takes the lowest-numbered of
+its four PEs with a valid head, together with every other head that has the
+same slot, and writes them with one byte mask, so a uniform shift costs two
+port-0 cycles per SRAM. Both addresses and the byte mask are fixed when the
+group's first write starts, and the entries are popped after the second.
+
+Each PE registers a stall flag when its buffer will hold two or more entries
+after this cycle's deliveries and pops. The flags are ORed inside each
+partition and across the top into one register in ``sync_hub``, whose output
+holds every lane, every injection and the issue stage in the next cycle. A
+held lane delivers nothing. The stall thus acts two cycles after the flag. A
+buffer below the threshold holds at most one entry and takes at most two
+entries in the flag cycle and two in the next, so five entries suffice.
+
+Pending, outbox-busy and SEND spacing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A PE's pending bit is set while its outbox, either lane register or its
+receive buffer is in use, and a ``mem_lane`` adds one while a drain group is
+half written. These bits and the outbox-busy bits are ORed like the stall
+flags into registers in ``sync_hub``. A ``SEND`` taken in cycle ``t`` is in
+its outboxes from ``t+3`` and in the ``sync_hub`` register from ``t+4``, so
+``op_issue`` adds its own record of every ``SEND`` between the link and that
+register. The global pending flag is the OR of the two. ``status_pending``,
+``cond`` = ``11``, ``SYNC`` and the ``RX_LINE`` commit all use it, so a
+communication phase can never look finished before its messages leave.
+
+A ``SEND`` issues only when no other ``SEND`` is in D, X or X+1 and the
+outbox-busy register is clear, so an outbox is never asked to hold two
+messages. With every lane free the outboxes empty in the cycle after they are
+loaded, and a ``SEND`` can issue every five cycles. A shift by one column,
+where each PE sends to its neighbour, therefore sustains one ``SEND`` every
+five cycles, and its drains (two port-0 cycles per SRAM) keep up.
+
+The two-cycle path of the stall and of pending spans the strip through one
+register at the centre, inside the six cycles allowed for any PE to see it.
+
+Configuration
+-------------
+
+``cfg_decoder`` follows the packet format of the interface description. The
+CRC is computed 40 bits at a time, one word a cycle, and compared when the CRC
+word reaches I. Coefficients and the ``MODE`` bits are applied at I:
+``op_issue`` places the coefficient in the immediate of the broadcast op and
+the ``MODE`` bits in its top two bits, so instructions already issued keep the
+values they were issued with. ``RX_LINE`` is read by the drains. It changes
+only with pending low, so no message is ever split over two line pairs, and a
+drain fixes both addresses when its first write starts.
+
+``RX_LINE`` is limited to 23 because a message uses two lines. With 24, the
+high byte of slot 15 would go to address 515, which the 9-bit port truncates
+to 3, inside line 0.
+
+Broadcast op
+~~~~~~~~~~~~
+
+``op_issue`` sends PE instructions (opcodes ``0x01`` to ``0x16``) to the
+partitions as ``op_valid`` and a 40-bit ``op_data``. It has the instruction
+word's layout with these changes: bits ``[39:38]`` carry ``MODE.ACCSAT`` and
+``MODE.SAT``, and a coefficient operand is replaced by its value in ``imm``
+with ``bsel`` = ``01``. Top-level instructions and bubbles are sent as
+``op_valid`` low.
+
+Memory BIST
+-----------
+
+``bist_ctrl`` sits at the west end of the SRAM band and drives one address,
+data word, write enable and byte mask to all eight lanes. Each ``mem_lane``
+switches the SRAM pins to BIST with one multiplexer level after its
+arbitration, selected by the static ``bist_en``, and compares its own
+captured read data with the expected word two cycles after the read. A
+mismatch sets that lane's sticky fail bit.
+
+The March C- elements find stuck-at, transition and coupling faults in the
+array and the decoders, but write whole words only. The byte-mask element
+writes each byte alone over a zero background, so a byte enable stuck on or off
+shows as a wrong byte.
+
+Scan and test
+-------------
+
+Scan is full, with mux-D flops, in ten chains: two in each partition (its
+``scan_in[1:0]``, ``scan_out[1:0]``) fed by top chains ``2p`` and ``2p+1``,
+and chains 8 and 9 over the top's own flops. No chain may exceed 2,000 flops,
+so a partition holds at most 4,000 flops. Scan ports stand in the RTL with
+outputs tied low until the flow stitches them.
+
+The functional logic that drives the SRAM pins ends at the macro, not at a
+flop, so scan cannot see a fault in it, and BIST bypasses it. To observe it,
+``test_mode`` switches each lane's read-capture register from the SRAM's read
+data to an XOR compression of the lane's own SRAM input pins (chip select,
+write enable, address, byte mask and write data). The SRAM's unknown read data
+also stays out of the scan chains that way.
+
+Clock gates use ``sky130_fd_sc_hd__sdlclkp`` behind ``clock_gate``, with the
+test enable on ``test_mode``, so every gated register is clocked in scan.
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low. The top registers it once at the
+south centre and distributes the result, which each partition registers once
+more. A reset is therefore in force inside the partitions from the second
+edge after ``rst_n`` falls, and ``op_ready`` is held low from the first (see
+the interface description). The minimum length is two rising edges, enough for
+both register stages to carry it. Only control state has a reset. The register
+files, accumulators, lane payloads and line memory keep whatever they hold,
+because every use of them is guarded by a valid bit or by the program.
+
+Floorplan
+---------
+
+The strip is about 6.0 mm by 1.2 mm. The SRAM row lies along the north core
+edge: eight SRAMs in orientation N at a pitch of 743.36 um, each 683.10 um
+wide with a channel of 60.26 um on its west side, where its address and
+control pins are. The port-0 data pins face south. Below them a band of about
+100 um holds the eight ``mem_lane`` units, each under its own SRAM's data pins,
+``pix_loader`` at the centre and ``bist_ctrl`` at the west end.
+
+The four partitions follow in one row at a pitch of two SRAMs, 1,486.72 um
+(1,616 met4 pitches and 3,232 sites, so one abstract is on the top's tracks in
+all four places). Each is 1,456.82 um wide (3,167 sites), so the channels
+between them are 29.90 um. Partition ``p`` sits under SRAMs ``2p`` and
+``2p+1``, so a PE's byte lane is a few hundred microns from its SRAM pins.
+PEs run west to east in bus order inside each partition. The partition height
+follows from 50% utilization of its synthesized cell area with scan.
+
+The south band holds ``op_issue``, ``cfg_decoder``, ``sync_hub`` and the
+``res_reader`` output at the die centre, below the sequencer. The centre
+channel, between partitions 1 and 2, carries only the result word and its
+handshake between the SRAM band and the south band. Control, status, scan and
+reset cross in the channels between partitions 0 and 1 and between 2 and 3,
+because the top can cross the partition row only in the channels.
+
+Pins by edge:
+
+- north, above the centre channel: ``pix_*``;
+- south, at the centre: ``op_*``, ``status_*``, ``res_*``, ``clk``, ``rst_n``;
+- west: ``scan_*``, ``test_mode``, ``bist_*``.
+
+Partition interface
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - edge
+     - ports
+   * - south
+     - ``clk``, ``rst_n`` (registered by the top), ``op_valid``,
+       ``op_data[39:0]``, ``ctl_stall`` and ``ctl_gor`` in,
+       ``ctl_stall_req``, ``ctl_pending``, ``ctl_send_busy``,
+       ``ctl_msg_error`` out, ``part_id[1:0]``, ``scan_en``,
+       ``scan_in[1:0]``, ``scan_out[1:0]``, ``test_mode``
+   * - north
+     - for SRAM ``m`` of 0 and 1: ``mem<m>_cs``, ``mem<m>_we``,
+       ``mem<m>_addr[8:0]``, ``mem<m>_wmask[3:0]``, ``mem<m>_wdata[31:0]``
+       out, ``mem<m>_rdata[31:0]`` in; ``rx<m>_valid[3:0]``,
+       ``rx<m>_slot[19:0]``, ``rx<m>_data[63:0]`` out, ``rx<m>_pop[3:0]`` in
+   * - west
+     - ``eb_in_valid``, ``eb_in_msg[25:0]`` in, ``wb_out_valid``,
+       ``wb_out_msg[25:0]`` out
+   * - east
+     - ``eb_out_valid``, ``eb_out_msg[25:0]`` out, ``wb_in_valid``,
+       ``wb_in_msg[25:0]`` in, at the same heights as the west pins
+
+``part_id`` is tied by the top, since all four copies share one netlist.
+``mem<m>_rdata`` is the ``mem_lane`` capture register. Requests, load bytes
+and lane outputs are registered at the edge. The stall, pending and outbox ORs
+and their broadcasts (``ctl_stall``, ``ctl_gor``) cross the boundary without a
+register, because that is what keeps the receive buffer at five entries.
+``ctl_msg_error`` is a registered one-cycle pulse per dropped message, which
+the top makes sticky.
+
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+The partition SDC gives each group of ports a delay as a share of the period,
+taken from the worst of the four placements, so one set of constraints holds
+for all four. Flat timing over both levels confirms them.
+
+Clock and power
+---------------
+
+``clk`` enters at the south centre. A trunk runs along the south band,
+symmetric about the centre, with taps at each partition's clock pin (south
+edge centre) and branches up the SRAM channels to the SRAM clock pins and the
+band's flops. The top tree is built with the partitions' clock latency from
+their timing views, so that SRAMs, top flops and partition flops share one
+mean arrival. The targets are 0.15 ns of skew inside a partition and 0.25 ns
+flat over both levels at the slow corner.
+
+The partition grid is met1 rails and met4 straps, which are its supply pins.
+The top adds met5 straps over the whole strip, joined to the partitions' met4
+pins and to the SRAM rings' met4 bars, and met4 straps in the channels and
+bands. Supply enters at the strap ends on the die edges, where the
+neighbours' rings run, and those points are the sign-off sources. The 3% drop
+per rail is split as 2% for the top grid and 1% inside the partition. Each
+SRAM is taken at 5 mW, which sign-off adds to the SRAM's own Liberty power
+(about 2.2 mW at 80 MHz), so the top grid is sized for about 7.2 mW per SRAM.
+
+Timing
+------
+
+The corners are ss 1.60 V 100 C for setup and ff 1.95 V -40 C for hold, with
+5% OCV on cells and nets. Setup uncertainty is 375 ps and hold 50 ps. The
+modes are ``func`` (12.5 ns), ``scan`` (shift at 20 MHz, 50 ns) and ``bist``
+(12.5 ns); the partition has ``func`` and ``scan``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - ports
+     - input delay
+     - output delay
+   * - ``pix_*``
+     - 5.0 ns
+     - 5.0 ns
+   * - ``op_*``, ``rst_n``
+     - 6.25 ns
+     - 6.25 ns
+   * - ``status_*``
+     -
+     - 6.8 ns
+   * - ``res_*``
+     - 5.6 ns
+     - 5.6 ns
+   * - ``scan_*``, ``test_mode``, ``bist_*``
+     - 40% of the mode's period
+     - 40% of the mode's period
+
+Inputs are driven by ``sky130_fd_sc_hd__buf_2`` (the clock by ``clkbuf_8``)
+and outputs see 20 fF.
+
+SRAM timing
+~~~~~~~~~~~
+
+The SRAM has a typical Liberty view only, and gives read data after the
+falling edge. Standard cells in this kit are much slower at ss 1.60 V 100 C
+than at typical, and the SRAM periphery uses the same devices, so a flat 10%
+derate does not make the typical view safe. We derate the macro's delays and
+checks by the ratio of standard-cell delays between the corners (slow over
+typical for late paths, fast over typical for early ones), taken from the
+kit's Liberty views, and keep 1.0 ns of setup slack on the functional address,
+write-data and read-capture paths after that. Every figure that rests on the
+SRAM view is an estimate.
+
+The SRAM's address and mask pins carry a 0.04 ns slew limit that no sky130hd
+cell meets. The flow reads a run-time copy of the view without that limit,
+the SDC sets a maximum transition instead, and the pins are listed for
+sign-off with that reason.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 20 35
+
+   * - level
+     - cell estimate
+     - locked ceiling
+     - flops
+   * - ``pe_cluster``
+     - 18,000
+     - 36,000
+     - at most 3,900
+   * - top's own
+     - 9,000
+     - 18,000
+     - about 2,000
+   * - whole
+     - 81,000, plus 8 SRAMs
+     -
+     -
+
+Each PE holds ``16 x RF_ENTRIES`` register-file flops, the 24-bit accumulator,
+the flag, the outbox (27), two lane registers (54), the receive buffer
+(5 x 21 and its pointers) and its share of the load path, about
+``16 x RF_ENTRIES + 230`` flops. Two scan chains of at most 2,000 flops cap a
+partition at 4,000, which caps ``RF_ENTRIES`` at about 14.
