@@ -1,0 +1,146 @@
+Design review
+=============
+
+The plan was reviewed before any design work by readers who had only the
+requirements and the plan, each working concrete cases through it. Every
+finding below failed the plan as first written. The fix is in the
+specification and the interface description, and the last column names the
+test or run that shows it. Rows R11 to R16 come from a second reading of the
+plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - With the stall flag taken from the registered count, a PE that holds
+       one entry and receives on both lanes every cycle, plus a message to
+       itself, reaches six or seven entries before the lanes stop.
+     - The flag comes from the next-state count after deliveries and pops. A
+       message to itself enters only in a cycle with no eastbound delivery at
+       its node. A held lane delivers nothing.
+     - Bench run ``test=messages`` (flood of one PE from both lanes and
+       itself), the receive-buffer assertions in ``pe``, and the bus model
+       checked in Murphi.
+   * - R2
+     - high
+     - ``RX_LINE`` = 24 sends the high byte of slot 15 to address 515, which
+       the 9-bit port truncates to 3, inside line 0.
+     - ``RX_LINE`` is 0 to 23. A packet with a larger value is dropped whole
+       and sets the configuration error bit.
+     - Bench run ``test=config`` (``RX_LINE`` 24 and 31, line 0 read back
+       unchanged).
+   * - R3
+     - high
+     - A stall moves an op into or out of a load's five-cycle shadow, so
+       ``LD r2`` then ``ADD r2`` gives different results with and without a
+       stall, and an older load can overwrite a younger ALU result.
+     - ``op_issue`` holds any op that reads or writes the destination of a
+       load in flight until the byte is written, and holds ``RDACC`` after
+       ``MUL`` or ``MAC``.
+     - Bench run ``test=loaduse`` (distances 1 to 6, quiet and stalling),
+       and the interlock assertion in ``pe_cluster``.
+   * - R4
+     - high
+     - Nine or more memory ops in a row keep a full loader row from being
+       written, so ``pix_ready`` drops and a line takes more than 160 cycles.
+     - ``op_issue`` schedules port 0 three cycles ahead and holds a load or
+       store when a row request would miss its window.
+     - Bench run ``test=portsched`` (runs of 20 load and store pairs during
+       line loads), ``FIGURE line_cycles`` at most 160.
+   * - R5
+     - medium
+     - One ``mem_lane`` drains its four PEs one at a time, two writes each,
+       so a uniform ``SEND`` costs eight port-0 cycles per SRAM.
+     - Heads with the same slot are written together with one byte mask.
+       The specification gives the ``SEND`` spacing and rate.
+     - Bench run ``test=workload``, ``FIGURE send_cycles``.
+   * - R6
+     - medium
+     - A packet that changes ``RX_LINE`` while a message is half drained
+       splits the message over two line pairs.
+     - ``RX_LINE`` is committed only with pending low, and a drain fixes
+       both addresses at its first write.
+     - Bench run ``test=messages`` (packet during a communication phase).
+   * - R7
+     - medium
+     - A loader armed one line at a time cannot be re-armed before the line
+       ends, so every line takes at least 163 cycles.
+     - The loader and the reader each queue two lines.
+     - Bench run ``test=workload`` (four or more lines back to back).
+   * - R8
+     - medium
+     - The SRAM's address and mask pins carry a 0.04 ns slew limit that no
+       sky130hd cell meets, so the electrical check fails and repair stops.
+     - The flow reads a run-time copy of the view without it, the SDC sets a
+       maximum transition, and sign-off lists the pins with the reason.
+     - Electrical check of the top at sign-off, and the flow's repair runs.
+   * - R9
+     - medium
+     - A partition pitch of 1,486.2 um puts copies 1 to 3 up to 0.8 um off
+       the top's met4 and met2 tracks.
+     - Pitch 1,486.72 um (1,616 met4 pitches, 3,232 sites), width
+       1,456.82 um, channels 29.90 um.
+     - The floorplan check in CI (pitch on track, channel width).
+   * - R10
+     - medium
+     - The centre channel holds about 60 to 74 tracks and the plan sent 70 to
+       79 signals through it.
+     - Only the result word and its handshake use the centre channel.
+     - Top global route with no overflow (not yet run).
+   * - R11
+     - high
+     - A ``SEND`` taken in cycle 0 reaches the ``sync_hub`` register only in
+       cycle 4, so ``status_pending``, a ``cond`` = ``11`` op issued right
+       after it and an ``RX_LINE`` commit all see the phase as finished.
+     - ``op_issue`` keeps its own record of every ``SEND`` between the link
+       and that register, and the global pending flag is the OR of both.
+     - Bench run ``test=messages`` (``cond`` = ``11`` right after a
+       ``SEND``) and the bench's check of ``status_pending``.
+   * - R12
+     - high
+     - After a good CRC on a packet that changes ``RX_LINE`` with messages in
+       flight, later ops ran before the commit, so a ``MAC`` used the old
+       coefficient only when the bus was busy.
+     - The CRC word of such a packet waits at the link until pending is low,
+       and every later word waits behind it.
+     - Bench run ``test=messages`` (packet with a coefficient during a
+       communication phase, then a ``MAC``).
+   * - R13
+     - medium
+     - Two messages for one PE and slot had no defined winner, so the RTL and
+       the model could disagree.
+     - Same-cycle arrivals enter eastbound first, so the westbound message
+       stays. Otherwise, without a ``SYNC`` between the ``SEND`` ops, the
+       order is free and the model marks those bytes.
+     - Bench run ``test=messages`` (PE 4 and PE 6 to PE 5, slot 3).
+   * - R14
+     - high
+     - A 10% derate does not turn the typical SRAM view into a slow-corner
+       one, because the standard cells slow down by far more between those
+       corners.
+     - The SRAM's delays and checks are derated by the standard-cell delay
+       ratio between the corners, and the 1.0 ns margin is kept after that.
+     - Placed timing of the top at ss (SRAM path slack report).
+   * - R15
+     - medium
+     - A fault in the logic that drives the SRAM pins escapes scan, because
+       those paths end at the macro, and escapes BIST, which bypasses them.
+     - In ``test_mode`` each lane's read-capture register takes an XOR
+       compression of its own SRAM input pins instead of the read data.
+     - Scan shift and capture simulation of the final netlist (not yet
+       written).
+   * - R16
+     - medium
+     - March C- writes whole words, so a byte write enable stuck on passes
+       BIST and later corrupts the neighbouring PE's byte on a message drain.
+     - A byte-mask element after the march writes each byte alone and checks
+       that only that byte changed.
+     - Bench runs ``test=bist`` with a stuck data bit and with a stuck byte
+       enable in the SRAM model.
