@@ -108,9 +108,11 @@ A PE request reaches port 0 three cycles after issue and cannot wait there, so
 ``op_issue`` schedules the port. At cycle ``t`` the ops in stages X+1, X and D
 own the port in cycles ``t``, ``t+1`` and ``t+2``. A load or store at I is held
 for one cycle when the number of waiting row requests (loader and reader, 0 to
-2) exceeds the number of those three cycles that carry no load or store. A
-waiting row is therefore served within four cycles, and each row costs at most
-one hold. At the full pixel and result rates a line costs at most 40 holds, and
+2) exceeds the number of those three cycles that carry no load or store. Each
+row therefore costs at most one hold. A waiting loader row is served within
+four cycles. A reader row can wait five, because the fixed order lets a loader
+row that arrives later take the cycle kept free for it, and the reader asks
+for a row set eight cycles before it needs it. At the full pixel and result rates a line costs at most 40 holds, and
 neither the sensor nor the host is ever held off by PE traffic. Message drains
 take whatever cycles remain. A drain that is starved fills its receive buffers,
 and the resulting stall stops issue, so the drains always finish.
@@ -130,8 +132,9 @@ Pipeline
      - the word is taken from the link into a two-entry input buffer, decoded
        and held or issued
    * - D
-     - ``pe_cluster`` op register
-     - the op is broadcast to the four partitions
+     - ``op_issue`` broadcast register
+     - the op is driven to the four partitions and registered at their south
+       edge
    * - X
      - ``pe``
      - register read, ALU, register write, flag write; ``MUL`` and ``MAC``
@@ -253,6 +256,9 @@ its outboxes from ``t+3`` and in the ``sync_hub`` register from ``t+4``, so
 register. The global pending flag is the OR of the two. ``status_pending``,
 ``cond`` = ``11``, ``SYNC`` and the ``RX_LINE`` commit all use it, so a
 communication phase can never look finished before its messages leave.
+``status_pending`` also counts a ``SEND`` still waiting in the input buffer.
+``SYNC`` and the commit leave those out, because such a ``SEND`` stands behind
+them in link order and counting it would hold them forever.
 
 A ``SEND`` issues only when no other ``SEND`` is in D, X or X+1 and the
 outbox-busy register is clear, so an outbox is never asked to hold two
@@ -311,8 +317,12 @@ Scan and test
 Scan is full, with mux-D flops, in ten chains: two in each partition (its
 ``scan_in[1:0]``, ``scan_out[1:0]``) fed by top chains ``2p`` and ``2p+1``,
 and chains 8 and 9 over the top's own flops. No chain may exceed 2,000 flops,
-so a partition holds at most 4,000 flops. Scan ports stand in the RTL with
-outputs tied low until the flow stitches them.
+so a partition holds at most 4,000 flops. Scan ports stand in the RTL. The
+top connects ``scan_in[2p+1:2p]`` and ``scan_out[2p+1:2p]`` to partition
+``p`` there, so the top's netlist and RTL agree on chains 0 to 7. Each
+partition ties its ``scan_out`` low in the RTL, and the flow stitches its two
+chains. The top's ``scan_out[9:8]`` are tied low in the RTL, and the flow
+stitches chains 8 and 9 over the top's own flops.
 
 The functional logic that drives the SRAM pins ends at the macro, not at a
 flop, so scan cannot see a fault in it, and BIST bypasses it. To observe it,

@@ -6,7 +6,7 @@ module clock_gate (
     output wire gated_clk
 );
 
-    // The kit sells the cell only in sizes 1, 2 and 4. Size 4 keeps the
+    // The kit has this cell only in sizes 1, 2 and 4. Size 4 keeps the
     // clock slew of one 16-flop register entry low without a buffer.
     sky130_fd_sc_hd__sdlclkp_4 u_cell (
         .CLK (clk),

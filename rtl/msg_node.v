@@ -1,13 +1,12 @@
 // Message bus node: one eastbound and one westbound lane register per PE.
 //
-// Each cycle we compare the destination of the message in the western
-// neighbour's eastbound register and in the eastern neighbour's westbound
-// register with our PE index. A match is delivered to the PE's receive buffer
-// (eastbound or self first), anything else moves one hop into our own lane
-// register. The outbox enters the lane toward its destination only when no
-// passing message claims that register, and a message to our own PE takes
-// the eastbound delivery port when it is idle. While ctl_stall is high the
-// node holds everything and delivers nothing.
+// Each cycle we compare the destinations of the messages in the neighbours'
+// lane registers with our PE index, deliver a match to the PE's receive
+// buffer (eastbound or self first) and move anything else one hop into our
+// own lane register. The outbox enters the lane toward its destination only
+// when no passing message claims that register, and a message to our own PE
+// takes the eastbound delivery port when that is idle. While ctl_stall is high
+// the node holds everything and delivers nothing.
 module msg_node (
     input  wire        clk,
     input  wire        reset_n,

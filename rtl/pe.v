@@ -2,10 +2,9 @@
 //
 // The op in the partition's op register executes here in X: we read both
 // operands, compute the result and write it back at the end of the same
-// cycle, so the X stage is the critical path and holds nothing else. MUL and
-// MAC multiply in X and accumulate in X+1. The load byte arrives from the
-// partition at X+4 on a second write port. Messages enter the five-entry
-// receive buffer from the bus node, and mem_lane drains its head.
+// cycle. MUL and MAC multiply in X and accumulate in X+1. The load byte
+// arrives from the partition at X+4 on a second write port, and messages
+// enter the five-entry receive buffer from the bus node.
 module pe #(
     parameter RF_ENTRIES = 12
 ) (
@@ -63,15 +62,6 @@ module pe #(
 
     localparam [2:0] BUFFER_DEPTH = 3'd5;
 
-    function [15:0] reverse_bits;
-        input [15:0] value;
-        integer bit_index;
-        begin
-            for (bit_index = 0; bit_index < 16; bit_index = bit_index + 1)
-                reverse_bits[bit_index] = value[15-bit_index];
-        end
-    endfunction
-
     // Op fields
     wire        accsat_mode = op_data[39];
     wire        sat_mode    = op_data[38];
@@ -115,36 +105,35 @@ module pe #(
 
     assign store_byte = operand_a[7:0];
 
-    // Adder, shared by ADD, SUB and the compares
-    wire        add = (opcode == OP_ADD);
+    // Adders; ADD and SUB get an adder each, so the opcode selects only
+    // their results and never the operand
     wire [16:0] wide_a = {operand_a[15], operand_a};
     wire [16:0] wide_b = {operand_b[15], operand_b};
-    wire [16:0] addend = add ? wide_b : ~wide_b;
-    wire [16:0] sum = wide_a + addend + {16'b0, ~add};
+    wire [16:0] sum = wide_a + wide_b;
+    wire [16:0] difference = wide_a - wide_b;
     wire [15:0] reverse_difference = operand_b - operand_a;
 
-    wire less_signed = sum[16];
-    wire less_unsigned = (operand_a[15] ^ operand_b[15]) ? operand_b[15] : sum[16];
+    wire less_signed = difference[16];
+    wire less_unsigned = (operand_a[15] ^ operand_b[15]) ? operand_b[15] : difference[16];
     wire equal = (operand_a == operand_b);
 
     // On overflow the true result has the sign of A, for ADD and SUB alike,
     // so the limit does not wait for the adder
-    wire        sum_overflow = sum[16] ^ sum[15];
-    wire [15:0] sum_limit = operand_a[15] ? 16'h8000 : 16'h7FFF;
-    wire [15:0] sum_result = (sat_mode & sum_overflow) ? sum_limit : sum[15:0];
+    wire [16:0] add_result = (opcode == OP_ADD) ? sum : difference;
+    wire        overflow = add_result[16] ^ add_result[15];
+    wire [15:0] limit = operand_a[15] ? 16'h8000 : 16'h7FFF;
+    wire [15:0] add_saturated = (sat_mode & overflow) ? limit : add_result[15:0];
 
-    wire [15:0] absolute_difference = sum[16] ? reverse_difference : sum[15:0];
+    wire [15:0] absolute_difference = difference[16] ? reverse_difference : difference[15:0];
 
-    // Shifter; SHL reverses the operand and the result around one right shifter
+    // Shifters; SHR and SRA share one, with the fill bit chosen by the opcode
     wire [3:0]  shift = operand_b[3:0];
-    wire        shift_left = (opcode == OP_SHL);
     wire        shift_fill = (opcode == OP_SRA) & operand_a[15];
-    wire [15:0] shift_input = shift_left ? reverse_bits(operand_a) : operand_a;
-    wire [15:0] shift_by_1 = shift[0] ? {shift_fill, shift_input[15:1]} : shift_input;
-    wire [15:0] shift_by_2 = shift[1] ? {{2{shift_fill}}, shift_by_1[15:2]} : shift_by_1;
-    wire [15:0] shift_by_4 = shift[2] ? {{4{shift_fill}}, shift_by_2[15:4]} : shift_by_2;
-    wire [15:0] shift_by_8 = shift[3] ? {{8{shift_fill}}, shift_by_4[15:8]} : shift_by_4;
-    wire [15:0] shift_result = shift_left ? reverse_bits(shift_by_8) : shift_by_8;
+    wire [15:0] shifted_left = operand_a << shift;
+    wire [15:0] right_by_1 = shift[0] ? {shift_fill, operand_a[15:1]} : operand_a;
+    wire [15:0] right_by_2 = shift[1] ? {{2{shift_fill}}, right_by_1[15:2]} : right_by_1;
+    wire [15:0] right_by_4 = shift[2] ? {{4{shift_fill}}, right_by_2[15:4]} : right_by_2;
+    wire [15:0] shifted_right = shift[3] ? {{8{shift_fill}}, right_by_4[15:8]} : right_by_4;
 
     // Accumulator read
     reg [23:0] accumulator;
@@ -157,27 +146,18 @@ module pe #(
 
     // Results that do not wait for the adder
     reg [15:0] early_result;
-    reg        writes_register;
 
     always @* begin
-        early_result = operand_b;
-        writes_register = 1'b1;
         case (opcode)
-            OP_ADD,
-            OP_SUB,
-            OP_MIN,
-            OP_MAX,
-            OP_ABSD,
-            OP_MOV:   early_result = operand_b;
             OP_AND:   early_result = operand_a & operand_b;
             OP_OR:    early_result = operand_a | operand_b;
             OP_XOR:   early_result = operand_a ^ operand_b;
-            OP_SHL,
+            OP_SHL:   early_result = shifted_left;
             OP_SHR,
-            OP_SRA:   early_result = shift_result;
+            OP_SRA:   early_result = shifted_right;
             OP_RDACC: early_result = accumulator_result;
             OP_PEID:  early_result = {11'b0, pe_index};
-            default:  writes_register = 1'b0;
+            default:  early_result = operand_b;
         endcase
     end
 
@@ -187,7 +167,7 @@ module pe #(
     always @* begin
         case (opcode)
             OP_ADD,
-            OP_SUB:  alu_result = sum_result;
+            OP_SUB:  alu_result = add_saturated;
             OP_MIN:  alu_result = less_signed ? operand_a : operand_b;
             OP_MAX:  alu_result = less_signed ? operand_b : operand_a;
             OP_ABSD: alu_result = absolute_difference;
@@ -195,6 +175,9 @@ module pe #(
         endcase
     end
 
+    wire writes_register = ((opcode >= OP_ADD) & (opcode <= OP_MOV)) |
+                           (opcode == OP_RDACC) |
+                           (opcode == OP_PEID);
     wire alu_write = op_enabled & writes_register;
 
     // Register file write, one gated entry per register

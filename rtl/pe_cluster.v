@@ -111,30 +111,30 @@ module pe_cluster #(
     wire       x_store = (x_opcode == OP_ST);
 
     // PEs and bus nodes
-    wire [7:0]    cond_true;
-    wire [63:0]   store_bytes;
-    wire [7:0]    outbox_valid;
+    wire [7:0]      cond_true;
+    wire [63:0]     store_bytes;
+    wire [7:0]      outbox_valid;
     wire [8*26-1:0] outbox_msg;
-    wire [7:0]    outbox_take;
-    wire [7:0]    deliver_first;
+    wire [7:0]      outbox_take;
+    wire [7:0]      deliver_first;
     wire [8*21-1:0] deliver_first_entry;
-    wire [7:0]    deliver_second;
+    wire [7:0]      deliver_second;
     wire [8*21-1:0] deliver_second_entry;
-    wire [7:0]    head_valid;
+    wire [7:0]      head_valid;
     wire [8*21-1:0] head_entry;
-    wire [7:0]    head_pop = {rx1_pop, rx0_pop};
-    wire [7:0]    stall_flag;
-    wire [7:0]    stall_flag_next;
-    wire [7:0]    drop;
+    wire [7:0]      head_pop = {rx1_pop, rx0_pop};
+    wire [7:0]      stall_flag;
+    wire [7:0]      stall_flag_next;
+    wire [7:0]      drop;
 
-    wire [8:0]    eb_valid;
+    wire [8:0]      eb_valid;
     wire [9*26-1:0] eb_msg;
-    wire [8:0]    wb_valid;
+    wire [8:0]      wb_valid;
     wire [9*26-1:0] wb_msg;
 
-    reg  [7:0]    load_write;
-    reg  [3:0]    load_rd;
-    reg  [63:0]   load_bytes;
+    reg  [7:0]      load_write;
+    reg  [3:0]      load_rd;
+    reg  [63:0]     load_bytes;
 
     assign eb_valid[0] = eb_in_valid;
     assign eb_msg[0 +: 26] = eb_in_msg;
