@@ -23,10 +23,23 @@ sdc = ["constraints/yaupon_cpa_bist.sdc"]
 # Bench model of the kit SRAM; the same timing as the kit's, plus a stuck-bit fault for the BIST run
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/yaupon_cpa/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/sram_model.v"]
 
 [[macro]]
 name = "pe_cluster"
 lef = "build/pe_cluster/pe_cluster.lef"
 gds = "build/pe_cluster/final.gds"
-lib = { slow = "build/pe_cluster/pe_cluster_slow.lib", fast = "build/pe_cluster/pe_cluster_fast.lib" }
+lib = { slow = "build/pe_cluster/pe_cluster_slow.lib", typical = "build/pe_cluster/pe_cluster_typ.lib", fast = "build/pe_cluster/pe_cluster_fast.lib" }
+
+# The SRAM view limits these pins to 0.04 ns, below what any sky130hd cell drives at the slow corner; the SDC holds them to 0.5 ns
+[[timing.macro_pin]]
+name = ["u_mem_*/u_macro/addr0[*]", "u_mem_*/u_macro/wmask0[*]", "u_mem_*/u_macro/addr1[*]"]
+reason = "the kit view's 0.04 ns input slew limit is below what any sky130hd cell drives at ss; held to the SDC's maximum transition"
+
+# Chains 8 and 9 over the top's own flops are stitched after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in[8]", "scan_in[9]", "scan_out[8]", "scan_out[9]"]
+stage = "layout"
+reason = "the top's own scan chains are stitched in the flow"

@@ -1,0 +1,119 @@
+# yaupon_cpa flow through placement
+
+YAUPON_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+YAUPON_BUILD ?= $(YAUPON_ROOT)/build/yaupon_cpa
+YAUPON_FLOW := $(YAUPON_ROOT)/flow/yaupon_cpa
+THREADS ?= 4
+
+# partition views
+# For a stand-in, point PE_CLUSTER_VIEWS at its folder and leave PE_CLUSTER_ABSTRACT empty.
+PE_CLUSTER_VIEWS ?= $(YAUPON_ROOT)/build/pe_cluster
+PE_CLUSTER_ABSTRACT ?= pe_cluster-abstract
+YAUPON_PARTITION = $(addprefix $(PE_CLUSTER_VIEWS)/,pe_cluster.lef pe_cluster_slow.lib pe_cluster_fast.lib)
+
+# SRAM views
+YAUPON_SRAM = sky130_sram_2kbyte_1rw1r_32x512_8
+YAUPON_SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+YAUPON_KIT = $(YAUPON_BUILD)/kit
+YAUPON_KIT_VIEWS = $(YAUPON_KIT)/$(YAUPON_SRAM).lef $(YAUPON_KIT)/$(YAUPON_SRAM)_TT_1p8V_25C.lib
+
+YAUPON_ORFS = $(YAUPON_BUILD)/orfs
+YAUPON_ORFS_RESULTS = $(YAUPON_ORFS)/results/sky130hd/yaupon_cpa/base
+YAUPON_SYNTH = $(YAUPON_BUILD)/1_synth.odb
+YAUPON_SDC = $(addprefix $(YAUPON_ROOT)/constraints/yaupon_cpa_,func.sdc scan.sdc bist.sdc flow.sdc)
+YAUPON_COMMON = $(YAUPON_FLOW)/common.tcl
+YAUPON_LOGS = $(YAUPON_BUILD)/logs
+
+YAUPON_ENV = YAUPON_ROOT=$(YAUPON_ROOT) YAUPON_BUILD=$(YAUPON_BUILD) KIT_DIR=$(YAUPON_KIT) \
+	PE_CLUSTER_VIEWS=$(PE_CLUSTER_VIEWS) FLOW_HOME=$(FLOW_HOME) SYNTH_ODB=$(YAUPON_SYNTH)
+YAUPON_OPENROAD = env $(YAUPON_ENV) openroad -no_init -threads $(THREADS) -exit
+
+.DELETE_ON_ERROR:
+.PHONY: yaupon_cpa-kit yaupon_cpa-synth yaupon_cpa-floorplan yaupon_cpa-pdn yaupon_cpa-scan yaupon_cpa-place \
+	yaupon_cpa-clean yaupon_cpa-inputs
+
+yaupon_cpa-kit: $(YAUPON_KIT_VIEWS)
+yaupon_cpa-synth: yaupon_cpa-kit $(YAUPON_SYNTH)
+yaupon_cpa-floorplan: yaupon_cpa-synth $(YAUPON_BUILD)/2_floorplan.odb
+yaupon_cpa-pdn: yaupon_cpa-floorplan $(YAUPON_BUILD)/3_pdn.odb
+yaupon_cpa-scan: yaupon_cpa-pdn $(YAUPON_BUILD)/4_scan.odb
+yaupon_cpa-place: yaupon_cpa-scan $(YAUPON_BUILD)/5_place.odb
+
+# content of the inputs
+# A stage's hash file is rewritten only when the content of its inputs changes, and the stage follows its time.
+yaupon_cpa-inputs:
+
+define yaupon_hash
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+# Runs a stage's command into its log, with its time, and shows the log's end when it fails.
+define yaupon_run
+	@mkdir -p $(YAUPON_LOGS)
+	@echo "yaupon_cpa $(1) ..."
+	@start=$$(date +%s); cd $(YAUPON_ROOT) && ( $(2) ) > $(YAUPON_LOGS)/$(1).log 2>&1 \
+		|| { tail -40 $(YAUPON_LOGS)/$(1).log; exit 1; }; \
+		echo "yaupon_cpa $(1): $$(( $$(date +%s) - start )) s" | tee -a $(YAUPON_LOGS)/times.txt
+endef
+
+$(YAUPON_BUILD)/hash/kit.sha: yaupon_cpa-inputs
+	$(call yaupon_hash,$(YAUPON_ROOT)/scripts/sram_views.py $(YAUPON_SRAM_DIR)/lef/$(YAUPON_SRAM).lef \
+		$(YAUPON_SRAM_DIR)/lib/$(YAUPON_SRAM)_TT_1p8V_25C.lib)
+
+$(YAUPON_KIT_VIEWS) &: $(YAUPON_BUILD)/hash/kit.sha
+	$(call yaupon_run,kit,python3 scripts/sram_views.py --out $(YAUPON_KIT))
+
+# synthesis
+# The whole RTL folder counts, since the partition's RTL changes its views anyway.
+$(YAUPON_BUILD)/hash/synth.sha: yaupon_cpa-inputs $(YAUPON_KIT_VIEWS) | $(PE_CLUSTER_ABSTRACT)
+	$(call yaupon_hash,$(wildcard $(YAUPON_ROOT)/rtl/*.v) $(YAUPON_FLOW)/config.mk $(YAUPON_ROOT)/constraints/yaupon_cpa_func.sdc \
+		$(YAUPON_KIT_VIEWS) $(YAUPON_PARTITION))
+
+YAUPON_ORFS_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(YAUPON_FLOW)/config.mk \
+	WORK_HOME=$(YAUPON_ORFS) KIT_DIR=$(YAUPON_KIT) PE_CLUSTER_VIEWS=$(PE_CLUSTER_VIEWS) NUM_CORES=$(THREADS)
+
+$(YAUPON_SYNTH): $(YAUPON_BUILD)/hash/synth.sha
+	$(call yaupon_run,1_synth,$(YAUPON_ORFS_MAKE) clean_synth && $(YAUPON_ORFS_MAKE) synth)
+	@mkdir -p $(YAUPON_BUILD)/reports
+	cp $(YAUPON_ORFS_RESULTS)/1_2_yosys.v $(YAUPON_BUILD)/1_synth.v
+	cp $(YAUPON_ORFS)/reports/sky130hd/yaupon_cpa/base/synth_stat.txt $(YAUPON_BUILD)/reports/1_synth_stat.txt
+	cp $(YAUPON_ORFS_RESULTS)/1_synth.odb $@
+
+# own stages
+$(YAUPON_BUILD)/hash/floorplan.sha: yaupon_cpa-inputs $(YAUPON_SYNTH)
+	$(call yaupon_hash,$(YAUPON_FLOW)/floorplan.tcl $(YAUPON_COMMON) $(YAUPON_SYNTH) $(YAUPON_KIT_VIEWS) $(YAUPON_PARTITION))
+
+$(YAUPON_BUILD)/2_floorplan.odb: $(YAUPON_BUILD)/hash/floorplan.sha
+	$(call yaupon_run,2_floorplan,$(YAUPON_OPENROAD) $(YAUPON_FLOW)/floorplan.tcl)
+
+$(YAUPON_BUILD)/hash/pdn.sha: yaupon_cpa-inputs $(YAUPON_BUILD)/2_floorplan.odb
+	$(call yaupon_hash,$(YAUPON_FLOW)/pdn.tcl $(YAUPON_COMMON) $(YAUPON_BUILD)/2_floorplan.odb)
+
+$(YAUPON_BUILD)/3_pdn.odb: $(YAUPON_BUILD)/hash/pdn.sha
+	$(call yaupon_run,3_pdn,$(YAUPON_OPENROAD) $(YAUPON_FLOW)/pdn.tcl)
+
+$(YAUPON_BUILD)/hash/scan.sha: yaupon_cpa-inputs $(YAUPON_BUILD)/3_pdn.odb
+	$(call yaupon_hash,$(YAUPON_FLOW)/scan.tcl $(YAUPON_COMMON) $(YAUPON_BUILD)/3_pdn.odb)
+
+$(YAUPON_BUILD)/4_scan.odb: $(YAUPON_BUILD)/hash/scan.sha
+	$(call yaupon_run,4_scan,$(YAUPON_OPENROAD) $(YAUPON_FLOW)/scan.tcl)
+
+$(YAUPON_BUILD)/hash/place.sha: yaupon_cpa-inputs $(YAUPON_BUILD)/4_scan.odb
+	$(call yaupon_hash,$(addprefix $(YAUPON_FLOW)/,place.tcl report.tcl image.tcl) $(YAUPON_COMMON) $(YAUPON_SDC) \
+		$(YAUPON_ROOT)/scripts/sram_derates.py \
+		$(YAUPON_PARTITION) $(YAUPON_BUILD)/4_scan.odb)
+
+$(YAUPON_BUILD)/5_place.odb: $(YAUPON_BUILD)/hash/place.sha
+	$(call yaupon_run,5_derates,python3 scripts/sram_derates.py --check $(filter-out %flow.sdc,$(YAUPON_SDC)))
+	$(call yaupon_run,5_place,$(YAUPON_OPENROAD) $(YAUPON_FLOW)/place.tcl)
+	$(call yaupon_run,5_report_func,env MODE=func $(YAUPON_OPENROAD) $(YAUPON_FLOW)/report.tcl)
+	$(call yaupon_run,5_report_scan,env MODE=scan $(YAUPON_OPENROAD) $(YAUPON_FLOW)/report.tcl)
+	$(call yaupon_run,5_report_bist,env MODE=bist $(YAUPON_OPENROAD) $(YAUPON_FLOW)/report.tcl)
+	$(call yaupon_run,5_image,env QT_QPA_PLATFORM=offscreen $(YAUPON_ENV) openroad -no_init -gui -exit $(YAUPON_FLOW)/image.tcl)
+	@grep -h "^Mode\|^worst slack\|^tns" $(YAUPON_LOGS)/5_report_func.log $(YAUPON_LOGS)/5_report_scan.log \
+		$(YAUPON_LOGS)/5_report_bist.log
+
+yaupon_cpa-clean:
+	rm -rf $(YAUPON_BUILD)

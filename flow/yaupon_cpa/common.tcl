@@ -1,0 +1,39 @@
+# Shared procedures of the yaupon_cpa stages
+
+set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
+set partition_master pe_cluster
+
+proc read_views {} {
+    set cells $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+    set sram $::env(KIT_DIR)/${::sram_master}_TT_1p8V_25C.lib
+    define_corners slow fast
+    foreach lib [list $cells/sky130_fd_sc_hd__ss_100C_1v60.lib $sram $::env(PE_CLUSTER_VIEWS)/pe_cluster_slow.lib] {
+        read_liberty -corner slow $lib
+    }
+    foreach lib [list $cells/sky130_fd_sc_hd__ff_n40C_1v95.lib $sram $::env(PE_CLUSTER_VIEWS)/pe_cluster_fast.lib] {
+        read_liberty -corner fast $lib
+    }
+}
+
+# Instances of a master, sorted by the number in their name
+proc numbered_instances {master pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $master} continue
+        if {![regexp $pattern [$inst getName] -> number]} {
+            error "[$inst getName]: a $master that does not match $pattern"
+        }
+        lappend found [list $number $inst]
+    }
+    return [lmap pair [lsort -integer -index 0 $found] {lindex $pair 1}]
+}
+
+proc microns {value} {
+    return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc set_layers {} {
+    set_routing_layers -signal met1-met5 -clock met3-met5
+    set_global_routing_layer_adjustment met1-met5 0.2
+    source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+}

@@ -1,0 +1,436 @@
+"""Floorplan and scan targets of a placed database, at the partition or the top."""
+
+import argparse
+import os
+import re
+import sys
+
+import odb
+
+PARTITION = "pe_cluster"
+SRAM = "sky130_sram_2kbyte_1rw1r_32x512_8"
+PARTITION_WIDTH_UM = 1456.82
+PARTITION_PITCH_UM = 1486.72
+MET4_PITCH_UM = 0.92
+MAX_CHANNEL_UM = 30.0
+MAX_CHAIN_FLOPS = 2000
+UTILIZATION = 0.50
+UTILIZATION_TOLERANCE = 0.02
+CENTRE_SPAN_UM = 150.0
+
+PARTITION_SIDES = [
+    ("south", r"clk|rst_n|op_\w+|ctl_\w+|part_id|scan_\w+|test_mode"),
+    ("north", r"(mem|rx)[01]_\w+"),
+    ("west", r"eb_in_\w+|wb_out_\w+"),
+    ("east", r"eb_out_\w+|wb_in_\w+"),
+]
+TOP_SIDES = [
+    ("north", r"pix_\w+"),
+    ("south", r"op_\w+|status_\w+|res_\w+|clk|rst_n"),
+    ("west", r"scan_\w+|test_mode|bist_\w+"),
+]
+VERTICAL_LAYERS = {"met2", "met4"}
+HORIZONTAL_LAYERS = {"met1", "met3"}
+PASS_THROUGH = re.compile(r"__(buf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*|inv|clkinv)_\d+$")
+
+
+class Check:
+    def __init__(self):
+        self.failures = []
+
+    def expect(self, condition, message):
+        if not condition:
+            self.failures.append(message)
+            print(f"FAIL: {message}")
+        return condition
+
+    def note(self, message):
+        print(f"  {message}")
+
+
+def load(path):
+    if not os.path.isfile(path):
+        raise SystemExit(f"check_floorplan: no database {path}")
+    db = odb.dbDatabase.create()
+    odb.read_db(db, path)
+    if db.getChip() is None or db.getChip().getBlock() is None:
+        raise SystemExit(f"check_floorplan: {path} holds no design")
+    return db, db.getChip().getBlock()
+
+
+def microns(block, value):
+    return value / block.getDbUnitsPerMicron()
+
+
+def base_name(name):
+    return re.sub(r"\[\d+\]$", "", name)
+
+
+def edges(block, bterm):
+    die = block.getDieArea()
+    found = set()
+    for bpin in bterm.getBPins():
+        for box in bpin.getBoxes():
+            if box.yMax() == die.yMax():
+                found.add("north")
+            if box.yMin() == die.yMin():
+                found.add("south")
+            if box.xMin() == die.xMin():
+                found.add("west")
+            if box.xMax() == die.xMax():
+                found.add("east")
+    return found
+
+
+def pin_layers(bterm):
+    return {box.getTechLayer().getName() for bpin in bterm.getBPins() for box in bpin.getBoxes()}
+
+
+def pin_centre(bterm):
+    boxes = [box for bpin in bterm.getBPins() for box in bpin.getBoxes()]
+    return (sum(box.xMin() + box.xMax() for box in boxes) / 2 / len(boxes),
+            sum(box.yMin() + box.yMax() for box in boxes) / 2 / len(boxes))
+
+
+def check_pins(check, block, sides):
+    die = block.getDieArea()
+    centre = (die.xMin() + die.xMax()) / 2
+    wrong = []
+    placed = {}
+    for bterm in block.getBTerms():
+        name = bterm.getName()
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        wanted = [side for side, pattern in sides if re.fullmatch(pattern, base_name(name))]
+        if not check.expect(len(wanted) == 1, f"port {name} has no side in the specification's table"):
+            continue
+        if not check.expect(bterm.getBPins(), f"port {name} has no pin"):
+            continue
+        found = edges(block, bterm)
+        if found != {wanted[0]}:
+            wrong.append(f"{name} on {sorted(found) or 'no edge'}, wanted {wanted[0]}")
+        layers = pin_layers(bterm)
+        allowed = VERTICAL_LAYERS if wanted[0] in ("north", "south") else HORIZONTAL_LAYERS
+        if not layers <= allowed:
+            wrong.append(f"{name} on layer {sorted(layers)}, which does not suit the {wanted[0]} edge")
+        placed[name] = pin_centre(bterm)
+    check.expect(not wrong, f"{len(wrong)} pins off their side or layer: " + "; ".join(wrong[:8]))
+    return placed, centre
+
+
+def check_layers(check, db, block, top_layer):
+    limit = db.getTech().findLayer(top_layer).getRoutingLevel()
+    above = set()
+
+    def level(layer):
+        if layer.getType() == "CUT":
+            return layer.getUpperLayer().getRoutingLevel()
+        return layer.getRoutingLevel()
+
+    for net in block.getNets():
+        for swire in net.getSWires():
+            for sbox in swire.getWires():
+                if sbox.isVia():
+                    via = sbox.getTechVia() or sbox.getBlockVia()
+                    layers = [via.getTopLayer(), via.getBottomLayer()]
+                else:
+                    layers = [sbox.getTechLayer()]
+                above |= {layer.getName() for layer in layers if level(layer) > limit}
+    for bterm in block.getBTerms():
+        above |= {name for name in pin_layers(bterm) if level(db.getTech().findLayer(name)) > limit}
+    for obstruction in block.getObstructions():
+        layer = obstruction.getBBox().getTechLayer()
+        if level(layer) > limit:
+            above.add(layer.getName())
+    check.expect(not above, f"shapes above {top_layer}: {sorted(above)}")
+
+
+def flops(block):
+    return [inst for inst in block.getInsts() if re.search(r"__e?df\w+_\d+$", inst.getMaster().getName())]
+
+
+def scan_flops(block):
+    return [inst for inst in block.getInsts() if inst.findITerm("SCD") is not None and inst.findITerm("SCE") is not None]
+
+
+def loads_through_buffers(net):
+    """Input pins and output ports that a net reaches, through buffers and inverters."""
+    found = []
+    seen = set()
+    todo = [net]
+    while todo:
+        current = todo.pop()
+        if current is None or current.getId() in seen:
+            continue
+        seen.add(current.getId())
+        for bterm in current.getBTerms():
+            if bterm.getIoType() == "OUTPUT":
+                found.append(bterm)
+        for iterm in current.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            master = iterm.getInst().getMaster()
+            if PASS_THROUGH.search(master.getName()):
+                for other in iterm.getInst().getITerms():
+                    if other.isOutputSignal():
+                        todo.append(other.getNet())
+            else:
+                found.append(iterm)
+    return found
+
+
+def trace_chain(block, scan_in, scan_out, partition_lengths):
+    """Cells from a scan input port to its scan output port; returns (flops, problem)."""
+    count = 0
+    visited = set()
+    net = block.findBTerm(scan_in).getNet()
+    while True:
+        nexts = []
+        for load in loads_through_buffers(net):
+            if isinstance(load, odb.dbBTerm):
+                if load.getName().startswith("scan_out"):
+                    nexts.append(load)
+            elif load.getMTerm().getName() == "SCD":
+                nexts.append(load)
+            elif load.getInst().getMaster().isBlock() and load.getMTerm().getName().startswith("scan_in"):
+                nexts.append(load)
+        if len(nexts) != 1:
+            names = [n.getName() if isinstance(n, odb.dbBTerm) else n.getInst().getName() for n in nexts]
+            return count, f"{scan_in}: after {count} flops the chain reaches {len(nexts)} scan loads {names[:4]}"
+        step = nexts[0]
+        if isinstance(step, odb.dbBTerm):
+            if step.getName() != scan_out:
+                return count, f"{scan_in} ends at {step.getName()}, not {scan_out}"
+            return count, None
+        inst = step.getInst()
+        if inst.getId() in visited:
+            return count, f"{scan_in}: the chain loops at {inst.getName()}"
+        visited.add(inst.getId())
+        if inst.getMaster().isBlock():
+            pin = step.getMTerm().getName().replace("scan_in", "scan_out")
+            count += partition_lengths.get(pin, 0)
+            output = inst.findITerm(pin)
+        else:
+            count += 1
+            output = inst.findITerm("Q") or next(i for i in inst.getITerms() if i.isOutputSignal())
+        if output is None or output.getNet() is None:
+            return count, f"{scan_in}: {inst.getName()} drives no scan output"
+        net = output.getNet()
+
+
+def check_enables(check, block, port, cells, pin):
+    reached = {iterm.getInst().getId() for iterm in loads_through_buffers(block.findBTerm(port).getNet())
+               if isinstance(iterm, odb.dbITerm) and iterm.getMTerm().getName() == pin}
+    missing = [inst.getName() for inst in cells if inst.getId() not in reached]
+    check.expect(not missing, f"{len(missing)} cells have {pin} off {port}, such as {missing[:3]}")
+
+
+def check_chains(check, block, chains, partition_lengths=None):
+    lengths = []
+    for index in range(chains):
+        length, problem = trace_chain(block, f"scan_in[{index}]", f"scan_out[{index}]", partition_lengths or {})
+        check.expect(problem is None, f"scan chain {index}: {problem}")
+        check.expect(length <= MAX_CHAIN_FLOPS, f"scan chain {index} has {length} flops, over {MAX_CHAIN_FLOPS}")
+        check.note(f"scan chain {index}: {length} flops")
+        lengths.append(length)
+    check.expect(block.findBTerm(f"scan_in[{chains}]") is None, f"more than {chains} scan inputs")
+    return lengths
+
+
+def check_partition(check, args):
+    db, block = load(args.odb)
+    check.expect(block.getName() == PARTITION, f"the design is {block.getName()}, not {PARTITION}")
+    die = block.getDieArea()
+    width = microns(block, die.dx())
+    check.expect(abs(width - PARTITION_WIDTH_UM) < 0.001, f"die width {width:.3f} um, wanted {PARTITION_WIDTH_UM}")
+    check.note(f"die {width:.2f} x {microns(block, die.dy()):.2f} um")
+
+    # utilization of the synthesized cells with scan
+    synth_db, synth = load(args.synth)
+    area = 0.0
+    for inst in synth.getInsts():
+        master = inst.getMaster()
+        match = re.fullmatch(r"sky130_fd_sc_hd__(e?df\w+)", master.getName())
+        if match:
+            master = synth_db.findMaster("sky130_fd_sc_hd__s" + match.group(1))
+        area += master.getWidth() * master.getHeight()
+    core = block.getCoreArea()
+    utilization = area / core.area()
+    dbu = synth.getDbUnitsPerMicron()
+    check.note(f"synthesized cells with scan: {area / dbu / dbu:.0f} um2, "
+               f"{100 * utilization:.1f}% of the core")
+    check.expect(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+                 f"utilization {100 * utilization:.1f}%, wanted {100 * UTILIZATION:.0f}% within "
+                 f"{100 * UTILIZATION_TOLERANCE:.0f} points")
+    placed = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in block.getInsts()
+                 if inst.getMaster().getType() == "CORE")
+    check.note(f"placed cells: {100 * placed / core.area():.1f}% of the core")
+    unplaced = [inst.getName() for inst in block.getInsts() if not inst.isPlaced()]
+    check.expect(not unplaced, f"{len(unplaced)} cells are not placed, such as {unplaced[:3]}")
+
+    # pins
+    placed_pins, centre = check_pins(check, block, PARTITION_SIDES)
+    half = (die.xMin() + die.xMax()) / 2
+    wrong_half = [name for name, (x, _) in placed_pins.items()
+                  if re.match(r"(mem|rx)0_", name) and x > half or re.match(r"(mem|rx)1_", name) and x < half]
+    check.expect(not wrong_half, f"north pins in the other SRAM's half: {wrong_half[:6]}")
+    span = block.getDbUnitsPerMicron() * CENTRE_SPAN_UM
+    off_centre = [name for name, (x, _) in placed_pins.items()
+                  if "south" in edges(block, block.findBTerm(name)) and abs(x - centre) > span]
+    check.expect(not off_centre, f"south pins more than {CENTRE_SPAN_UM} um from the centre: {off_centre[:6]}")
+    if "clk" in placed_pins:
+        offset = microns(block, abs(placed_pins["clk"][0] - centre))
+        check.expect(offset <= 0.5, f"clk stands {offset:.2f} um from the south edge's centre")
+    uneven = []
+    for west, east in (("eb_in_", "eb_out_"), ("wb_out_", "wb_in_")):
+        for name, (_, y) in placed_pins.items():
+            if name.startswith(west):
+                other = placed_pins.get(east + name[len(west):])
+                if other is None or other[1] != y:
+                    uneven.append(name)
+    check.expect(not uneven, f"bus pins without a twin at the same height on the other edge: {uneven[:6]}")
+
+    # layers
+    check_layers(check, db, block, "met4")
+    supplies = [bterm for bterm in block.getBTerms() if bterm.getSigType() in ("POWER", "GROUND")]
+    check.expect(len(supplies) == 2, f"{len(supplies)} supply ports, wanted power and ground")
+    for bterm in supplies:
+        check.expect(pin_layers(bterm) == {"met4"}, f"supply pin {bterm.getName()} on {sorted(pin_layers(bterm))}")
+
+    # scan
+    plain = flops(block)
+    check.expect(not plain, f"{len(plain)} flops without scan, such as {[i.getName() for i in plain[:3]]}")
+    cells = scan_flops(block)
+    lengths = check_chains(check, block, 2)
+    check.expect(sum(lengths) == len(cells), f"the chains hold {sum(lengths)} of {len(cells)} scan flops")
+    if lengths:
+        check.expect(max(lengths) - min(lengths) <= max(1, 0.01 * max(lengths)),
+                     f"chains unbalanced: {lengths}")
+    check_enables(check, block, "scan_en", cells, "SCE")
+    gates = [inst for inst in block.getInsts() if "sdlclkp" in inst.getMaster().getName()]
+    check_enables(check, block, "test_mode", gates, "SCE")
+    check.note(f"{len(cells)} scan flops, {len(gates)} clock gates")
+
+    check_settings(check, args.flow)
+
+
+def check_settings(check, flow):
+    config = os.path.join(flow, "config.mk")
+    if not check.expect(os.path.isfile(config), f"no flow settings at {config}"):
+        return
+    text = open(config).read()
+    match = re.search(r"^\s*export\s+MAX_ROUTING_LAYER\s*\??=\s*(\S+)", text, re.M)
+    check.expect(match is not None and match.group(1) == "met4",
+                 f"{config}: MAX_ROUTING_LAYER is {match.group(1) if match else 'unset'}, wanted met4")
+    scripts = [os.path.join(flow, name) for name in sorted(os.listdir(flow)) if name.endswith(".tcl")]
+    found = 0
+    for script in scripts:
+        for line in open(script):
+            if line.strip().startswith("set_routing_layers"):
+                found += 1
+                ranges = re.findall(r"-(signal|clock)\s+(\S+)", line)
+                check.expect(ranges and all(value.endswith("-met4") for _, value in ranges),
+                             f"{script}: {line.strip()}")
+            if re.search(r"-layers?\s+\{?[^}\n]*met5", line):
+                check.expect(False, f"{script} puts shapes on met5: {line.strip()}")
+    check.expect(found > 0, f"no set_routing_layers in {flow}")
+
+
+def first_track(block, layer):
+    grid = block.findTrackGrid(block.getDataBase().getTech().findLayer(layer))
+    if grid is None or not grid.getGridX():
+        raise SystemExit(f"check_floorplan: {block.getName()} has no {layer} tracks")
+    return grid.getGridX()[0]
+
+
+def check_top(check, args):
+    db, block = load(args.odb)
+    dbu = block.getDbUnitsPerMicron()
+
+    # partitions
+    partitions = sorted((inst for inst in block.getInsts() if inst.getMaster().getName() == PARTITION),
+                        key=lambda inst: inst.getLocation()[0])
+    check.expect(len(partitions) == 4, f"{len(partitions)} instances of {PARTITION}, wanted 4")
+    # The partition's own met4 tracks must fall on the top's: the partition's
+    # track offset comes from its database, else it is taken as the top's.
+    top_offset = first_track(block, "met4")
+    inner_offset = top_offset
+    if args.partition_odb:
+        _, part = load(args.partition_odb)
+        inner_offset = first_track(part, "met4")
+    pitch = round(MET4_PITCH_UM * dbu)
+    for inst in partitions:
+        x, y = inst.getLocation()
+        check.expect(inst.getOrient() == "R0", f"{inst.getName()} in orientation {inst.getOrient()}, wanted R0")
+        check.expect((x + inner_offset - top_offset) % pitch == 0,
+                     f"{inst.getName()} at x = {x / dbu:.3f} um puts its met4 tracks off the top's")
+    for west, east in zip(partitions, partitions[1:]):
+        pitch = (east.getLocation()[0] - west.getLocation()[0]) / dbu
+        channel = (east.getBBox().xMin() - west.getBBox().xMax()) / dbu
+        check.expect(abs(pitch - PARTITION_PITCH_UM) < 0.001,
+                     f"{west.getName()} to {east.getName()}: pitch {pitch:.3f} um, wanted {PARTITION_PITCH_UM}")
+        check.expect(0 < channel <= MAX_CHANNEL_UM,
+                     f"{west.getName()} to {east.getName()}: channel {channel:.2f} um, wanted at most {MAX_CHANNEL_UM}")
+        check.note(f"{west.getName()} to {east.getName()}: pitch {pitch:.2f} um, channel {channel:.2f} um")
+
+    # SRAMs
+    srams = [inst for inst in block.getInsts() if inst.getMaster().getName() == SRAM]
+    check.expect(len(srams) == 8, f"{len(srams)} SRAMs, wanted 8")
+    turned = [inst.getName() for inst in srams if inst.getOrient() != "R0"]
+    check.expect(not turned, f"SRAMs not in orientation N: {turned}")
+
+    # pins
+    placed_pins, centre = check_pins(check, block, TOP_SIDES)
+    span = dbu * CENTRE_SPAN_UM
+    off_centre = [name for name, (x, _) in placed_pins.items()
+                  if edges(block, block.findBTerm(name)) & {"north", "south"} and abs(x - centre) > span]
+    check.expect(not off_centre, f"north or south pins more than {CENTRE_SPAN_UM} um from the centre: {off_centre[:6]}")
+
+    # layers and scan
+    check_layers(check, db, block, "met5")
+    lengths = {}
+    if args.partition_odb:
+        for index in range(2):
+            length, problem = trace_chain(part, f"scan_in[{index}]", f"scan_out[{index}]", {})
+            check.expect(problem is None, f"partition scan chain {index}: {problem}")
+            lengths[f"scan_out[{index}]"] = length
+    else:
+        check.note("no partition database given: partition flops are not counted in the chains")
+    check_chains(check, block, 10, lengths)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("odb", help="placed database")
+    parser.add_argument("--level", choices=["partition", "top"], required=True)
+    parser.add_argument("--synth", help="synthesized database of the partition (default: 1_synth.odb beside the placed one)")
+    parser.add_argument("--flow", default="flow/pe_cluster", help="the partition's flow settings")
+    parser.add_argument("--partition-odb", help="the partition's placed database, for chain lengths at the top")
+    args = parser.parse_args()
+    if args.synth is None:
+        args.synth = os.path.join(os.path.dirname(args.odb), "1_synth.odb")
+
+    check = Check()
+    print(f"check_floorplan: {args.level} {args.odb}")
+    if args.level == "partition":
+        check_partition(check, args)
+    else:
+        check_top(check, args)
+    if check.failures:
+        print(f"check_floorplan: FAIL, {len(check.failures)} findings")
+    else:
+        print("check_floorplan: PASS")
+    return 1 if check.failures else 0
+
+
+if __name__ == "__main__":
+    try:
+        status = main()
+    except SystemExit as stop:
+        print(stop.code if isinstance(stop.code, str) else f"check_floorplan: stopped ({stop.code})")
+        status = stop.code if isinstance(stop.code, int) else 2
+    except Exception as error:
+        print(f"check_floorplan: could not run: {type(error).__name__}: {error}")
+        status = 2
+    sys.stdout.flush()
+    os._exit(status)
