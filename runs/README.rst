@@ -1,0 +1,80 @@
+Runs
+====
+
+One row per run that reached a stage worth recording. Slack is at the slow
+corner (ss, 1.60 V, 100 C) with 5% derates and 375 ps of setup uncertainty,
+from placement parasitics and an ideal clock until a tree is built. Hold is at
+the fast corner. Figures that involve the SRAMs rest on their typical-only view
+and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 12 12 9 9 9 9 8 12 14
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+   * - P1
+     - ``pe_cluster``
+     - placement
+     - -7.889
+     -
+     -
+     -
+     -
+     - 24,377
+     - 243,840 synth
+   * - P2
+     - ``pe_cluster``
+     - placement
+     - +0.333
+     - 0
+     -
+     -
+     -
+     - 33,883
+     - 238,322 synth
+   * - P3
+     - ``pe_cluster``
+     - placement
+     - +0.432
+     - 0
+     - -0.004
+     -
+     -
+     - 35,587 synth
+     - 310,052 placed
+   * - T1
+     - ``yaupon_cpa``
+     - placement
+     - -0.206
+     - -0.206
+     -
+     -
+     -
+     - 8,971 synth
+     - 5,999.78 x 1,200.00 die
+   * - T2
+     - ``yaupon_cpa``
+     - placement
+     - +0.441
+     - 0
+     -
+     -
+     -
+     - 15,270 placed
+     - 5,999.78 x 1,200.00 die
+
+P1 and P2 compare synthesis settings on one RTL revision (record
+`p1-p2-synthesis.rst`). P3 is the partition at ``RF_ENTRIES`` = 12 with scan
+stitched, and T2 the top placed on P3's abstract in all three modes (func
++0.441, bist +0.507, scan +18.199 ns). T1 used a stand-in partition view and
+only shows the reset path that T2 no longer misses (record
+`t1-t2-top-placement.rst`).
