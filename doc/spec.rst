@@ -70,7 +70,7 @@ Units
      - wrapper of ``sky130_fd_sc_hd__sdlclkp``, test enable on ``test_mode``
 
 There is one clock, ``clk``, and no synchronizer. ``RF_ENTRIES`` (8 to 14)
-sets the register-file size; this build uses 12 (see `Sizes`_).
+sets the register-file size; this build uses 8 (see `Sizes`_).
 
 Line memory
 -----------
@@ -270,6 +270,181 @@ five cycles, and its drains (two port-0 cycles per SRAM) keep up.
 The two-cycle path of the stall and of pending spans the strip through one
 register at the centre, inside the six cycles allowed for any PE to see it.
 
+Model check of the message bus
+------------------------------
+
+The bus protocol is checked with a Murphi model (rumur) that ``make model``
+runs. One rule firing is one clock cycle of a chain of nodes. Each node has an
+eastbound and a westbound lane register, an outbox and a receive buffer kept
+as an entry count. The hub holds the stall, outbox-busy and pending registers,
+and each shows the OR over the nodes of the state at the start of the previous
+cycle. For the stall this is the registered flag taken from the next-state
+count. A ``SEND`` issued at I loads the outboxes of any subset of nodes with
+any destinations at the end of X, and ``op_issue`` counts it in D, X and X+1
+for both the issue hold and the global pending flag. The drain pops at most
+one entry of each buffer in a cycle, freely chosen. A message carries its
+source and the parity of its ``SEND`` instead of a payload. A record of every
+message in flight therefore shows loss, duplication and delivery to the wrong
+PE.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - property
+     - checked in every state or cycle
+   * - receive buffer overflow
+     - entries plus the cycle's writes never exceed five, counted before the
+       pop as in ``pe``
+   * - unstalled cycle starts above three entries
+     - with the stall register low, every buffer holds at most three entries,
+       so two writes in each of two cycles fit in five for any chain length
+   * - message lost or duplicated
+     - every message in flight is in exactly one lane register or outbox, and
+       is written exactly once, to the buffer of its destination
+   * - westbound message written ahead of an eastbound one of its SEND
+     - two messages of one ``SEND`` written in one cycle enter eastbound (or
+       own) first
+   * - outbox loaded while it still holds a message
+     - X finds every outbox it loads empty at the start of the cycle
+   * - global pending low while the bus is in use
+     - the pending register or a ``SEND`` in D, X or X+1 is set in every cycle
+       in which an outbox, lane register or buffer is in use
+   * - progress
+     - without a new ``SEND`` a distance (hops left, writes and entries) never
+       grows, and shrinks in every cycle that pops, moves traffic or advances a
+       ``SEND``; a stall always leaves an entry to pop, so a drain that keeps
+       popping empties the bus
+   * - bus drains (three nodes)
+     - rumur liveness: from every state a state with pending low is reachable
+   * - deadlock
+     - every state has a successor other than itself
+
+.. list-table::
+   :header-rows: 1
+   :widths: 27 7 36 12 18
+
+   * - run
+     - nodes
+     - restriction
+     - states
+     - result
+   * - ``four_nodes``
+     - 4
+     - none
+     - 3,220,034
+     - pass, 115 s
+   * - ``three_nodes_liveness``
+     - 3
+     - none, rumur liveness on
+     - 26,158
+     - pass, 2 s
+   * - ``five_nodes_idle_start``
+     - 5
+     - ``SEND`` issued only with pending low
+     - 65,870
+     - pass, 1 s
+   * - ``five_nodes_end_targets``
+     - 5
+     - destinations PE 0, PE 4 or the own PE only; the drain pops every
+       buffer or none in a cycle
+     - 6,344,778
+     - pass, 106 s
+   * - ``five_nodes_depth_4``
+     - 5
+     - four-entry buffer
+     - 32,590
+     - overflow, 6 cycles
+   * - ``four_nodes_send_order``
+     - 4
+     - order checked within a cycle
+     - 239,206
+     - reordered, 9 cycles
+   * - ``five_nodes_send_order``
+     - 5
+     - as ``five_nodes_end_targets``
+     - 459,598
+     - reordered, 9 cycles
+   * - ``three_nodes_short_hold``
+     - 3
+     - ``SEND`` counted in D and X only
+     - 87
+     - pending low, 3 cycles
+   * - ``three_nodes_short_hold_outbox``
+     - 3
+     - as above, pending check off
+     - 509,328
+     - outbox loaded twice, 12 cycles
+
+The state counts include the steps in which the model picks a ``SEND``'s
+destinations one node at a time. The runs use four threads, or one for the
+shortest counterexample. A run fails after 300 s, and the whole set takes
+about five minutes. The full five-node space (over 45 million states) does not
+fit, so the two cuts above are used. Overlapping ``SEND`` ops and entries left
+in a buffer at issue are covered in full at four nodes only, and three or more
+``SEND`` ops in flight at once, which the 32-PE chain allows, are never
+reached.
+
+The model leaves out the payload and slot (and the drop of slots 20 and
+above), the drain's grouping and its two port-0 writes, the half-written
+drain group in pending, instructions other than ``SEND``, and reset. Where the
+rules leave a choice, we follow the RTL. A write needs room before the cycle's
+pop. The pipeline behind I runs on during a stall, so an outbox can be loaded
+in a stalled cycle. A loaded outbox injects from X+1. A load needs the outbox
+empty at the start of X, even if the old message would leave in that cycle.
+Node 0 has no eastbound input, so its message to itself never waits.
+
+Results
+~~~~~~~
+
+Five entries are enough for any chain length, and they are reached. One
+``SEND`` from five neighbours to the middle one fills the buffer. At three or
+four nodes no buffer passes four entries. Two messages of one ``SEND`` written
+in one cycle always enter eastbound first. ``SEND`` ops overlap (an older
+message still in a lane when the next ``SEND`` loads) from four nodes. An
+outbox held by passing traffic needs five nodes, because the older message has
+moved at least twice when the next ``SEND`` loads. That outbox can then keep
+waiting behind its own ``SEND``'s traffic.
+
+Across ``SEND`` ops the order is not kept. With a stall between them, a later
+message is written ahead of an earlier one in the same cycle at four nodes,
+and a cycle earlier at five nodes. In the full chain no stall is needed. With
+free lanes a ``SEND`` issues five cycles after the previous one, and its own
+message is written six cycles after the previous ``SEND`` injected. It is then
+ahead of an older message that travels five or more hops westward, or six or
+more eastward. This follows from the rules and is not model-checked at
+32 nodes. If both messages name one slot, the older payload can stay, which
+is the order-free case of the interface description.
+
+The issue hold of D, X and X+1 is the shortest that works. Without X+1 the
+global pending flag is low in the cycle after X while the outboxes are full,
+and a later ``SEND`` can load an outbox that is still occupied.
+
+Counterexamples as bench cases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``messages`` and ``traffic`` bench runs contain the same situations:
+many-to-one ``SEND`` ops that fill a buffer to five entries, back-to-back
+``SEND`` ops with a stall between them, and ops that test pending right after
+a ``SEND``. They do not replay the traces below cycle by cycle. Cycle 1 is the
+``SEND`` at I, so X is cycle 3.
+
+A four-entry buffer overflows when PEs 0 to 4 all send to PE 2 with the drains
+idle. PE 2 writes its own message in cycle 4, the messages of PEs 1 and 3 in
+cycle 5, and those of PEs 0 and 4 in cycle 6, while the stall register still
+shows the single entry of cycle 5. The demand is five entries even when the
+drain pops in cycle 6, and the lanes stop in cycle 7.
+
+A later ``SEND`` is written ahead when PEs 0 to 3 send to PE 0 twice and PE 0's
+drain pops only in cycles 6 and 7. PE 3's first message waits in PE 1's
+westbound register during a stall in cycles 7 and 8, and in cycle 9 PE 0
+writes its own second message first and PE 3's first message second. With a
+common slot the payload of the first ``SEND`` stays.
+
+With the ``SEND`` counted only in D and X, the pending register still shows
+the idle cycle 3 in cycle 4, so a ``SYNC`` or a ``cond`` = ``11`` op at I in
+cycle 4 sees pending low. Counting X+1 keeps it high.
+
 Configuration
 -------------
 
@@ -419,6 +594,55 @@ The partition SDC gives each group of ports a delay as a share of the period,
 taken from the worst of the four placements, so one set of constraints holds
 for all four. Flat timing over both levels confirms them.
 
+The worst placements are partitions 0 and 3, whose south-centre pins lie about
+2.23 mm from the die centre, where ``op_issue`` and ``sync_hub`` sit. A
+register-to-register run of 2.25 mm on met4 with two ``buf_8`` repeaters takes
+1.71 ns at ss, about 1.8 ns with the 5% derate. The SRAM band is about 100 um
+above every partition, so all four see the same distance on the north edge.
+The outside delays of the top's logic are estimates read from its RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - ports
+     - share
+     - what the top needs outside the partition at ss
+   * - ``op_*``, ``rst_n`` in
+     - 50%
+     - the broadcast register and 2.23 mm of wire, about 2 ns, with room for
+       the issue decision should it move
+   * - ``ctl_stall``, ``ctl_gor`` in
+     - 25%
+     - the ``sync_hub`` register and one OR over 2.23 mm, about 2.2 ns
+   * - ``ctl_stall_req``, ``ctl_pending``, ``ctl_send_busy``,
+       ``ctl_msg_error`` out
+     - 40%
+     - 2.23 mm, an OR of four and register setup, about 2.5 ns
+   * - ``mem*`` requests out
+     - 50%
+     - arbitration, the BIST multiplexer, about 0.4 mm, the SRAM's derated
+       setup and the 1.0 ns margin, about 3.3 ns
+   * - ``mem*_rdata`` in
+     - 30%
+     - the capture register 100 um away, about 0.8 ns
+   * - ``rx*`` heads out
+     - 50%
+     - drain group selection and address registers, about 3.5 ns
+   * - ``rx*_pop`` in
+     - 50%
+     - the grant logic of ``mem_lane``, about 2 ns
+   * - lanes in and out
+     - 30% and 70%
+     - the 29.9 um channel; the outputs leave from registers, and the two
+       shares add to one period
+   * - ``part_id`` in
+     - 10%
+     - tie cells beside the pins; the value never changes
+   * - ``scan_*``, ``test_mode``
+     - 40%
+     - the rule for test pins at the top
+
 Clock and power
 ---------------
 
@@ -517,6 +741,40 @@ Sizes
 
 Each PE holds ``16 x RF_ENTRIES`` register-file flops, the 24-bit accumulator,
 the flag, the outbox (27), two lane registers (54), the receive buffer
-(5 x 21 and its pointers) and its share of the load path, about
-``16 x RF_ENTRIES + 230`` flops. Two scan chains of at most 2,000 flops cap a
-partition at 4,000, which caps ``RF_ENTRIES`` at about 14.
+(5 x 21 and its pointers) and its share of the load path. Two scan chains of
+at most 2,000 flops cap a partition at 4,000 flops, which caps ``RF_ENTRIES``
+at 14.
+
+``RF_ENTRIES`` was set at the first synthesis. The counts below come from
+Yosys with the flow's settings (the ABC script that maps for delay and no
+adder map, which the partition needs to meet 12.5 ns) on one RTL revision,
+clock gates included:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20
+
+   * - ``RF_ENTRIES``
+     - cells
+     - flops
+     - clock gates
+   * - 8
+     - 30,146
+     - 3,222
+     - 64
+   * - 12
+     - 33,714
+     - 3,734
+     - 96
+   * - 14
+     - 34,986
+     - 3,990
+     - 112
+
+The top's own logic synthesizes to 8,971 cells with 2,376 flops. Placement and
+repair add about 4% in the partition, so the placed total is about 136,000
+cells at 8 and 150,000 at 12, both far above the estimate of 81,000. The
+estimate assumed about 2,250 cells per PE, and the 8x8 multiplier and 24-bit
+accumulator alone take about 1,000 in this mapping. We therefore use 8, the
+value that brings the total nearest the estimate. Each partition then holds
+3,222 flops, two chains of about 1,611.
