@@ -49,7 +49,9 @@
       "+test=backpressure +seed=2",
       "+test=reset",
       "+test=bist",
-      "+test=bist +bist_fault=5"
+      "+test=bist +bist_fault=5 +bist_mask_fault=2",
+      "+test=isa",
+      "+test=traffic"
     ],
     "instance": "dut.u_cluster_0"
   },

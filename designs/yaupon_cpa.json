@@ -35,7 +35,9 @@
       "+test=backpressure +seed=2",
       "+test=reset",
       "+test=bist",
-      "+test=bist +bist_fault=5"
+      "+test=bist +bist_fault=5 +bist_mask_fault=2",
+      "+test=isa",
+      "+test=traffic"
     ]
   },
   "spec": "doc/spec.rst",

@@ -211,7 +211,7 @@ Instruction word
      - ``imm``
      - immediate
 
-Every PE has ``RF_ENTRIES`` 16-bit registers (12 in this build), a flag ``F``
+Every PE has ``RF_ENTRIES`` 16-bit registers (8 in this build), a flag ``F``
 and a 24-bit accumulator ``ACC``. A register index at or above ``RF_ENTRIES``
 reads as zero and is never written. Each PE runs the same instruction on its
 own registers. ``cond`` is judged in each PE, and a PE whose condition is false
@@ -350,7 +350,8 @@ the link until every message is written to line memory. It is high whenever
 any ``SEND`` has been taken and not yet placed in its outboxes, any outbox,
 bus register or receive buffer holds a message, or any message is partly
 written. ``status_pending`` shows this flag, ``cond`` of ``11`` tests it, and
-``SYNC`` waits for it to be low. It falls at most two cycles after the last
+``SYNC`` waits for it to be low. A ``SEND`` counts itself, so a ``SEND`` with
+``cond`` of ``11`` always sends. It falls at most two cycles after the last
 message is written.
 
 Configuration packets
@@ -516,7 +517,7 @@ Where requests meet
      - the one that travelled westward is written last and stays
    * - two messages for one PE and slot otherwise, with no ``SYNC`` between
        the ``SEND`` instructions that made them
-     - order free: either payload may stay, byte by byte as a whole message
+     - order free: either whole payload may stay
    * - a configuration packet against instructions in flight
      - instructions taken before the CRC word use the old values, those after
        it the new ones

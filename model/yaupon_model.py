@@ -1,7 +1,7 @@
 # Reference model of the Yaupon-CPA array at the level of its ports
 
 PE_COUNT = 32
-RF_ENTRIES = 12
+RF_ENTRIES = 8
 MEM_BYTES = 512
 LINE_SLOTS = 20
 LINE_COUNT = 25
@@ -377,9 +377,13 @@ class YauponModel:
     def pending_for(self, name, fields, idle, hint):
         if fields['cond'] != COND_PENDING:
             return None
+        if name == 'SEND':
+            # A SEND is judged after it is taken, and pending is high from
+            # the cycle after that, so it always sees its own record
+            return True
         if hint == 'low':
             return False
-        if hint == 'high' and idle == 0 and name != 'SEND':
+        if hint == 'high' and idle == 0:
             return True
         raise ModelError('cond 11 is predictable only right after a SEND or a SYNC')
 

@@ -6,7 +6,7 @@
 // arrives from the partition at X+4 on a second write port, and messages
 // enter the five-entry receive buffer from the bus node.
 module pe #(
-    parameter RF_ENTRIES = 12
+    parameter RF_ENTRIES = 8
 ) (
     input  wire        clk,
     input  wire        reset_n,

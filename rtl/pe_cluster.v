@@ -7,7 +7,7 @@
 // pending and outbox-busy flags leave as plain ORs of registers, because the
 // two-cycle stall loop through sync_hub has no room for another register.
 module pe_cluster #(
-    parameter RF_ENTRIES = 12
+    parameter RF_ENTRIES = 8
 ) (
     input  wire         clk,
     input  wire         rst_n,

@@ -28,29 +28,42 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
   reg        csb1_reg;
   reg [8:0]  addr1_reg;
 
-  // Stuck read bit for +bist_fault=K
+  // Faults for the BIST runs: a stuck read bit for +bist_fault=K and a
+  // byte-1 write enable stuck on for +bist_mask_fault=K, in SRAM K only.
   // We match u_mem_K followed by a non-digit, so that u_mem_1 never picks up a
   // u_mem_1x, and also accept the escaped names of a flattened netlist.
   reg [31:0] stuck_one;
+  reg [3:0]  stuck_enable;
   integer    fault_mem;
-  string     path;
-  string     key;
-  integer    index;
-  integer    after;
 
-  initial begin
-    stuck_one = 32'd0;
-    if ($value$plusargs("bist_fault=%d", fault_mem)) begin
+  function automatic reg is_memory(input integer memory);
+    string  path;
+    string  key;
+    integer index;
+    integer after;
+    begin
+      is_memory = 1'b0;
       path = $sformatf("%m");
-      key = $sformatf("u_mem_%0d", fault_mem);
+      key = $sformatf("u_mem_%0d", memory);
       for (index = 0; index + key.len() <= path.len(); index = index + 1) begin
         after = index + key.len();
         if (path.substr(index, after - 1) == key &&
             (after == path.len() || path[after] < 8'h30 || path[after] > 8'h39))
-          stuck_one = 32'd1;
+          is_memory = 1'b1;
       end
     end
+  endfunction
+
+  initial begin
+    stuck_one = 32'd0;
+    stuck_enable = 4'b0000;
+    if ($value$plusargs("bist_fault=%d", fault_mem) && is_memory(fault_mem))
+      stuck_one = 32'd1;
+    if ($value$plusargs("bist_mask_fault=%d", fault_mem) && is_memory(fault_mem))
+      stuck_enable = 4'b0010;
   end
+
+  wire [3:0] write_enable = wmask0_reg | stuck_enable;
 
   // Port 0
   always @(posedge clk0) begin
@@ -64,13 +77,13 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
 
   always @(negedge clk0) begin
     if (!csb0_reg && !web0_reg) begin
-      if (wmask0_reg[0])
+      if (write_enable[0])
         mem[addr0_reg][7:0] <= din0_reg[7:0];
-      if (wmask0_reg[1])
+      if (write_enable[1])
         mem[addr0_reg][15:8] <= din0_reg[15:8];
-      if (wmask0_reg[2])
+      if (write_enable[2])
         mem[addr0_reg][23:16] <= din0_reg[23:16];
-      if (wmask0_reg[3])
+      if (write_enable[3])
         mem[addr0_reg][31:24] <= din0_reg[31:24];
     end
     if (!csb0_reg && web0_reg)

@@ -10,7 +10,15 @@ module yaupon_cpa_tb;
   localparam [47:0] PROG_END = 48'hFFFF_FFFF_FFFF;
   localparam [31:0] WORD_UNSET = 32'hA5C3_0F96;
 
+  localparam [5:0] OP_ADD = 6'h01;
+  localparam [5:0] OP_SUB = 6'h02;
+  localparam [5:0] OP_AND = 6'h03;
+  localparam [5:0] OP_OR = 6'h04;
+  localparam [5:0] OP_SHL = 6'h06;
   localparam [5:0] OP_MOV = 6'h0C;
+  localparam [5:0] OP_PEID = 6'h13;
+  localparam [5:0] OP_LD = 6'h14;
+  localparam [5:0] OP_ST = 6'h15;
   localparam [5:0] OP_SEND = 6'h16;
   localparam [5:0] OP_LDLINE = 6'h20;
   localparam [5:0] OP_RDLINE = 6'h21;
@@ -76,6 +84,7 @@ module yaupon_cpa_tb;
   string  case_name;
   integer seed;
   integer fault_mem;
+  integer mask_fault_mem;
   integer max_errors;
   reg     verbose;
   integer error_count;
@@ -132,6 +141,9 @@ module yaupon_cpa_tb;
   reg     rst_prev2;
   reg     bist_prev;
   reg     bist_prev2;
+  reg     stall_prev;
+  reg     stall_prev2;
+  integer last_taken_entry;
   integer release_edge;
   integer op_taken_total;
   integer pix_taken_total;
@@ -186,6 +198,10 @@ module yaupon_cpa_tb;
 
   function automatic [47:0] wait_load_word(input [7:0] count);
     wait_load_word = {2'b01, 38'd0, count};
+  endfunction
+
+  function automatic [47:0] wait_read_word(input [7:0] count);
+    wait_read_word = {2'b10, 38'd0, count};
   endfunction
 
   // $finish takes effect only at the end of the time step in Verilator, so
@@ -441,6 +457,12 @@ module yaupon_cpa_tb;
         for (bit_index = 0; bit_index < 3; bit_index = bit_index + 1)
           if (error_prev[bit_index] === 1'b1 && status_error[bit_index] === 1'b0 && cycle - last_clrerr > 512)
             fail($sformatf("status_error[%0d] fell with no CLRERR", bit_index));
+
+        // A drop reaches status_error[1] through the partition's pulse
+        // register and the sticky bit, so it happened two cycles before the
+        // bit rose, and a held bus drops nothing.
+        if (rst_prev2 && error_prev[1] === 1'b0 && status_error[1] === 1'b1 && stall_prev2)
+          fail("status_error[1] rose two cycles after a cycle with status_stall high: a message was dropped from a held lane");
       end
 
       // result word held until taken
@@ -484,6 +506,7 @@ module yaupon_cpa_tb;
           fail("op word taken in BIST mode");
         op_taken_total = op_taken_total + 1;
         ops_since_reset = ops_since_reset + 1;
+        last_taken_entry = op_entry;
         if (verbose)
           $display("cycle %0d: op %h taken, entry %0d", cycle, op_data, op_entry);
         if (op_data[39:38] == 2'b00) begin
@@ -558,6 +581,8 @@ module yaupon_cpa_tb;
     rst_prev = rst_n === 1'b1;
     bist_prev2 = bist_prev;
     bist_prev = bist_en === 1'b1;
+    stall_prev2 = stall_prev;
+    stall_prev = status_stall === 1'b1;
     error_prev = status_error;
     if (rst_n === 1'b0)
       reset_seen = 1'b1;
@@ -800,12 +825,18 @@ module yaupon_cpa_tb;
     end
   endtask
 
+  // The stuck read bit shows in every March C- read, the stuck byte-1
+  // enable only in the byte-mask element.
   task automatic run_bist;
     reg [7:0] expected_fail;
     reg       with_fault;
     begin
-      with_fault = fault_mem >= 0 && fault_mem < 8;
-      expected_fail = with_fault ? 8'd1 << fault_mem : 8'd0;
+      expected_fail = 8'd0;
+      if (fault_mem >= 0 && fault_mem < 8)
+        expected_fail = expected_fail | 8'd1 << fault_mem;
+      if (mask_fault_mem >= 0 && mask_fault_mem < 8)
+        expected_fail = expected_fail | 8'd1 << mask_fault_mem;
+      with_fault = expected_fail != 8'd0;
       watchdog_limit = 3 * BIST_CYCLES + 6000;
       reset_dut(4);
       ticks(4);
@@ -864,6 +895,98 @@ module yaupon_cpa_tb;
     end
   endtask
 
+  // Reset with stores in flight
+  // Line 12 is filled with one byte, then a stream of STs overwrites it slot
+  // by slot with another, LDs between them. The reset falls right after the
+  // edge that takes one of these STs, so that ST reaches X no earlier than
+  // the second edge of the reset and must never write. Earlier STs may or
+  // may not have written, and their slots are masked.
+  task automatic reset_memory_phase;
+    integer index;
+    integer cut;
+    integer start;
+    reg [7:0] old_byte;
+    reg [7:0] new_byte;
+    begin
+      clear_prog;
+      rng_seq = xorshift(rng_seq);
+      old_byte = rng_seq[23:16];
+      new_byte = ~old_byte;
+      prog[0] = op_entry_word(6'd0, OP_MOV, 4'd1, 4'd0, 4'd0, 2'b01, {8'd0, old_byte});
+      for (index = 0; index < 20; index = index + 1)
+        prog[1 + index] = op_entry_word(6'd0, OP_ST, 4'd0, 4'd1, 4'd0, 2'b01, 16'(240 + index));
+      prog[21] = op_entry_word(6'd40, OP_MOV, 4'd2, 4'd0, 4'd0, 2'b01, {8'd0, new_byte});
+      for (index = 0; index < 20; index = index + 1) begin
+        prog[22 + 2 * index] = op_entry_word(6'd0, OP_ST, 4'd0, 4'd2, 4'd0, 2'b01, 16'(240 + index));
+        prog[23 + 2 * index] = op_entry_word(6'd0, OP_LD, 4'(3 + index % 4), 4'd0, 4'd0, 2'b01,
+                                             16'(240 + (index + 7) % 20));
+      end
+      cut = 22 + 2 * (3 + rng_seq[3:0]);
+      reset_dut(2);
+      start = cycle;
+      while (last_taken_entry != cut && cycle - start < 2000)
+        tick;
+      if (last_taken_entry != cut)
+        fail($sformatf("store stream did not reach entry %0d: last entry taken %0d", cut, last_taken_entry));
+      else
+        $display("store stream cut after entry %0d at cycle %0d", cut, cycle);
+
+      // line 12 read back after the reset
+      clear_prog;
+      prog[0] = op_entry_word(6'd0, OP_RDLINE, 4'd0, 4'd0, 4'd0, 2'b01, 16'd12);
+      prog[1] = wait_read_word(8'd1);
+      for (index = 0; index < LINE_WORDS; index = index + 1) begin
+        res_mem[index] = {4{old_byte}};
+        mask_mem[index] = (22 + 2 * (index / 8) < cut) ? 32'hFFFF_FFFF : 32'd0;
+      end
+      pix_total = 0;
+      res_total = LINE_WORDS;
+      meta[2] = {8'd0, 8'd1, 8'd0, 8'd0};
+      meta[3] = 2000;
+      compare_on = 1'b1;
+      reset_dut(2);
+      finish_program;
+      compare_on = 1'b0;
+      pix_total = 1 << 30;
+    end
+  endtask
+
+  // Reset while the bus stalls
+  // Window bursts into PEs first + 8j stall the bus a few cycles after the
+  // SEND, with LDs and STs issued right behind it. The caller resets in the
+  // cycle after status_stall is first seen, while the hotspots still hold
+  // two or more entries and the loads are in flight.
+  task automatic reset_stall_phase(input integer first);
+    integer index;
+    integer start;
+    begin
+      clear_prog;
+      prog[0] = op_entry_word(6'd0, OP_PEID, 4'd1, 4'd0, 4'd0, 2'b01, 16'd0);
+      prog[1] = op_entry_word(6'd0, OP_ADD, 4'd2, 4'd1, 4'd0, 2'b01, 16'(3 - first));
+      prog[2] = op_entry_word(6'd0, OP_AND, 4'd2, 4'd2, 4'd0, 2'b01, 16'd7);
+      prog[3] = op_entry_word(6'd0, OP_SUB, 4'd3, 4'd1, 4'd2, 2'b00, 16'd0);
+      prog[4] = op_entry_word(6'd0, OP_ADD, 4'd3, 4'd3, 4'd0, 2'b01, 16'd3);
+      prog[5] = op_entry_word(6'd0, OP_AND, 4'd3, 4'd3, 4'd0, 2'b01, 16'd31);
+      prog[6] = op_entry_word(6'd0, OP_SHL, 4'd5, 4'd2, 4'd0, 2'b01, 16'd5);
+      prog[7] = op_entry_word(6'd0, OP_OR, 4'd3, 4'd3, 4'd5, 2'b00, 16'd0);
+      prog[8] = op_entry_word(6'd0, OP_SEND, 4'd0, 4'd1, 4'd3, 2'b00, 16'd0);
+      for (index = 0; index < 8; index = index + 1) begin
+        prog[9 + 2 * index] = op_entry_word(6'd0, OP_ST, 4'd0, 4'd1, 4'd0, 2'b01, 16'(260 + index));
+        prog[10 + 2 * index] = op_entry_word(6'd0, OP_LD, 4'(4 + index % 4), 4'd0, 4'd0, 2'b01,
+                                             16'(260 + index));
+      end
+      reset_dut(2);
+      start = cycle;
+      while (status_stall !== 1'b1 && cycle - start < 500)
+        tick;
+      if (status_stall !== 1'b1)
+        fail($sformatf("bursts into PEs %0d + 8j did not stall the bus", first));
+      else
+        $display("bursts into PEs %0d + 8j stall the bus at cycle %0d, %0d ops taken",
+                 first, cycle, ops_since_reset);
+    end
+  endtask
+
   task automatic run_reset;
     integer index;
     begin
@@ -916,7 +1039,12 @@ module yaupon_cpa_tb;
       wait_progress("configuration packet", 3, 0, 0, 1'b0);
       ticks(rng_seq[17:16]);
 
+      reset_memory_phase;
+      for (index = 0; index < 8; index = index + 1)
+        reset_stall_phase(index);
+
       // the case program
+      load_case("reset");
       use_case_program;
       reset_dut(2);
       finish_program;
@@ -977,6 +1105,9 @@ module yaupon_cpa_tb;
     rst_prev2 = 1'b0;
     bist_prev = 1'b0;
     bist_prev2 = 1'b0;
+    stall_prev = 1'b0;
+    stall_prev2 = 1'b0;
+    last_taken_entry = -1;
     release_edge = -1;
     op_taken_total = 0;
     pix_taken_total = 0;
@@ -1015,6 +1146,8 @@ module yaupon_cpa_tb;
       seed = 1;
     if (!$value$plusargs("bist_fault=%d", fault_mem))
       fault_mem = -1;
+    if (!$value$plusargs("bist_mask_fault=%d", mask_fault_mem))
+      mask_fault_mem = -1;
     if (!$value$plusargs("max_errors=%d", max_errors))
       max_errors = 1;
     verbose = $test$plusargs("verbose");
@@ -1030,7 +1163,8 @@ module yaupon_cpa_tb;
     end else if (test_name == "backpressure") begin
       random_pacing = 1'b1;
       run_case("workload");
-    end else if (test_name == "loaduse" || test_name == "messages" || test_name == "config") begin
+    end else if (test_name == "loaduse" || test_name == "messages" || test_name == "config" ||
+                 test_name == "isa" || test_name == "traffic") begin
       run_case(test_name);
     end else if (test_name == "case") begin
       if (!$value$plusargs("case=%s", case_name))

@@ -47,7 +47,12 @@ class Case:
     def word(self, op_data, idle=0):
         self.entry(ym.op_entry(op_data, idle), ym.describe(op_data))
 
-    def op(self, name, rd=0, ra=0, rb=0, imm=None, coef=None, cond=None, idle=0, bsel=None, opcode=None):
+    def op(self, name, rd=0, ra=0, rb=0, imm=None, coef=None, cond=None, idle=0, bsel=None, opcode=None,
+           above=False):
+        # An index at or above RF_ENTRIES reads as zero and drops its writes,
+        # so only an op marked above may name one.
+        if not above and max(rd, ra, rb) >= ym.RF_ENTRIES:
+            raise ValueError('%s names r%d, above RF_ENTRIES' % (name, max(rd, ra, rb)))
         if bsel is None:
             bsel = ym.BSEL_COEF if coef is not None else ym.BSEL_IMM if imm is not None else ym.BSEL_REG
         value = coef if coef is not None else imm if imm is not None else 0
@@ -82,10 +87,27 @@ class Case:
     def rdline(self, line, idle=0):
         self.op('RDLINE', imm=line, idle=idle)
 
+    def ldline_bytes(self, line, byte_of):
+        # byte_of(pe, slot) gives the pixel that lands at address(line, slot) of that PE
+        words = []
+        for index in range(ym.LINE_WORDS):
+            word = 0
+            for byte in range(4):
+                column = 4 * index + byte
+                word |= (byte_of(column % ym.PE_COUNT, column // ym.PE_COUNT) & 0xFF) << (8 * byte)
+            words.append(word)
+        self.model.feed_pixels(words)
+        self.op('LDLINE', imm=line)
+
     def fill(self, line, register, step):
         for slot in range(ym.LINE_SLOTS):
             self.op('ST', ra=register, imm=address(line, slot))
             self.op('ADD', rd=register, ra=register, imm=step)
+
+    def clear_lines(self, lines, register):
+        for line in lines:
+            for slot in range(ym.LINE_SLOTS):
+                self.op('ST', ra=register, imm=address(line, slot))
 
     # Configuration packets
 
@@ -131,42 +153,48 @@ class Case:
 def shift_pair(case, first_line, east):
     # Send each PE's pixels of two lines one column east (PE 31 to PE 0 at
     # slot + 1) or west (PE 0 to PE 31 at slot - 1), packed low and high.
+    # Four slots at a time fill the register file, the payloads in r0 to r3
+    # and the targets in r4 to r7, so each batch takes its targets afresh
+    # from PEID.
     case.note('shift lines %d and %d one column %s' % (first_line, first_line + 1, 'east' if east else 'west'))
-    case.op('PEID', rd=10)
-    case.op('CMPEQ', ra=10, imm=31 if east else 0)
-    case.op('ADD' if east else 'SUB', rd=10, ra=10, imm=1)
+    case.op('PEID', rd=4)
+    case.op('CMPEQ', ra=4, imm=31 if east else 0)
+    step = 1 if east else -1
     edge_slot = ym.LINE_SLOTS - 1 if east else 0
 
-    for base in range(0, ym.LINE_SLOTS, 5):
-        slots = range(base, base + 5)
+    for base in range(0, ym.LINE_SLOTS, 4):
+        slots = range(base, base + 4)
         for index, slot in enumerate(slots):
-            case.op('LD', rd=5 + index, imm=address(first_line + 1, slot))
+            case.op('LD', rd=4 + index, imm=address(first_line + 1, slot))
         for index, slot in enumerate(slots):
             case.op('LD', rd=index, imm=address(first_line, slot))
-        for index in range(5):
-            case.op('SHL', rd=5 + index, ra=5 + index, imm=8)
-        for index in range(5):
-            case.op('OR', rd=index, ra=index, rb=5 + index)
-        for index, slot in enumerate(slots):
-            case.op('ADD', rd=5 + index, ra=10, imm=32 * slot)
+        for index in range(4):
+            case.op('SHL', rd=4 + index, ra=4 + index, imm=8)
+        for index in range(4):
+            case.op('OR', rd=index, ra=index, rb=4 + index)
+        case.op('PEID', rd=4)
+        case.op('ADD', rd=4, ra=4, imm=(32 * base + step) & 0xFFFF)
+        for index in range(1, 4):
+            case.op('ADD', rd=4 + index, ra=4, imm=32 * index)
 
-        # run of five SENDs for the send_cycles figure
+        # run of four SENDs for the send_cycles figure
         for index, slot in enumerate(slots):
-            case.op('SEND', ra=index, rb=5 + index, cond='!F' if slot == edge_slot else None)
+            case.op('SEND', ra=index, rb=4 + index, cond='!F' if slot == edge_slot else None)
 
 
 def filter_line(case, line, left, right, out, shift):
     # out = clamp((COEF0 * left + COEF1 * centre + COEF2 * right) >>> shift, 0, 255)
+    # Two slots at a time, the taps in r0 to r5 and the results in r6 and r7
     case.note('3-tap filter of line %d into line %d' % (line, out))
     waiting = None
-    for base in range(0, ym.LINE_SLOTS, 3):
-        slots = list(range(base, min(base + 3, ym.LINE_SLOTS)))
+    for base in range(0, ym.LINE_SLOTS, 2):
+        slots = [base, base + 1]
         for index, slot in enumerate(slots):
             case.op('LD', rd=3 * index, imm=address(left, slot))
             case.op('LD', rd=3 * index + 1, imm=address(line, slot))
             case.op('LD', rd=3 * index + 2, imm=address(right, slot))
         for index, slot in enumerate(slots):
-            result = 9 if slot % 2 == 0 else 10
+            result = 6 if slot % 2 == 0 else 7
             case.op('MUL', ra=3 * index, coef=0)
             case.op('MAC', ra=3 * index + 1, coef=1)
             case.op('MAC', ra=3 * index + 2, coef=2)
@@ -196,10 +224,10 @@ def build_workload():
     case.wait_load()
 
     case.note('zero padding at the edge column of each receive pair')
-    case.op('MOV', rd=11, imm=0)
+    case.op('MOV', rd=0, imm=0)
     for rx_line, slot in ((10, 0), (12, 19), (14, 0), (16, 19)):
-        case.op('ST', ra=11, imm=address(rx_line, slot))
-        case.op('ST', ra=11, imm=address(rx_line + 1, slot))
+        case.op('ST', ra=0, imm=address(rx_line, slot))
+        case.op('ST', ra=0, imm=address(rx_line + 1, slot))
 
     case.note('neighbour exchange, each receive pair committed once pending is low')
     shift_pair(case, 0, east=True)
@@ -233,8 +261,10 @@ def build_loaduse():
     case.ldline(1)
     case.wait_load()
 
+    # r1, r3 and r4 take the loads, r2 the results, r5 and r7 stay constant
+    # and r0 and r6 are the fillers
     case.note('register setup')
-    for register in range(12):
+    for register in range(ym.RF_ENTRIES):
         case.op('PEID', rd=register)
         case.op('XOR', rd=register, ra=register, imm=0x35 * (register + 1))
 
@@ -247,9 +277,9 @@ def build_loaduse():
     def fillers(count):
         for index in range(count):
             if index % 2:
-                case.op('ADD', rd=11, ra=11, imm=3)
+                case.op('ADD', rd=0, ra=0, imm=3)
             else:
-                case.op('XOR', rd=10, ra=10, imm=0x5A)
+                case.op('XOR', rd=6, ra=6, imm=0x5A)
 
     def source():
         return address(case.rng.randrange(2), case.rng.randrange(ym.LINE_SLOTS))
@@ -259,7 +289,7 @@ def build_loaduse():
 
         def hotspot_send():
             if stalled:
-                case.op('SEND', ra=9, imm=hotspot)
+                case.op('SEND', ra=7, imm=hotspot)
 
         case.note('LD then a reader of its rd at distance 1 to 6, ' + mode)
         for distance in range(1, 7):
@@ -271,7 +301,7 @@ def build_loaduse():
                 case.op('ADD', rd=2, ra=1, imm=11 * distance)
                 store(2)
             elif kind == 2:
-                case.op('SUB', rd=2, ra=8, rb=1)
+                case.op('SUB', rd=2, ra=5, rb=1)
                 store(2)
             elif kind == 3:
                 store(1)
@@ -307,12 +337,12 @@ def build_loaduse():
                 hotspot_send()
                 case.op('MUL', ra=7, coef=0)
                 if with_mac:
-                    case.op('MAC', ra=8, coef=1)
+                    case.op('MAC', ra=5, coef=1)
                 fillers(distance - 1)
-                case.op('RDACC', rd=6, imm=1)
-                store(6)
-                case.op('SHR', rd=6, ra=6, imm=8)
-                store(6)
+                case.op('RDACC', rd=2, imm=1)
+                store(2)
+                case.op('SHR', rd=2, ra=2, imm=8)
+                store(2)
 
     case.note('read back the stored results')
     case.op('SYNC')
@@ -325,19 +355,19 @@ def build_loaduse():
 def build_messages():
     case = Case('messages', 3303)
 
-    case.note('register setup, r11 = PE index')
-    case.op('PEID', rd=11)
-    case.op('MOV', rd=8, imm=0)
-    case.op('MOV', rd=9, imm=0)
-    case.op('ADD', rd=0, ra=11, imm=0x61)
+    case.note('register setup, r1 = PE index, r2 and r0 for the two pending probes')
+    case.op('PEID', rd=1)
+    case.op('MOV', rd=2, imm=0)
+    case.op('ADD', rd=0, ra=1, imm=0x61)
 
     case.note('known contents in lines 2 to 11')
     for line in range(2, 12):
         case.fill(line, 0, 29)
+    case.op('MOV', rd=0, imm=0)
 
     def payload(register, base):
-        case.op('SHL', rd=register, ra=11, imm=8)
-        case.op('OR', rd=register, ra=register, rb=11)
+        case.op('SHL', rd=register, ra=1, imm=8)
+        case.op('OR', rd=register, ra=register, rb=1)
         case.op('ADD', rd=register, ra=register, imm=base)
 
     # Flood of PE 15 from both lanes and itself in one SEND. No two written
@@ -345,9 +375,9 @@ def build_messages():
     # slot of 20 or more, which keeps the lanes busy but is dropped.
     case.note('flood A: hops 1 to 8 written, 9 to 15 dropped')
     case.packet([(0, 2), (3, 3)])
-    case.op('ABSD', rd=3, ra=11, imm=15)
+    case.op('ABSD', rd=3, ra=1, imm=15)
     case.op('SUB', rd=4, ra=3, imm=1)
-    case.op('CMPLT', ra=11, imm=16)
+    case.op('CMPLT', ra=1, imm=16)
     case.op('ADD', rd=4, ra=3, imm=7, cond='!F')
     case.op('CMPLT', ra=3, imm=9)
     case.op('ADD', rd=4, ra=3, imm=11, cond='!F')
@@ -363,9 +393,9 @@ def build_messages():
 
     case.note('flood B: hops 9 to 16 written, 1 to 8 dropped')
     case.packet([(0, 4)])
-    case.op('ABSD', rd=3, ra=11, imm=15)
+    case.op('ABSD', rd=3, ra=1, imm=15)
     case.op('SUB', rd=4, ra=3, imm=9)
-    case.op('CMPLT', ra=11, imm=16)
+    case.op('CMPLT', ra=1, imm=16)
     case.op('SUB', rd=4, ra=3, imm=2, cond='!F')
     case.op('CMPLT', ra=3, imm=9)
     case.op('ADD', rd=4, ra=3, imm=23, cond='F')
@@ -383,36 +413,36 @@ def build_messages():
     case.note('same cycle, same slot: PE 4 and PE 6 to PE 5 slot 3, westbound stays')
     case.packet([(0, 6)])
     payload(6, 0x1357)
-    case.op('ABSD', rd=3, ra=11, imm=5)
+    case.op('ABSD', rd=3, ra=1, imm=5)
     case.op('CMPEQ', ra=3, imm=1)
     case.op('SEND', ra=6, imm=message_target(5, 3), cond='F')
 
     case.note('mirror exchange at slot 10, then cond 11 sees pending high')
     case.op('MOV', rd=7, imm=message_target(31, 10))
-    case.op('SUB', rd=7, ra=7, rb=11)
+    case.op('SUB', rd=7, ra=7, rb=1)
     case.op('SEND', ra=6, rb=7)
-    case.op('MOV', rd=8, imm=1, cond='pending')
+    case.op('MOV', rd=2, imm=1, cond='pending')
 
     case.note('order free: PE 20 and PE 28 to PE 25 slot 2 from two SENDs')
-    case.op('CMPEQ', ra=11, imm=20)
+    case.op('CMPEQ', ra=1, imm=20)
     case.op('SEND', ra=6, imm=message_target(25, 2), cond='F')
-    case.op('CMPEQ', ra=11, imm=28)
+    case.op('CMPEQ', ra=1, imm=28)
     case.op('SEND', ra=5, imm=message_target(25, 2), cond='F')
 
     case.note('order free: PE 0 and PE 27 to PE 25 slot 4 in one SEND, arriving apart')
-    case.op('CMPEQ', ra=11, imm=0)
+    case.op('CMPEQ', ra=1, imm=0)
     case.op('MOV', rd=4, imm=0)
     case.op('MOV', rd=4, imm=1, cond='F')
-    case.op('CMPEQ', ra=11, imm=27)
+    case.op('CMPEQ', ra=1, imm=27)
     case.op('MOV', rd=4, imm=1, cond='F')
     case.op('CMPEQ', ra=4, imm=1)
     case.op('SEND', ra=6, imm=message_target(25, 4), cond='F')
 
     case.note('after SYNC cond 11 sees pending low')
     case.op('SYNC')
-    case.op('MOV', rd=9, imm=1, cond='pending')
-    case.op('ST', ra=8, imm=address(6, 18))
-    case.op('ST', ra=9, imm=address(6, 19))
+    case.op('MOV', rd=0, imm=1, cond='pending')
+    case.op('ST', ra=2, imm=address(6, 18))
+    case.op('ST', ra=0, imm=address(6, 19))
 
     # The packet below arrives while the shift is in flight. Its CRC word
     # waits for pending low, so every message lands in lines 8 and 9, and
@@ -420,17 +450,17 @@ def build_messages():
     case.note('receive pair and COEF2 changed during a communication phase')
     case.packet([(0, 8)])
     case.op('MOV', rd=7, imm=message_target(31, 11))
-    case.op('SUB', rd=7, ra=7, rb=11)
+    case.op('SUB', rd=7, ra=7, rb=1)
     case.op('SEND', ra=5, rb=7)
-    case.op('ADD', rd=7, ra=11, imm=1)
+    case.op('ADD', rd=7, ra=1, imm=1)
     case.op('AND', rd=7, ra=7, imm=31)
     case.op('OR', rd=7, ra=7, imm=12 << 5)
     case.op('SEND', ra=6, rb=7)
-    case.op('MUL', ra=11, coef=2)
+    case.op('MUL', ra=1, coef=2)
     case.packet([(0, 10), (3, 0xFFFB)])
-    case.op('MAC', ra=11, coef=2)
+    case.op('MAC', ra=1, coef=2)
     case.op('MOV', rd=7, imm=message_target(31, 13))
-    case.op('SUB', rd=7, ra=7, rb=11)
+    case.op('SUB', rd=7, ra=7, rb=1)
     case.op('SEND', ra=6, rb=7)
     case.op('SYNC')
     case.op('RDACC', rd=3, imm=0)
@@ -439,7 +469,7 @@ def build_messages():
     case.op('ST', ra=3, imm=address(6, 17))
 
     case.note('a dropped message sets status_error[1] again after CLRERR')
-    case.op('CMPEQ', ra=11, imm=9)
+    case.op('CMPEQ', ra=1, imm=9)
     case.op('SEND', ra=6, imm=message_target(1, 25), cond='F')
     case.op('SYNC')
 
@@ -478,11 +508,12 @@ def snapshot(case, line, tag):
 def build_config():
     case = Case('config', 4404)
 
+    # r7 keeps the PE index and r6 is scratch, apart from the snapshots in r0 to r3
     case.note('known contents in the receive pair 20 and 21 and in line 24')
-    case.op('PEID', rd=11)
-    case.op('ADD', rd=10, ra=11, imm=0x3C)
+    case.op('PEID', rd=7)
+    case.op('ADD', rd=6, ra=7, imm=0x3C)
     for line in (20, 21, 24):
-        case.fill(line, 10, 41)
+        case.fill(line, 6, 41)
 
     snapshot(case, 0, 0xA0)
 
@@ -548,24 +579,23 @@ def build_config():
     case.op('ADD', rd=5, ra=3, imm=0x20)
     case.op('NOP')
     case.op('RDACC', rd=6, imm=0)
-    results = [6, 4, 5]
-    case.op('SHR', rd=7, ra=6, imm=8)
-    case.op('SHR', rd=8, ra=4, imm=8)
-    case.op('SHR', rd=9, ra=5, imm=8)
-    results += [7, 8, 9]
+    case.op('SHR', rd=0, ra=6, imm=8)
+    case.op('SHR', rd=1, ra=4, imm=8)
+    case.op('SHR', rd=2, ra=5, imm=8)
+    results = (6, 4, 5, 0, 1, 2)
+    for slot, register in enumerate(results):
+        case.op('ST', ra=register, imm=address(5, slot))
 
     case.note('LD and ST with the address from a coefficient')
     case.packet([(8, address(5, 12)), (7, address(5, 13))])
-    case.op('ST', ra=11, coef=6)
-    case.op('ADD', rd=10, ra=11, imm=0x80)
-    case.op('ST', ra=10, coef=7)
+    case.op('ST', ra=7, coef=6)
+    case.op('ADD', rd=6, ra=7, imm=0x80)
+    case.op('ST', ra=6, coef=7)
     case.op('LD', rd=0, coef=7)
     case.op('LD', rd=1, coef=6)
-    for slot, register in enumerate(results):
-        case.op('ST', ra=register, imm=address(5, slot))
     for slot in range(len(results), 12):
-        case.op('ADD', rd=10, ra=10, imm=slot)
-        case.op('ST', ra=10, imm=address(5, slot))
+        case.op('ADD', rd=6, ra=6, imm=slot)
+        case.op('ST', ra=6, imm=address(5, slot))
     case.op('ST', ra=0, imm=address(5, 14))
     case.op('ST', ra=1, imm=address(5, 15))
     case.op('XOR', rd=1, ra=1, rb=0)
@@ -589,26 +619,26 @@ def build_config():
     case.op('MOV', rd=5, imm=0x55)
     case.op('NOP', opcode=0x17)
     case.op('NOP', opcode=0x24)
-    case.op('ADD', rd=3, ra=11, imm=1, bsel=ym.BSEL_ILLEGAL)
-    case.op('LD', rd=4, rb=11, bsel=ym.BSEL_REG)
-    case.op('ST', ra=11, rb=5, bsel=ym.BSEL_REG)
+    case.op('ADD', rd=3, ra=7, imm=1, bsel=ym.BSEL_ILLEGAL)
+    case.op('LD', rd=4, rb=7, bsel=ym.BSEL_REG)
+    case.op('ST', ra=7, rb=5, bsel=ym.BSEL_REG)
     case.op('LDLINE', imm=25)
     case.op('RDLINE', imm=31)
     case.op('MOV', rd=5, imm=0x66, opcode=0x2C)
     for slot, register in enumerate((3, 4, 5)):
         case.op('ST', ra=register, imm=address(7, slot))
     for slot in range(3, ym.LINE_SLOTS):
-        case.op('ST', ra=11, imm=address(7, slot))
+        case.op('ST', ra=7, imm=address(7, slot))
 
     # A wrongly accepted RX_LINE of 24 would put the high bytes of slot 15
     # into line 0 slot 3, and 31 would hit lines 6 and 7 at slot 3.
     case.note('messages at slot 15 still go to lines 20 and 21')
-    case.op('SHL', rd=6, ra=11, imm=8)
-    case.op('OR', rd=6, ra=6, imm=0x9000)
-    case.op('ADD', rd=6, ra=6, rb=11)
-    case.op('ADD', rd=6, ra=6, imm=0x40)
-    case.op('ADD', rd=7, ra=11, imm=15 << 5)
-    case.op('SEND', ra=6, rb=7)
+    case.op('SHL', rd=0, ra=7, imm=8)
+    case.op('OR', rd=0, ra=0, imm=0x9000)
+    case.op('ADD', rd=0, ra=0, rb=7)
+    case.op('ADD', rd=0, ra=0, imm=0x40)
+    case.op('ADD', rd=1, ra=7, imm=15 << 5)
+    case.op('SEND', ra=0, rb=1)
     case.op('SYNC')
 
     case.note('read back')
@@ -622,7 +652,7 @@ def build_portsched():
     case = Case('portsched', 5505)
 
     case.note('known contents in lines 5 to 9, 20 to 23 and addresses 500 to 511')
-    for register in range(12):
+    for register in range(ym.RF_ENTRIES):
         case.op('PEID', rd=register)
         case.op('ADD', rd=register, ra=register, imm=0x11 * register + 1)
     for line in (5, 6, 7, 8, 9, 20, 21, 22, 23):
@@ -670,10 +700,12 @@ def build_portsched():
 def build_reset():
     case = Case('reset', 6606)
 
+    # The shift needs every register, so the probe waits at a spare address
     case.note('configuration straight after reset: COEF3 reads 0')
-    case.op('MOV', rd=11, coef=3)
-    case.op('PEID', rd=10)
-    case.op('OR', rd=11, ra=11, rb=10)
+    case.op('MOV', rd=7, coef=3)
+    case.op('PEID', rd=6)
+    case.op('OR', rd=7, ra=7, rb=6)
+    case.op('ST', ra=7, imm=500)
 
     case.note('two lines, coefficients 3 and -2, receive pair 4 and 5')
     case.ldline(0)
@@ -682,20 +714,21 @@ def build_reset():
     case.wait_load()
 
     case.note('known contents in the receive pair edge column')
-    case.op('MOV', rd=9, imm=0x5A)
-    case.op('ST', ra=9, imm=address(4, 0))
-    case.op('ST', ra=9, imm=address(5, 0))
+    case.op('MOV', rd=0, imm=0x5A)
+    case.op('ST', ra=0, imm=address(4, 0))
+    case.op('ST', ra=0, imm=address(5, 0))
 
     shift_pair(case, 0, east=True)
     case.op('SYNC')
+    case.op('LD', rd=3, imm=500)
 
     case.note('two-tap difference of each pixel and its west neighbour')
     for line, left, out in ((0, 4, 6), (1, 5, 7)):
         for slot in range(ym.LINE_SLOTS):
             case.op('LD', rd=0, imm=address(line, slot))
             case.op('LD', rd=1, imm=address(left, slot))
-            case.op('XOR', rd=11, ra=11, imm=slot)
-            case.op('ST', ra=11, imm=address(8, slot))
+            case.op('XOR', rd=3, ra=3, imm=slot)
+            case.op('ST', ra=3, imm=address(8, slot))
             case.op('NOP')
             case.op('MUL', ra=0, coef=0)
             case.op('MAC', ra=1, coef=1)
@@ -710,7 +743,729 @@ def build_reset():
     return case
 
 
-BUILDERS = (build_workload, build_loaduse, build_messages, build_config, build_portsched, build_reset)
+# Instruction set
+
+EDGE_VALUES = (0x0000, 0x0001, 0x7FFF, 0x8000, 0xFFFF, 0x8001, 0x7FFE, 0x00FF,
+               0xFF80, 0x0080, 0x7F7F, 0xFFFE, 0x0100)
+ISA_COEFS = (0x8000, 0x7FFF, 0xFFFF, 0x0001, 0x000F, 0x0010, address(2, 7), 0x00A6)
+ISA_RX_LINE = 22
+ALU_OPS = ('ADD', 'SUB', 'AND', 'OR', 'XOR', 'SHL', 'SHR', 'SRA', 'MIN', 'MAX', 'ABSD', 'MOV')
+COMPARE_OPS = ('CMPEQ', 'CMPLT', 'CMPLTU')
+
+
+class ResultArea:
+    """Result bytes fill the given lines in slot order, each line read back once it is full."""
+
+    def __init__(self, case, lines):
+        self.case = case
+        self.lines = list(lines)
+        self.count = 0
+
+    def claim(self):
+        line = self.lines[(self.count // ym.LINE_SLOTS) % len(self.lines)]
+        slot = self.count % ym.LINE_SLOTS
+        if slot == 0 and line in self.case.model.reading:
+            self.case.wait_read()
+        self.count += 1
+        return line, slot
+
+    def release(self, line, slot):
+        if slot == ym.LINE_SLOTS - 1:
+            self.case.rdline(line)
+
+    def store(self, register, rd=0, cond=None):
+        line, slot = self.claim()
+        self.case.op('ST', rd=rd, ra=register, imm=address(line, slot), cond=cond)
+        self.release(line, slot)
+
+    def store_word(self, register, scratch):
+        self.store(register)
+        self.case.op('SHR', rd=scratch, ra=register, imm=8)
+        self.store(scratch)
+
+    def store_over(self, register, background, cond, before_store=None):
+        # A predicated ST over a known byte, so a PE whose condition fails still shows
+        line, slot = self.claim()
+        self.case.op('ST', ra=background, imm=address(line, slot))
+        if before_store:
+            before_store()
+        self.case.op('ST', ra=register, imm=address(line, slot), cond=cond)
+        self.release(line, slot)
+
+    def finish(self, register):
+        while self.count % ym.LINE_SLOTS:
+            self.store(register)
+        self.case.wait_read()
+
+
+def isa_register_values(rng):
+    count = ym.RF_ENTRIES - 1
+    values = []
+    for pe in range(ym.PE_COUNT):
+        if pe < 16:
+            values.append([EDGE_VALUES[(pe + 3 * index) % len(EDGE_VALUES)] for index in range(count)])
+        else:
+            values.append(rng.sample(range(1, 1 << 16), count))
+    return values
+
+
+def isa_load_registers(case):
+    # r0 to r6 from lines 0 (low byte) and 1 (high byte), r7 from line 1 and r0
+    last = ym.RF_ENTRIES - 1
+    case.note('registers from the pixel lines')
+    for index in range(last):
+        case.op('LD', rd=last, imm=address(0, index))
+        case.op('LD', rd=index, imm=address(1, index))
+        case.op('SHL', rd=index, ra=index, imm=8)
+        case.op('OR', rd=index, ra=index, rb=last)
+    case.op('LD', rd=last, imm=address(1, last))
+    case.op('SHL', rd=last, ra=last, imm=8)
+    case.op('XOR', rd=last, ra=last, rb=0)
+
+
+def isa_dump(case, area):
+    # Low bytes, then high bytes, which leaves each register holding its high byte
+    case.note('all registers to the result lines')
+    for register in range(ym.RF_ENTRIES):
+        area.store(register)
+    for register in range(ym.RF_ENTRIES):
+        case.op('SHR', rd=register, ra=register, imm=8)
+        area.store(register)
+
+
+def isa_flag_pattern(case, bit, scratch=ym.RF_ENTRIES - 1):
+    case.op('PEID', rd=scratch)
+    case.op('AND', rd=scratch, ra=scratch, imm=1 << bit)
+    case.op('CMPEQ', ra=scratch, imm=1 << bit)
+
+
+def isa_observe_flag(case, area, register=6):
+    # The MOV between the compare and the predicated ADDs must leave F alone
+    case.op('MOV', rd=register, imm=0x30)
+    case.op('ADD', rd=register, ra=register, imm=1, cond='F')
+    case.op('ADD', rd=register, ra=register, imm=2, cond='!F')
+    area.store(register)
+
+
+def isa_pending_send(case):
+    # Every PE sends to PE 31 at slot 31. Nothing is written, and pending
+    # stays high for the whole trip from PE 0.
+    case.op('SEND', ra=0, imm=message_target(31, 31))
+
+
+# Writes into the indices above the register file, one for each result path
+ABOVE_WRITES = (('MOV', {'imm': 0x5555}), ('ADD', {'ra': 0, 'imm': 1}), ('PEID', {}),
+                ('LD', {'imm': address(2, 0)}), ('SUB', {'ra': 1, 'rb': 2}), ('RDACC', {'imm': 0}),
+                ('XOR', {'ra': 4, 'rb': 5}), ('MOV', {'rb': 6}))
+ABOVE_READS = ('ADD', 'OR', 'SUB', 'XOR', 'MAX', 'MIN', 'AND', 'ABSD')
+
+
+def isa_above(case, area):
+    # A register index that lost its top bit would reach r0 to r7, so every
+    # index from RF_ENTRIES to 15 is written first and read afterwards, as
+    # ra, as rb and by the ops that feed F, ACC and memory.
+    above = list(range(ym.RF_ENTRIES, 16))
+    live = ym.RF_ENTRIES
+    case.note('r%d to r15 are never written' % live)
+    isa_load_registers(case)
+    case.op('MUL', ra=3, imm=0x35)
+    for index, register in enumerate(above):
+        name, fields = ABOVE_WRITES[index % len(ABOVE_WRITES)]
+        case.op(name, rd=register, above=True, **fields)
+    isa_dump(case, area)
+
+    case.note('r%d to r15 read as zero, as ra' % live)
+    isa_load_registers(case)
+    case.op('LD', rd=above[0], imm=address(2, 1), above=True)
+    for index, register in enumerate(above):
+        name = ABOVE_READS[index % len(ABOVE_READS)]
+        case.op(name, rd=index % live, ra=register, rb=(index + 3) % live, above=True)
+    isa_dump(case, area)
+
+    case.note('r%d to r15 read as zero, as rb and into F, ACC and memory' % live)
+    isa_load_registers(case)
+    for index, register in enumerate(above):
+        name = ABOVE_READS[(index + 4) % len(ABOVE_READS)]
+        case.op(name, rd=index % live, ra=(index + 5) % live, rb=register, above=True)
+    case.op('CMPEQ', ra=above[0], rb=above[-1], above=True)
+    case.op('MUL', ra=above[1], rb=above[2], above=True)
+    case.op('ST', ra=above[3], imm=address(2, 19), above=True)
+    isa_dump(case, area)
+    case.op('RDACC', rd=0, rb=above[4], above=True)
+    area.store_word(0, 1)
+    case.op('LD', rd=0, imm=address(2, 19))
+    area.store(0)
+    isa_observe_flag(case, area)
+
+
+def build_isa():
+    case = Case('isa', 7707)
+    rng = case.rng
+    values = isa_register_values(rng)
+    top_bytes = []
+    for row in values:
+        choices = [byte for byte in range(256) if ((byte << 8) ^ row[0]) not in row]
+        top_bytes.append(rng.choice(choices))
+    load_bytes = [[rng.choice((0x00, 0x01, 0x7F, 0x80, 0xFF, rng.randrange(256))) for _ in range(ym.LINE_SLOTS)]
+                  for _ in range(ym.PE_COUNT)]
+    last = ym.RF_ENTRIES - 1
+
+    case.note('receive pair 22 and 23, edge coefficients, MODE 0')
+    case.packet([(0, ISA_RX_LINE)] + [(index + 1, value) for index, value in enumerate(ISA_COEFS)] + [(9, 0)])
+
+    case.note('per-PE register values in lines 0 and 1, load bytes in line 2')
+    case.ldline_bytes(0, lambda pe, slot: values[pe][slot] & 0xFF if slot < last else pe)
+    case.ldline_bytes(1, lambda pe, slot: values[pe][slot] >> 8 if slot < last else top_bytes[pe])
+    case.ldline_bytes(2, lambda pe, slot: load_bytes[pe][slot])
+    case.wait_load()
+    area = ResultArea(case, range(3, ISA_RX_LINE))
+
+    isa_load_registers(case)
+    for pe in range(ym.PE_COUNT):
+        if len(set(case.model.regs[pe])) != ym.RF_ENTRIES:
+            raise ym.ModelError('PE %d starts with two equal registers' % pe)
+    isa_dump(case, area)
+
+    isa_above(case, area)
+
+    # A write enable that ignores the opcode or the condition shows as a
+    # changed register, so each op below names a live register as rd and
+    # must leave it alone.
+    case.note('ops that write no register, each with every register as rd')
+    isa_flag_pattern(case, 0)
+    isa_load_registers(case)
+    case.op('MUL', ra=1, imm=3)
+    for register in range(ym.RF_ENTRIES):
+        other = (register + 5) % ym.RF_ENTRIES
+        case.op('CMPEQ', rd=register, ra=other, imm=0x1111 * (register + 1))
+        case.op('CMPLTU', rd=register, ra=other, rb=(register + 7) % ym.RF_ENTRIES)
+        case.op('CMPLT', rd=register, ra=other, imm=0xC00 + register)
+        case.op('MAC', rd=register, ra=other, imm=0x40 + register)
+        case.op('NOP', rd=register, ra=other, rb=register, imm=0x7A5A)
+        case.op('ADD', rd=register, ra=register, bsel=ym.BSEL_ILLEGAL, imm=0x9999)
+        case.op('ADD', rd=register, ra=other, imm=0x0F0F, cond='F')
+        case.op('ST', rd=register, ra=register, imm=address(2, 18))
+        case.op('SEND', rd=register, ra=register, imm=message_target(register, 30))
+    case.op('SYNC')
+    case.op('CLRERR', idle=8)
+    isa_dump(case, area)
+    case.op('RDACC', rd=0, imm=0)
+    area.store_word(0, 1)
+
+    case.note('every register as rd, ra and rb')
+    isa_load_registers(case)
+    count = ym.RF_ENTRIES
+    for register in range(count):
+        case.op('ADD', rd=register, ra=(register + 1) % count, rb=(register + 5) % count)
+    for register in range(count):
+        case.op('XOR', rd=(register + 3) % count, ra=register, imm=rng.randrange(1 << 16))
+    for register in range(count):
+        case.op('SUB', rd=(register + count - 1) % count, ra=(register + 2) % count, rb=register)
+    for register in range(count):
+        case.op('MOV', rd=register, rb=(register + count - 1) % count, cond='!F')
+    isa_dump(case, area)
+
+    # Edge operands in r0 to r5, results in r6 and r7. The pairs differ in
+    # rb - ra modulo 13, so each gives PEs 0 to 15 its own set of edge value
+    # pairs.
+    pairs = ((4, 0), (1, 3), (0, 5), (1, 5), (5, 5), (5, 0))
+    isa_load_registers(case)
+    for name in ALU_OPS:
+        case.note('%s over edge operands' % name)
+        shifts = name in ('SHL', 'SHR', 'SRA')
+        for ra, rb in pairs[:4] if name != 'MOV' else pairs[:2]:
+            case.op(name, rd=6, ra=ra, rb=rb)
+            area.store_word(6, 7)
+        for value in ((0x0000, 0x000F, 0x0010, 0xFFFF, 0x0007) if shifts else (0x0001, 0x7FFF, 0x8000, 0xFFFF)):
+            case.op(name, rd=6, ra=4, imm=value)
+            area.store_word(6, 7)
+        for index in ((4, 5) if shifts else (0, 1, 2)):
+            case.op(name, rd=6, ra=2, coef=index)
+            area.store_word(6, 7)
+    case.op('ABSD', rd=6, ra=5, rb=5)
+    area.store_word(6, 7)
+
+    case.note('MODE.SAT, then both MODE bits')
+    case.packet([(9, 1)])
+    for name in ('ADD', 'SUB'):
+        for ra, rb in pairs[:4]:
+            case.op(name, rd=6, ra=ra, rb=rb)
+            area.store_word(6, 7)
+        for value in (0x0001, 0x7FFF, 0x8000):
+            case.op(name, rd=6, ra=3, imm=value)
+            area.store_word(6, 7)
+    case.packet([(9, 3)])
+    case.op('ADD', rd=6, ra=2, coef=3)
+    area.store_word(6, 7)
+    case.op('SUB', rd=6, ra=3, coef=3)
+    area.store_word(6, 7)
+    case.op('MOV', rd=6, imm=0xFF)
+    case.op('MUL', ra=6, imm=0x7F)
+    case.op('MAC', ra=6, imm=0x7F)
+    case.op('RDACC', rd=7, imm=0)
+    area.store_word(7, 6)
+    case.op('MOV', rd=6, imm=0xFF)
+    case.op('MUL', ra=6, imm=0x80)
+    case.op('MAC', ra=6, imm=0x80)
+    case.op('RDACC', rd=7, imm=1)
+    area.store_word(7, 6)
+    case.op('RDACC', rd=7, imm=2)
+    area.store_word(7, 6)
+    case.packet([(9, 2)])
+    case.op('ADD', rd=6, ra=2, coef=3)
+    area.store_word(6, 7)
+    case.op('MAC', ra=6, imm=0x80)
+    case.op('RDACC', rd=7, imm=0)
+    area.store_word(7, 6)
+    case.packet([(9, 0)])
+
+    case.note('compares over edge operands, each followed by both senses of F')
+    for name in COMPARE_OPS:
+        for ra, rb in pairs:
+            case.op(name, ra=ra, rb=rb)
+            isa_observe_flag(case, area)
+        for value in (0x0001, 0x7FFF, 0x8000, 0xFFFF):
+            case.op(name, ra=3, imm=value)
+            isa_observe_flag(case, area)
+        for index in (0, 2):
+            case.op(name, ra=0, coef=index)
+            isa_observe_flag(case, area)
+
+    case.note('MUL, MAC and RDACC')
+    for ra, rb in pairs[:4]:
+        case.op('MUL', ra=ra, rb=rb)
+        case.op('RDACC', rd=6, imm=0)
+        area.store_word(6, 7)
+    for value in (0x0080, 0x007F, 0x00FF, 0xFF01):
+        case.op('MUL', ra=3, imm=value)
+        case.op('RDACC', rd=6, imm=0)
+        area.store_word(6, 7)
+    case.op('MUL', ra=0, coef=0)
+    case.op('MAC', ra=2, rb=4)
+    case.op('MAC', ra=5, coef=7)
+    case.op('MAC', ra=1, imm=0x80)
+    for shift in (0, 8, 15):
+        case.op('RDACC', rd=6, imm=shift)
+        area.store_word(6, 7)
+    case.op('RDACC', rd=6, rb=1)
+    area.store_word(6, 7)
+    case.op('RDACC', rd=6, coef=4)
+    area.store_word(6, 7)
+
+    # cond 11 is judged against a SYNC (pending low) and against a SEND whose
+    # messages travel 31 hops (pending high)
+    names = ALU_OPS + ('RDACC', 'PEID') + COMPARE_OPS + ('MUL', 'MAC', 'LD', 'ST', 'NOP')
+    conds = (None, 'F', '!F', 'low', 'high')
+    isa_load_registers(case)
+    for index, name in enumerate(names):
+        case.note('%s under each condition' % name)
+        ra, rb = pairs[index % 4]
+        for variant, cond in enumerate(conds):
+            isa_flag_pattern(case, (index + variant) % 5)
+            case.op('MOV', rd=6, imm=0x6000 + 0x111 * index + variant)
+            if name in ('RDACC', 'MUL', 'MAC'):
+                case.op('MUL', ra=ra, imm=0x55 + variant)
+            run_cond = cond if cond in (None, 'F', '!F') else 'pending'
+
+            def run():
+                if name in ALU_OPS and name != 'MOV':
+                    case.op(name, rd=6, ra=ra, rb=rb, cond=run_cond)
+                elif name == 'MOV':
+                    case.op(name, rd=6, rb=rb, cond=run_cond)
+                elif name == 'RDACC':
+                    case.op(name, rd=6, imm=variant, cond=run_cond)
+                elif name == 'PEID':
+                    case.op(name, rd=6, cond=run_cond)
+                elif name in COMPARE_OPS:
+                    case.op(name, ra=ra, rb=rb, cond=run_cond)
+                elif name in ('MUL', 'MAC'):
+                    case.op(name, ra=rb, coef=index % 8, cond=run_cond)
+                elif name == 'LD':
+                    case.op(name, rd=6, imm=address(2, index % 20), cond=run_cond)
+                elif name == 'NOP':
+                    case.op(name, rd=6, ra=ra, rb=rb, imm=0xFFFF, cond=run_cond)
+
+            def lead():
+                if cond == 'low':
+                    case.op('SYNC')
+                elif cond == 'high':
+                    isa_pending_send(case)
+
+            if name == 'ST':
+                area.store_over(ra, 6, run_cond, before_store=lead)
+                continue
+            lead()
+            run()
+            if name in COMPARE_OPS:
+                isa_observe_flag(case, area, 7)
+                continue
+            if name in ('MUL', 'MAC'):
+                case.op('RDACC', rd=6, imm=0)
+            area.store_word(6, 7)
+
+    # Registers repeat above r7, each changed first so that no two spare
+    # addresses hold one register's byte
+    case.note('LD and ST at the spare addresses, with the address in the upper imm bits masked off')
+    isa_load_registers(case)
+    for index in range(12):
+        register = index % ym.RF_ENTRIES
+        if index >= ym.RF_ENTRIES:
+            case.op('XOR', rd=register, ra=register, imm=0x00A5)
+        case.op('ST', ra=register, imm=0xFE00 | (500 + index))
+    for index in range(12):
+        case.op('LD', rd=6, imm=500 + (index * 5) % 12)
+        area.store(6)
+    case.op('LD', rd=6, coef=6)
+    area.store(6)
+    case.op('ST', ra=3, coef=6)
+    case.op('LD', rd=6, coef=6)
+    area.store(6)
+    case.op('ST', ra=5, imm=address(2, 7))
+    case.op('LD', rd=6, imm=address(2, 7))
+    area.store(6)
+    isa_flag_pattern(case, 3)
+    area.store_over(1, 2, 'F')
+    area.store_over(1, 2, '!F')
+    case.op('LD', rd=6, coef=6, cond='F')
+    area.store(6)
+    area.finish(0)
+
+    case.note('SEND under each condition and each legal bsel, into the receive pair')
+    case.op('SYNC')
+    case.op('MOV', rd=7, imm=0)
+    case.clear_lines((ISA_RX_LINE, ISA_RX_LINE + 1), 7)
+    case.op('PEID', rd=7)
+    case.op('XOR', rd=6, ra=7, imm=31)
+    for slot, cond in enumerate((None, 'F', '!F')):
+        isa_flag_pattern(case, slot + 1, scratch=5)
+        case.op('OR', rd=5, ra=6, imm=slot << 5)
+        case.op('ADD', rd=0, ra=7, imm=0x4140 + 0x1000 * slot)
+        case.op('SEND', ra=0, rb=5, cond=cond)
+    case.note('a SEND sees its own record in pending, even right after a SYNC')
+    case.op('SYNC')
+    case.op('OR', rd=5, ra=6, imm=3 << 5)
+    case.op('ADD', rd=0, ra=7, imm=0x7340)
+    case.op('SYNC')
+    case.op('SEND', ra=0, rb=5, cond='pending')
+    case.op('CMPEQ', ra=7, imm=5)
+    case.op('SEND', ra=3, imm=message_target(17, 4), cond='F')
+    case.op('CMPEQ', ra=7, imm=20)
+    case.op('SEND', ra=4, coef=7, cond='F')
+    case.op('SYNC')
+    case.rdline(ISA_RX_LINE)
+    case.rdline(ISA_RX_LINE + 1)
+    case.wait_read()
+    return case
+
+
+# Message traffic
+# r0 holds the PE index throughout, r4 is the payload and the others hold
+# destinations, flags and the zero for clearing lines. Every payload has
+# the PE index plus 0x40 in its low byte and the SEND number in its high
+# byte, so no payload byte matches the cleared background.
+
+TRAFFIC_SPARE_LINE = 24
+
+
+class Traffic:
+    def __init__(self, case):
+        self.case = case
+        self.sequence = 0
+
+    def payload(self, register=4):
+        self.sequence += 1
+        if self.sequence > 255:
+            raise ValueError('too many SENDs for one-byte sequence numbers')
+        self.case.op('ADD', rd=register, ra=0, imm=0x40 + (self.sequence << 8))
+
+    def send(self, target, cond=None):
+        self.payload()
+        self.case.op('SEND', ra=4, rb=target, cond=cond)
+
+    def flag_from(self, register):
+        self.case.op('CMPEQ', ra=register, imm=1)
+
+    def table(self, entries, target, flag):
+        # target = destination and slot, flag = 1, in each listed PE only
+        case = self.case
+        case.op('MOV', rd=flag, imm=0)
+        for pe, (dest, slot) in sorted(entries.items()):
+            case.op('CMPEQ', ra=0, imm=pe)
+            case.op('MOV', rd=target, imm=message_target(dest, slot), cond='F')
+            case.op('MOV', rd=flag, imm=1, cond='F')
+
+    def window(self, first, low, slot_base, target=2):
+        # The hotspots are PEs first + 8j, each fed by the eight PEs at
+        # offsets low to low + 7 around it (wrapping at the array ends), the
+        # one at offset low + t at slot slot_base + t. r1 keeps t.
+        case = self.case
+        case.op('ADD', rd=1, ra=0, imm=(-first - low) & 0xFFFF)
+        case.op('AND', rd=1, ra=1, imm=7)
+        case.op('SUB', rd=target, ra=0, rb=1)
+        case.op('ADD', rd=target, ra=target, imm=-low & 0xFFFF)
+        case.op('AND', rd=target, ra=target, imm=31)
+        case.op('ADD', rd=3, ra=1, imm=slot_base)
+        case.op('SHL', rd=3, ra=3, imm=5)
+        case.op('OR', rd=target, ra=target, rb=3)
+
+    def first_pair(self):
+        # The second SEND issues five cycles after the first, as soon as the
+        # outboxes are free, because nothing but its payload and flag stands
+        # between them
+        case = self.case
+        self.payload()
+        self.flag_from(6)
+        case.op('SEND', ra=4, rb=2, cond='F')
+        self.payload()
+        self.flag_from(1)
+        case.op('SEND', ra=4, rb=7, cond='F')
+        self.port_block()
+        case.op('SYNC')
+
+    def port_block(self):
+        # LDs right behind a burst keep port 0 from the drains while the
+        # receive buffers fill
+        for register in (7, 6, 5, 3, 2, 1):
+            self.case.op('LD', rd=register, imm=address(TRAFFIC_SPARE_LINE, register))
+
+    def phase(self, rx_line, last_lines):
+        case = self.case
+        case.op('SYNC')
+        if rx_line != 0:
+            case.packet([(0, rx_line)])
+        for line in last_lines:
+            case.rdline(line)
+        case.note('receive pair %d and %d cleared' % (rx_line, rx_line + 1))
+        case.op('MOV', rd=1, imm=0)
+        case.clear_lines((rx_line, rx_line + 1), 1)
+        return (rx_line, rx_line + 1)
+
+
+def traffic_first_bursts(traffic, slot_base):
+    # Each PE from 1 to 29 gets one message on one port, then two on both
+    # ports, then two more, so it holds five entries when the stall lands,
+    # with both pointers where the round began. Hotspots 0 to 25 are fed from
+    # the east and by their own SEND, 26 to 30 from both sides, because a
+    # message to itself cannot enter beside an eastbound one. PE 30 has one
+    # eastern neighbour only and stops at four entries. Each hotspot takes
+    # slots slot_base to slot_base + 4.
+    case = traffic.case
+    for first in range(8):
+        case.note('bursts into PEs %s' % ', '.join(str(h) for h in range(first, 26, 8)))
+        case.op('ADD', rd=1, ra=0, imm=-first & 0xFFFF)
+        case.op('AND', rd=1, ra=1, imm=7)
+        # SENDs 4 to 6 hops west from the PEs at t = 4 to 6
+        case.op('SUB', rd=2, ra=0, rb=1)
+        case.op('CMPLTU', ra=2, imm=26)
+        case.op('SUB', rd=5, ra=1, imm=4)
+        case.op('MOV', rd=5, imm=7, cond='!F')
+        case.op('CMPLTU', ra=5, imm=3)
+        case.op('MOV', rd=6, imm=0)
+        case.op('MOV', rd=6, imm=1, cond='F')
+        case.op('ADD', rd=3, ra=1, imm=(slot_base - 4) & 0xFFFF)
+        case.op('SHL', rd=3, ra=3, imm=5)
+        case.op('OR', rd=2, ra=2, rb=3)
+        # then the hotspot to itself (t = 0) and from its western neighbour (t = 7)
+        case.op('ADD', rd=5, ra=1, imm=1)
+        case.op('AND', rd=5, ra=5, imm=7)
+        case.op('ADD', rd=7, ra=0, imm=1)
+        case.op('SUB', rd=7, ra=7, rb=5)
+        case.op('MOV', rd=3, imm=slot_base + 4)
+        case.op('SUB', rd=3, ra=3, rb=5)
+        case.op('SHL', rd=3, ra=3, imm=5)
+        case.op('CMPLTU', ra=7, imm=26)
+        case.op('MOV', rd=5, imm=7, cond='!F')
+        case.op('CMPLTU', ra=5, imm=2)
+        case.op('MOV', rd=1, imm=0)
+        case.op('MOV', rd=1, imm=1, cond='F')
+        case.op('OR', rd=7, ra=7, rb=3)
+        traffic.first_pair()
+
+    for group in ((26, 29), (27, 30), (28,)):
+        case.note('bursts into PEs %s' % ', '.join(str(h) for h in group))
+        early = {}
+        late = {}
+        for hotspot in group:
+            for hops in (5, 6, 7):
+                early[hotspot - hops] = (hotspot, slot_base + hops - 5)
+            for hops in (1, 2):
+                if hotspot + hops < ym.PE_COUNT:
+                    late[hotspot + hops] = (hotspot, slot_base + 2 + hops)
+        traffic.table(early, 2, 6)
+        traffic.table(late, 7, 1)
+        traffic.first_pair()
+
+
+def traffic_rounds(traffic):
+    # Five rounds of bursts, each after one more message to every PE, so
+    # the five entries sit at a different place in the buffer each time
+    case = traffic.case
+    read = ()
+    for round_index, (rx_line, self_slot, slot_base) in enumerate(
+            ((0, None, 0), (0, 8, 9), (0, 14, 15), (2, 0, 1), (2, 6, 7))):
+        if round_index == 3:
+            read = traffic.phase(rx_line, (0, 1))
+        if self_slot is not None:
+            case.note('every PE to itself')
+            case.op('OR', rd=2, ra=0, imm=self_slot << 5)
+            traffic.send(2)
+            case.op('SYNC')
+        traffic_first_bursts(traffic, slot_base)
+        if round_index == 0:
+            traffic_dropped_under_stall(traffic)
+    return read
+
+
+def traffic_dropped_under_stall(traffic):
+    # PE 0 (then PE 31) gets three messages in three cycles, which stalls
+    # the bus in the cycle where every other message, at slot 31 and three
+    # hops from its destination, would be dropped. The drops must wait for
+    # the stall to end. PEs 6 to 31 are destinations in the first SEND and
+    # PEs 0 to 25 in the second.
+    case = traffic.case
+    for hotspot in (0, 31):
+        case.note('slot 31 messages three hops from PE 0 to 31 while the bus stalls at PE %d' % hotspot)
+        case.op('SYNC')
+        case.op('CLRERR', idle=8)
+        if hotspot == 0:
+            case.op('ADD', rd=2, ra=0, imm=message_target(3, 31))
+            case.op('CMPLTU', ra=0, imm=29)
+            case.op('ADD', rd=2, ra=0, imm=(message_target(0, 31) - 3) & 0xFFFF, cond='!F')
+            case.op('CMPLTU', ra=0, imm=3)
+            case.op('ADD', rd=2, ra=0, imm=5, cond='F')
+            case.op('SHL', rd=2, ra=2, imm=5, cond='F')
+        else:
+            case.op('ADD', rd=2, ra=0, imm=(message_target(0, 31) - 3) & 0xFFFF)
+            case.op('CMPLTU', ra=0, imm=3)
+            case.op('ADD', rd=2, ra=0, imm=message_target(3, 31), cond='F')
+            case.op('CMPLTU', ra=0, imm=29)
+            case.op('XOR', rd=3, ra=0, imm=31)
+            case.op('ADD', rd=3, ra=3, imm=5)
+            case.op('SHL', rd=3, ra=3, imm=5)
+            case.op('OR', rd=2, ra=3, imm=31, cond='!F')
+        traffic.send(2)
+    case.op('SYNC')
+
+
+def traffic_collisions(traffic, low):
+    # Window bursts, each followed five cycles later by a SEND that the
+    # stall catches in the outboxes. In that SEND the hotspot sends to itself
+    # while its eastbound messages still arrive, and its neighbour towards the
+    # window's four-hop end sends to it while the four-hop message is still
+    # passing. Every other PE sends to itself.
+    case = traffic.case
+    for first in range(8):
+        case.note('window burst at PEs %d + 8j, then self-sends and a send against the passing lane'
+                  % first)
+        traffic.window(first, low, 0)
+        edge = 31 if low == -4 else 0
+        neighbour = -low + (1 if low == -3 else -1)
+        step = -1 if low == -3 else 1
+        case.op('CMPEQ', ra=0, imm=edge)
+        case.op('MOV', rd=1, imm=0, cond='F')
+        case.op('OR', rd=7, ra=0, imm=(8 + first) << 5)
+        case.op('CMPEQ', ra=1, imm=neighbour)
+        case.op('ADD', rd=7, ra=0, imm=((16 << 5) + step) & 0xFFFF, cond='F')
+        traffic.send(2)
+        traffic.send(7)
+        case.op('SYNC')
+
+
+def traffic_permutations(traffic, rng):
+    case = traffic.case
+    case.note('nine permutations computed from the PE index, sent with no SYNC between them')
+    multiplier = rng.choice(range(3, 32, 2))
+    offset = rng.randrange(32)
+    mask = rng.randrange(1, 31)
+    # Six targets are ready before the first SEND, in r1 to r3 and r5 to r7.
+    # The other three take the places of the first three, each computed
+    # behind the SEND that frees its register.
+    case.op('ADD', rd=1, ra=0, imm=5)
+    case.op('MUL', ra=0, imm=multiplier)
+    case.op('RDACC', rd=2, imm=0)
+    case.op('ADD', rd=2, ra=2, imm=offset)
+    case.op('XOR', rd=3, ra=0, imm=31)
+    case.op('MOV', rd=5, rb=0)
+    case.op('XOR', rd=6, ra=0, imm=1)
+    case.op('SHL', rd=7, ra=0, imm=1)
+    case.op('SHR', rd=4, ra=0, imm=4)
+    case.op('OR', rd=7, ra=7, rb=4)
+    for slot, register in ((0, 1), (1, 2), (2, 3), (3, 5), (4, 6), (7, 7)):
+        case.op('AND', rd=register, ra=register, imm=31)
+        case.op('OR', rd=register, ra=register, imm=slot << 5)
+    later = ((5, 1, 'SUB', 9), (6, 2, 'XOR', 16), (8, 3, 'XOR', mask))
+    for slot, register, name, value in later:
+        traffic.send(register)
+        case.op(name, rd=register, ra=0, imm=value)
+        case.op('AND', rd=register, ra=register, imm=31)
+        case.op('OR', rd=register, ra=register, imm=slot << 5)
+    for register in (5, 6, 7, 1, 2, 3):
+        traffic.send(register)
+
+    case.note('westbound trains, then SENDs one hop west across them, and the same eastbound')
+    case.op('ADD', rd=1, ra=0, imm=(message_target(0, 9) - 7) & 0xFFFF)
+    case.op('CMPLTU', ra=0, imm=7)
+    case.op('ADD', rd=1, ra=0, imm=message_target(7, 10), cond='F')
+    case.op('ADD', rd=2, ra=0, imm=(message_target(0, 11) - 1) & 0xFFFF)
+    case.op('CMPEQ', ra=0, imm=0)
+    case.op('MOV', rd=2, imm=message_target(1, 12), cond='F')
+    case.op('ADD', rd=3, ra=0, imm=message_target(7, 13))
+    case.op('CMPLTU', ra=0, imm=25)
+    case.op('ADD', rd=3, ra=0, imm=(message_target(0, 14) - 7) & 0xFFFF, cond='!F')
+    case.op('ADD', rd=5, ra=0, imm=message_target(1, 15))
+    case.op('CMPEQ', ra=0, imm=31)
+    case.op('MOV', rd=5, imm=message_target(30, 16), cond='F')
+    for first, second in ((1, 2), (3, 5)):
+        case.op('SYNC')
+        traffic.send(first)
+        traffic.send(second)
+    case.op('SYNC')
+
+
+def traffic_back_to_back(traffic):
+    case = traffic.case
+    for low, slot_base in ((-3, 0), (-4, 8)):
+        case.note('eight window bursts back to back, windows from offset %d' % low)
+        for first in range(8):
+            traffic.window(first, low, slot_base)
+            traffic.send(2)
+    case.op('SYNC')
+
+
+def build_traffic():
+    case = Case('traffic', 8808)
+    traffic = Traffic(case)
+
+    case.note('PE index in r0, known bytes for the LDs behind each burst')
+    case.op('PEID', rd=0)
+    case.op('MOV', rd=1, imm=0)
+    case.clear_lines((0, 1), 1)
+    for register in range(ym.RF_ENTRIES):
+        case.op('ST', ra=0, imm=address(TRAFFIC_SPARE_LINE, register))
+
+    read = traffic_rounds(traffic)
+    read = traffic.phase(4, read)
+    traffic_collisions(traffic, -3)
+    read = traffic.phase(6, read)
+    traffic_collisions(traffic, -4)
+    read = traffic.phase(8, read)
+    traffic_permutations(traffic, case.rng)
+    read = traffic.phase(10, read)
+    traffic_back_to_back(traffic)
+
+    case.note('read back the last receive pair')
+    case.op('SYNC')
+    for line in read:
+        case.rdline(line)
+    case.wait_read()
+    for word, mask in case.model.results:
+        if mask:
+            raise ym.ModelError('traffic leaves an order-free byte')
+    return case
+
+
+BUILDERS = (build_workload, build_loaduse, build_messages, build_config, build_portsched, build_reset,
+            build_isa, build_traffic)
 
 
 def generate(folder):

@@ -50,7 +50,7 @@ check('CRC-16/CCITT check value', ym.crc16_update(0xFFFF, b'123456789'), 0x29B1)
 
 # ALU, flag and accumulator instructions
 bench = Bench()
-bench.op('PEID', rd=11)
+bench.op('PEID', rd=0)
 bench.op('MOV', rd=1, imm=0x7FFF)
 bench.op('MOV', rd=2, imm=0x8000)
 bench.op('MOV', rd=3, imm=0x00F0)
@@ -67,13 +67,21 @@ for name, source, expected in alu:
 before = [row[:] for row in bench.model.regs]
 bench.op('NOP', rd=4, ra=1, imm=3)
 check('NOP', bench.model.regs, before)
-bench.op('MOV', rd=4, rb=11)
+bench.op('MOV', rd=4, rb=0)
 check('MOV', bench.reg(9, 4), 9)
-bench.op('PEID', rd=12)
-bench.op('ADD', rd=5, ra=12, imm=7)
-check('register above RF_ENTRIES', bench.reg(9, 5), 7)
 
-bench.op('CMPEQ', ra=11, imm=3)
+# Registers above the file
+above = ym.RF_ENTRIES
+before = [row[:] for row in bench.model.regs]
+bench.op('PEID', rd=above)
+bench.op('MOV', rd=15, imm=0x1234)
+check('writes above RF_ENTRIES', bench.model.regs, before)
+bench.op('ADD', rd=5, ra=above, imm=7)
+check('ra above RF_ENTRIES', bench.reg(9, 5), 7)
+bench.op('ADD', rd=6, ra=1, rb=15)
+check('rb above RF_ENTRIES', bench.reg(9, 6), 0x7FFF)
+
+bench.op('CMPEQ', ra=0, imm=3)
 check('CMPEQ', [bench.model.flag[pe] for pe in (2, 3)], [False, True])
 bench.op('CMPLT', ra=2, imm=1)
 check('CMPLT', bench.model.flag[0], True)
@@ -86,25 +94,25 @@ bench.op('MAC', ra=6, imm=0x7F)
 check('MAC', bench.model.acc[0], (-255 * 128 + 255 * 127) & 0xFFFFFF)
 bench.op('RDACC', rd=7, imm=0)
 check('RDACC', bench.reg(0, 7), 0xFF01)
-bench.op('CMPEQ', ra=11, imm=0)
+bench.op('CMPEQ', ra=0, imm=0)
 bench.op('ADD', rd=7, ra=7, imm=1, cond=ym.COND_NOT_FLAG)
 check('cond F clear', [bench.reg(0, 7), bench.reg(1, 7)], [0xFF01, 0xFF02])
 
 # Packet into MODE, then the saturating forms
 bench.packet([(9, 3)])
-bench.op('ADD', rd=8, ra=1, imm=1)
-check('ADD with MODE.SAT', bench.reg(0, 8), 0x7FFF)
+bench.op('ADD', rd=5, ra=1, imm=1)
+check('ADD with MODE.SAT', bench.reg(0, 5), 0x7FFF)
 bench.op('MUL', ra=6, imm=0x7F)
 bench.op('MAC', ra=6, imm=0x7F)
 bench.op('MAC', ra=6, imm=0x7F)
-bench.op('RDACC', rd=8, imm=0)
-check('RDACC with MODE.ACCSAT', bench.reg(0, 8), 0x7FFF)
+bench.op('RDACC', rd=5, imm=0)
+check('RDACC with MODE.ACCSAT', bench.reg(0, 5), 0x7FFF)
 
 # One packet error
 bench.packet([(1, 0x1234)], crc_flip=1)
 check('bad CRC sets status_error[0]', bench.model.error, ym.ERROR_PACKET)
-bench.op('MOV', rd=9, coef=0)
-check('bad CRC leaves COEF0', bench.reg(0, 9), 0)
+bench.op('MOV', rd=5, coef=0)
+check('bad CRC leaves COEF0', bench.reg(0, 5), 0)
 bench.op('CLRERR')
 check('CLRERR', bench.model.error, 0)
 bench.word(ym.instr('ADD', bsel=ym.BSEL_ILLEGAL))
@@ -137,6 +145,12 @@ bench.op('MOV', rd=3, imm=1, cond=ym.COND_PENDING)
 check('cond 11 after SEND and after SYNC', [bench.reg(0, 2), bench.reg(0, 3)], [1, 0])
 check('message bytes', [bench.model.mem[0][2], bench.model.mem[0][22]], [0xEF, 0xBE])
 raises('cond 11 elsewhere', lambda: bench.op('MOV', rd=2, imm=1, cond=ym.COND_PENDING))
+
+# A SEND with cond 11 sees its own record, even right after SYNC
+bench.op('SYNC')
+bench.op('SEND', ra=4, imm=1 | (3 << 5), cond=ym.COND_PENDING)
+check('SEND with cond 11 after SYNC', len(bench.model.phase_messages), ym.PE_COUNT)
+bench.op('SYNC')
 bench.model.step(ym.wait_entry(ym.ENTRY_WAIT_READ, 1))
 check('final status', bench.model.finish(), {'error': 0, 'load_count': 1, 'read_count': 1})
 
