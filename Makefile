@@ -5,12 +5,13 @@ BUILD := build
 THREADS ?= 4
 export THREADS
 
-.PHONY: all ci ci-function ci-flow model cases
+.PHONY: all ci ci-function ci-flow ci-faults model cases
 
 all: yaupon_cpa-place
 
 include flow/pe_cluster.mk
 include flow/yaupon_cpa.mk
+include checks.mk
 
 # reference model and cases
 cases:
@@ -24,6 +25,7 @@ model:
 ci:
 	python3 tests/test_model.py
 	python3 tests/gen_cases.py --check
+	$(MAKE) check-reset-x
 	$(MAKE) -j2 ci-function ci-flow
 
 ci-function:
@@ -33,3 +35,14 @@ ci-function:
 ci-flow: pe_cluster-place yaupon_cpa-synth
 	signoff run signoff/pe_cluster.toml --early $(BUILD)/pe_cluster/5_place.odb --out $(BUILD)/ci/pe_cluster.early
 	signoff run signoff/yaupon_cpa.toml --early $(BUILD)/yaupon_cpa/1_synth.v --out $(BUILD)/ci/yaupon_cpa.early
+	openroad -python -no_splash scripts/check_floorplan.py --level partition $(BUILD)/pe_cluster/5_place.odb
+	DB=$(BUILD)/pe_cluster/5_place.odb openroad -no_splash -exit scripts/check_supply.tcl
+	$(MAKE) ci-faults
+
+# The project's own checks must fail on a database that is wrong on purpose.
+ci-faults: pe_cluster-place
+	mkdir -p $(BUILD)/ci
+	DB=$(BUILD)/pe_cluster/5_place.odb BAD_DB=$(BUILD)/ci/bad_place.odb openroad -no_splash -exit tests/faults/bad_partition.tcl
+	! openroad -python -no_splash scripts/check_floorplan.py --level partition $(BUILD)/ci/bad_place.odb \
+		--synth $(BUILD)/pe_cluster/1_synth.odb
+	! DB=$(BUILD)/ci/bad_place.odb openroad -no_splash -exit scripts/check_supply.tcl

@@ -17,6 +17,9 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 check_placement -verbose
 
+# Repair buffers come without supply connections until the rules are applied again.
+global_connect
+
 write_db $build/5_place.odb
 
 # image, without the supply straps

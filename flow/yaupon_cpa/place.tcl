@@ -23,6 +23,9 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 check_placement
 
+# Repair buffers come without supply connections until the rules are applied again.
+global_connect
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns -max

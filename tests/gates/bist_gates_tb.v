@@ -71,6 +71,7 @@ module bist_gates_tb;
   integer    start_cycle;
   integer    done_cycle;
   integer    errors;
+  integer    wrong;
 
   task ticks(input integer count);
     integer index;
@@ -124,21 +125,25 @@ module bist_gates_tb;
         $display("BIST FAIL: a run takes at least %0d cycles", BIST_CYCLES);
         errors = errors + 1;
       end
+      wrong = 0;
       repeat (HOLD_CYCLES) begin
         if (bist_done !== 1'b1 || bist_fail !== expected_fail) begin
-          if (errors == 0)
+          if (wrong == 0)
             $display("BIST FAIL: cycle %0d: bist_done %b bist_fail %b, expected done 1 fail %b",
                      cycle, bist_done, bist_fail, expected_fail);
-          errors = errors + 1;
+          wrong = wrong + 1;
         end
         ticks(1);
       end
+      if (wrong != 0)
+        $display("BIST FAIL: the result was wrong in %0d of %0d cycles", wrong, HOLD_CYCLES);
+      errors = errors + wrong;
     end
 
     if (errors == 0)
       $display("BIST PASS: bist_fail %b as expected", bist_fail);
     else
-      $display("BIST FAIL: %0d cycles wrong", errors);
+      $display("BIST FAIL: %0d errors", errors);
     $finish;
   end
 

@@ -1,0 +1,132 @@
+# Project checks beside sign-off, one target each
+
+CHECKS_BUILD ?= build/checks
+CHECK_TIMEOUT ?= 1800
+
+# inputs
+# The defaults are the final databases and sign-off's parasitics. Before
+# routing, the databases can be the placed ones, with both SPEF variables
+# empty (parasitics estimated from placement) and CHECK_PROPAGATED=0.
+CHECK_PARTITION_ODB ?= build/pe_cluster/final.odb
+CHECK_TOP_ODB ?= build/yaupon_cpa/final.odb
+CHECK_PARTITION_SPEF ?= build/signoff/pe_cluster/parasitics/%CORNER%.spef
+CHECK_TOP_SPEF ?= build/signoff/yaupon_cpa/parasitics/%CORNER%.spef
+CHECK_PROPAGATED ?= 1
+CHECK_PARTITION_VIEWS ?= build/pe_cluster
+CHECK_KIT ?= build/yaupon_cpa/kit
+CHECK_RTL ?= rtl
+CHECK_PARTITION_NETLIST ?= $(CHECKS_BUILD)/netlists/pe_cluster.v
+CHECK_TOP_NETLIST ?= $(CHECKS_BUILD)/netlists/yaupon_cpa.v
+CHECK_BIST_PARTITION_NETLIST ?= $(CHECK_PARTITION_NETLIST)
+CHECK_BIST_TOP_NETLIST ?= $(CHECK_TOP_NETLIST)
+
+# limits
+CHECK_SETUP_LIMIT ?= 0.0
+CHECK_HOLD_LIMIT ?= 0.0
+CHECK_FLAT_TOLERANCE ?= 0.05
+CHECK_SRAM_LIMIT ?= 1.0
+
+check_sram_lib = $(CHECK_KIT)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+check_openroad = timeout $(CHECK_TIMEOUT) openroad -no_init -no_splash -threads 1 -exit
+check_sta = timeout $(CHECK_TIMEOUT) sta -no_init -no_splash -threads 1 -exit
+
+.PHONY: check-flat-timing check-sram-paths check-scan check-reset-x check-bist-gates check-netlists check-force
+
+check-force:
+
+# netlists
+# Written afresh on every run, since the variables may name other databases than the last run's.
+check-netlists: $(CHECKS_BUILD)/netlists/pe_cluster.v $(CHECKS_BUILD)/netlists/yaupon_cpa.v
+
+$(CHECKS_BUILD)/netlists/pe_cluster.v: check-force
+	@mkdir -p $(@D)
+	env EXPORT_ODB=$(CHECK_PARTITION_ODB) EXPORT_NETLIST=$@ $(check_openroad) scripts/level_export.tcl > $@.log 2>&1 \
+		|| { tail -5 $@.log; rm -f $@; exit 1; }
+
+$(CHECKS_BUILD)/netlists/yaupon_cpa.v: check-force
+	@mkdir -p $(@D)
+	env EXPORT_ODB=$(CHECK_TOP_ODB) EXPORT_NETLIST=$@ $(check_openroad) scripts/level_export.tcl > $@.log 2>&1 \
+		|| { tail -5 $@.log; rm -f $@; exit 1; }
+
+# flat timing
+# Each level alone gives its own figures in every mode, from the SPEF given or
+# from parasitics estimated on its placement, which its first mode also writes
+# for the flat run. The flat run takes one session for each mode and corner,
+# each with its own log, and the target judges them together.
+check_flat = $(CHECKS_BUILD)/flat
+check_top_modes = func scan bist
+check_partition_modes = func scan
+check_flat_runs = $(foreach mode,$(check_top_modes),$(foreach corner,slow fast,$(check_flat)/$(mode)_$(corner).log))
+check_figures = $(foreach mode,$(check_top_modes),$(check_flat)/yaupon_cpa_$(mode).fig) \
+	$(foreach mode,$(check_partition_modes),$(check_flat)/pe_cluster_$(mode).fig)
+check_estimated = $(if $(CHECK_TOP_SPEF)$(CHECK_PARTITION_SPEF),,1)
+check_top_spef = $(if $(check_estimated),$(check_flat)/yaupon_cpa_%CORNER%.spef,$(CHECK_TOP_SPEF))
+check_partition_spef = $(if $(check_estimated),$(check_flat)/pe_cluster_%CORNER%.spef,$(CHECK_PARTITION_SPEF))
+
+# $(1) design, $(2) database, $(3) modes, $(4) its SPEF, $(5) and $(6) its macros' slow and fast Liberty
+define check_level
+	@mkdir -p $(check_flat)
+	@rm -f $(check_flat)/$(1)_*.fig $@
+	for mode in $(3); do \
+		spef_out=; [ -n "$(check_estimated)" ] && [ $$mode = $(firstword $(3)) ] && spef_out=$(check_flat)/$(1); \
+		env EXPORT_ODB=$(2) EXPORT_MODE=$$mode EXPORT_SDC=constraints/$(1)_$$mode.sdc \
+			EXPORT_FIGURES=$(check_flat)/$(1)_$$mode.fig EXPORT_SPEF="$(if $(check_estimated),,$(4))" \
+			EXPORT_SPEF_OUT=$$spef_out EXPORT_LIBS_SLOW="$(5)" EXPORT_LIBS_FAST="$(6)" EXPORT_PROPAGATED=$(CHECK_PROPAGATED) \
+			$(check_openroad) scripts/level_export.tcl > $(check_flat)/$(1)_$$mode.log 2>&1 \
+			|| { tail -5 $(check_flat)/$(1)_$$mode.log; exit 1; }; \
+	done
+	@touch $@
+endef
+
+$(check_flat)/pe_cluster.done: check-force
+	$(call check_level,pe_cluster,$(CHECK_PARTITION_ODB),$(check_partition_modes),$(CHECK_PARTITION_SPEF),,)
+
+$(check_flat)/yaupon_cpa.done: check-force
+	$(call check_level,yaupon_cpa,$(CHECK_TOP_ODB),$(check_top_modes),$(CHECK_TOP_SPEF),\
+		$(check_sram_lib) $(CHECK_PARTITION_VIEWS)/pe_cluster_slow.lib,$(check_sram_lib) $(CHECK_PARTITION_VIEWS)/pe_cluster_fast.lib)
+
+# A failed session leaves its verdict in its log for the target to judge.
+# The partition has no BIST mode, and BIST holds scan_en and test_mode low, so there it is in its functional mode.
+$(check_flat)/%.log: $(check_flat)/pe_cluster.done $(check_flat)/yaupon_cpa.done $(CHECK_PARTITION_NETLIST) $(CHECK_TOP_NETLIST)
+	-env FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) \
+		FLAT_PARTITION_MODE=$(if $(filter bist_%,$*),func,$(word 1,$(subst _, ,$*))) \
+		FLAT_SDC=constraints/yaupon_cpa_$(word 1,$(subst _, ,$*)).sdc FLAT_SRAM_LIB=$(check_sram_lib) \
+		FLAT_PARTITION_NETLIST=$(CHECK_PARTITION_NETLIST) FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
+		FLAT_PARTITION_SPEF=$(check_partition_spef) FLAT_TOP_SPEF=$(check_top_spef) FLAT_PROPAGATED=$(CHECK_PROPAGATED) \
+		FLAT_FIGURES="$(check_figures)" FLAT_SETUP_LIMIT=$(CHECK_SETUP_LIMIT) FLAT_HOLD_LIMIT=$(CHECK_HOLD_LIMIT) \
+		FLAT_TOLERANCE=$(CHECK_FLAT_TOLERANCE) FLAT_REPORT=$(check_flat)/$*.rpt \
+		$(check_sta) scripts/flat_timing.tcl > $@ 2>&1
+
+check-flat-timing: $(check_flat_runs)
+	@status=0; \
+	for log in $(check_flat_runs); do \
+		grep -h -A1 "^mode/check" $$log | tail -n 1; \
+		if ! grep -q "^FLAT PASS" $$log; then \
+			status=1; echo "  $$log: $$(grep -h "^FLAT FAIL\|^Error" $$log | head -n 3 | tr '\n' ' ')"; \
+		fi; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "check-flat-timing: FAIL"; exit 1; fi; \
+	echo "check-flat-timing: PASS"
+
+# SRAM paths
+check-sram-paths:
+	@mkdir -p $(CHECKS_BUILD)
+	@status=0; env SRAM_ODB=$(CHECK_TOP_ODB) SRAM_SDC=constraints/yaupon_cpa_func.sdc SRAM_LIB=$(check_sram_lib) \
+		SRAM_PARTITION_LIB=$(CHECK_PARTITION_VIEWS)/pe_cluster_slow.lib SRAM_LIMIT=$(CHECK_SRAM_LIMIT) \
+		SRAM_SPEF=$(subst %CORNER%,slow,$(CHECK_TOP_SPEF)) SRAM_PROPAGATED=$(CHECK_PROPAGATED) \
+		$(check_openroad) scripts/sram_paths.tcl > $(CHECKS_BUILD)/sram_paths.log 2>&1 || status=$$?; \
+	grep -v "STA-1140" $(CHECKS_BUILD)/sram_paths.log; \
+	exit $$status
+
+# scan shift
+check-scan: $(CHECK_PARTITION_NETLIST) $(CHECK_TOP_NETLIST)
+	SCAN_TIMEOUT=$(CHECK_TIMEOUT) tests/scan/run.sh $(CHECK_TOP_NETLIST) $(CHECK_PARTITION_NETLIST) $(CHECKS_BUILD)/scan
+
+# reset X
+check-reset-x:
+	tests/reset/run.sh $(CHECK_RTL) $(CHECKS_BUILD)/reset
+
+# gate-level BIST
+check-bist-gates: $(CHECK_BIST_PARTITION_NETLIST) $(CHECK_BIST_TOP_NETLIST)
+	BIST_TIMEOUT=$(CHECK_TIMEOUT) tests/gates/run.sh $(CHECK_BIST_TOP_NETLIST) $(CHECK_BIST_PARTITION_NETLIST) \
+		$(CHECKS_BUILD)/gates

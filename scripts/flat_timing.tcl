@@ -1,0 +1,210 @@
+# Flat timing over both levels in one mode and corner, against each level's own figures
+
+# An environment variable, or the default when one is given
+proc input {name args} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    if {![llength $args]} {
+        error "$name is not set"
+    }
+    return [lindex $args 0]
+}
+
+proc existing {path} {
+    if {![file exists $path]} {
+        error "missing file $path"
+    }
+    return $path
+}
+
+set mode [input FLAT_MODE]
+set corner [input FLAT_CORNER]
+set partition_mode [input FLAT_PARTITION_MODE $mode]
+set top yaupon_cpa
+set partition pe_cluster
+set instances {u_cluster_0 u_cluster_1 u_cluster_2 u_cluster_3}
+
+# Setup is judged at the slow corner and hold at the fast one.
+set cells $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+switch $corner {
+    slow {
+        set check setup
+        set side max
+        set limit [input FLAT_SETUP_LIMIT 0.0]
+        set cell_lib $cells/sky130_fd_sc_hd__ss_100C_1v60.lib
+    }
+    fast {
+        set check hold
+        set side min
+        set limit [input FLAT_HOLD_LIMIT 0.0]
+        set cell_lib $cells/sky130_fd_sc_hd__ff_n40C_1v95.lib
+    }
+    default {
+        error "FLAT_CORNER is slow or fast, not $corner"
+    }
+}
+set tolerance [input FLAT_TOLERANCE 0.05]
+
+# views
+read_liberty [existing $cell_lib]
+read_liberty [existing [input FLAT_SRAM_LIB]]
+
+# netlists
+# The partition comes in as its netlist, never as its Liberty view, so every
+# copy is linked to the module and timed through its own cells.
+read_verilog [existing [input FLAT_PARTITION_NETLIST]]
+read_verilog [existing [input FLAT_TOP_NETLIST]]
+link_design -no_black_boxes $top
+foreach name $instances {
+    set cell [get_cells -quiet $name]
+    if {$cell eq "" || [get_property $cell ref_name] ne $partition} {
+        error "$name is not an instance of $partition"
+    }
+}
+
+# constraints
+set propagated [input FLAT_PROPAGATED 0]
+if {$propagated} {
+    set ::clock_tree_built 1
+}
+read_sdc [existing [input FLAT_SDC]]
+
+# parasitics
+# Each level's SPEF of this corner (%CORNER% in the name), the partition's
+# once for every copy. Without them wires are ideal, which serves only before
+# placement and is printed as such.
+set top_spef [input FLAT_TOP_SPEF none]
+set partition_spef [input FLAT_PARTITION_SPEF none]
+if {$top_spef eq "none" && $partition_spef eq "none"} {
+    set parasitics "none, wires ideal"
+} elseif {$top_spef eq "none" || $partition_spef eq "none"} {
+    error "FLAT_TOP_SPEF and FLAT_PARTITION_SPEF go together"
+} else {
+    set parasitics "SPEF"
+    set files [list [string map [list %CORNER% $corner] $top_spef] {}]
+    foreach name $instances {
+        lappend files [string map [list %CORNER% $corner] $partition_spef] $name
+    }
+
+    # A name in the SPEF that the netlist lacks is only a warning to the reader, so any warning stops the run.
+    foreach {file path} $files {
+        sta::redirect_string_begin
+        if {$path eq ""} {
+            read_spef [existing $file]
+        } else {
+            read_spef -path $path [existing $file]
+        }
+        set warnings [string trim [sta::redirect_string_end]]
+        if {$warnings ne ""} {
+            error "$file does not match the netlist:\n[join [lrange [split $warnings "\n"] 0 9] "\n"]"
+        }
+    }
+
+    # Every driver with loads must be annotated, and the clock nets too once the
+    # tree is built. Before, the estimate leaves clock nets out, as ideal.
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set lines [lrange [split [string trim [sta::redirect_string_end]] "\n"] 1 end]
+    set sources {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend sources [get_full_name $source]
+        }
+    }
+    set missing {}
+    foreach line $lines {
+        set name [string trim $line]
+        if {[string match "Found *" $name]} continue
+        set pin [get_pins -quiet $name]
+        if {$pin ne ""} {
+            set clocked [llength [get_property $pin clocks]]
+            set net [get_nets -quiet -of_objects $pin]
+        } elseif {[set port [get_ports -quiet $name]] ne ""} {
+            set clocked [expr {[get_full_name $port] in $sources}]
+            set net [get_nets -quiet [get_full_name $port]]
+        } else {
+            error "cannot read the annotation report: $line"
+        }
+        if {!$propagated && $clocked} continue
+        if {$net in {"" NULL}} continue
+        set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+        if {![llength $loads]} continue
+
+        # A clock that this mode stops at a gate leaves a net of register clock pins alone.
+        set data 0
+        foreach load $loads {
+            if {![get_property $load is_register_clock]} {
+                incr data
+            }
+        }
+        if {!$propagated && !$data} continue
+        lappend missing $name
+    }
+    if {[llength $missing]} {
+        error "[llength $missing] drivers without parasitics, such as [join [lrange $missing 0 4] {, }]"
+    }
+}
+
+# own figures
+# Lines of "design mode check corner worst_slack tns"; the partition is read in
+# its mode that matches this one.
+set own {}
+foreach file [input FLAT_FIGURES] {
+    set in [open [existing $file]]
+    foreach line [split [read $in] "\n"] {
+        if {[regexp {^\s*(#|$)} $line]} continue
+        if {![regexp {^(\S+) (\S+) (setup|hold) (slow|fast) (-?[0-9.]+) (-?[0-9.]+)$} $line -> design level_mode level_check level_corner worst total]} {
+            error "$file: cannot read '$line'"
+        }
+        dict set own $design $level_mode $level_check $worst
+    }
+    close $in
+}
+set levels {}
+foreach {design level_mode} [list $partition $partition_mode $top $mode] {
+    if {![dict exists $own $design $level_mode $check]} {
+        error "no own $check figure of $design in mode $level_mode"
+    }
+    lappend levels [dict get $own $design $level_mode $check]
+}
+
+# flat figures
+set paths [find_timing_paths -path_delay $side -group_path_count 1]
+if {![llength $paths]} {
+    error "no $check path"
+}
+set path [lindex $paths 0]
+set worst [get_property $path slack]
+set from [get_full_name [get_property $path startpoint]]
+set to [get_full_name [get_property $path endpoint]]
+set total [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
+set gap [expr {$worst - min([lindex $levels 0], [lindex $levels 1])}]
+
+set verdict "ok"
+if {$worst < $limit} {
+    set verdict "below the limit of $limit ns"
+} elseif {$gap < -$tolerance} {
+    set verdict "more than $tolerance ns below the levels' own"
+}
+
+puts [format "\nFlat %s, mode %s, corner %s, partition in mode %s, parasitics %s" $check $mode $corner $partition_mode $parasitics]
+puts [format "%-10s %10s %10s %12s %12s %10s  %s" mode/check "flat wns" "flat tns" $partition $top "flat-own" verdict]
+puts [format "%-10s %10.3f %10.3f %12.3f %12.3f %10.3f  %s" $mode/$check $worst $total \
+    [lindex $levels 0] [lindex $levels 1] $gap $verdict]
+puts "worst path $from to $to"
+
+# paths
+set report [input FLAT_REPORT {}]
+if {$report ne ""} {
+    file mkdir [file dirname $report]
+    report_checks -path_delay $side -group_path_count 20 -endpoint_path_count 1 -format end -digits 3 > $report
+    report_checks -path_delay $side -group_path_count 5 -fields {slew capacitance fanout} -digits 3 >> $report
+    puts "worst paths in $report"
+}
+
+if {$verdict ne "ok"} {
+    puts "FLAT FAIL: $mode $check"
+    exit 1
+}
+puts "FLAT PASS: $mode $check"
