@@ -71,10 +71,22 @@ and are estimates.
      -
      - 15,270 placed
      - 5,999.78 x 1,200.00 die
+   * - P4
+     - ``pe_cluster``
+     - placement
+     - +0.817
+     - 0
+     - -0.002
+     -
+     -
+     - 31,867 synth
+     - 1,456.82 x 337.28 die
 
 P1 and P2 compare synthesis settings on one RTL revision (record
 `p1-p2-synthesis.rst`). P3 is the partition at ``RF_ENTRIES`` = 12 with scan
 stitched, and T2 the top placed on P3's abstract in all three modes (func
 +0.441, bist +0.507, scan +18.199 ns). T1 used a stand-in partition view and
 only shows the reset path that T2 no longer misses (record
-`t1-t2-top-placement.rst`).
+`t1-t2-top-placement.rst`). P4 is the partition at ``RF_ENTRIES`` = 8, the
+value of this build, with 3,222 flops in two chains of 1,611 and the repair
+buffers joined to the supply.
