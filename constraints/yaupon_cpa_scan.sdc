@@ -11,6 +11,8 @@ set_clock_uncertainty -hold 0.05 [get_clocks clk]
 # Test mode holds every clock gate open and switches the lanes' read capture to the SRAM input compression.
 # scan_en stays free, so shift and capture paths are both timed at the scan period.
 set_case_analysis 1 [get_ports test_mode]
+# The tester holds memory BIST off while it scans, so the functional requests reach the SRAM pins.
+set_case_analysis 0 [get_ports bist_en]
 
 # drivers and loads
 set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_8 -pin X [get_ports clk]
