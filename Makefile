@@ -32,7 +32,9 @@ ci-function:
 	signoff run signoff/pe_cluster.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/pe_cluster
 	signoff run signoff/yaupon_cpa.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/yaupon_cpa
 
-ci-flow: pe_cluster-place yaupon_cpa-synth
+# The flow runs one stage at a time: ORFS's own make must not share the job slots.
+ci-flow:
+	$(MAKE) -j1 pe_cluster-place pe_cluster-abstract yaupon_cpa-synth
 	signoff run signoff/pe_cluster.toml --early $(BUILD)/pe_cluster/5_place.odb --out $(BUILD)/ci/pe_cluster.early
 	signoff run signoff/yaupon_cpa.toml --early $(BUILD)/yaupon_cpa/1_synth.v --out $(BUILD)/ci/yaupon_cpa.early
 	openroad -python -no_splash scripts/check_floorplan.py --level partition $(BUILD)/pe_cluster/5_place.odb
@@ -40,9 +42,10 @@ ci-flow: pe_cluster-place yaupon_cpa-synth
 	$(MAKE) ci-faults
 
 # The project's own checks must fail on a database that is wrong on purpose.
-ci-faults: pe_cluster-place
+ci-faults:
 	mkdir -p $(BUILD)/ci
 	DB=$(BUILD)/pe_cluster/5_place.odb BAD_DB=$(BUILD)/ci/bad_place.odb openroad -no_splash -exit tests/faults/bad_partition.tcl
-	! openroad -python -no_splash scripts/check_floorplan.py --level partition $(BUILD)/ci/bad_place.odb \
-		--synth $(BUILD)/pe_cluster/1_synth.odb
-	! DB=$(BUILD)/ci/bad_place.odb openroad -no_splash -exit scripts/check_supply.tcl
+	status=0; openroad -python -no_splash scripts/check_floorplan.py --level partition $(BUILD)/ci/bad_place.odb \
+		--synth $(BUILD)/pe_cluster/1_synth.odb || status=$$?; test $$status -eq 1
+	status=0; DB=$(BUILD)/ci/bad_place.odb openroad -no_splash -exit scripts/check_supply.tcl || status=$$?; \
+		test $$status -eq 1
