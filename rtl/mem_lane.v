@@ -275,8 +275,15 @@ module mem_lane #(
     end
 
     // Checks
+    // Checks start at the first reset, because the state before it is arbitrary.
+    reg checks_on = 1'b0;
+
+    always @(posedge clk)
+        if (!reset_n)
+            checks_on <= 1'b1;
+
     always @(posedge clk) begin
-        if (reset_n) begin
+        if (reset_n & checks_on) begin
             port_rows_scheduled: assert (!(pe_cs & (row_write | row_read)));
             port_bist_alone: assert (!(bist_en & pe_cs));
             drain_pops_valid: assert ((rx_pop & ~rx_valid) == 4'b0000);

@@ -374,8 +374,15 @@ module op_issue (
     end
 
     // Checks
+    // Checks start at the first reset, because the state before it is arbitrary.
+    reg checks_on = 1'b0;
+
+    always @(posedge clk)
+        if (!reset_n)
+            checks_on <= 1'b1;
+
     always @(posedge clk) begin
-        if (reset_n) begin
+        if (reset_n & checks_on) begin
             link_buffer_room: assert (!(take & after_valid_1));
             load_queue_credit: assert (load_credit <= 2'd2);
             read_queue_credit: assert (read_credit <= 2'd2);

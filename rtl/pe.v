@@ -342,8 +342,15 @@ module pe #(
     // Checks
     wire [3:0] buffer_demand = {1'b0, buffer_count} + {3'b000, deliver_first} + {3'b000, deliver_second};
 
+    // Checks start at the first reset, because the state before it is arbitrary.
+    reg checks_on = 1'b0;
+
+    always @(posedge clk)
+        if (!reset_n)
+            checks_on <= 1'b1;
+
     always @(posedge clk) begin
-        if (reset_n) begin
+        if (reset_n & checks_on) begin
             receive_buffer_bound: assert (buffer_count <= BUFFER_DEPTH);
             receive_buffer_room: assert (buffer_demand <= {1'b0, BUFFER_DEPTH});
             outbox_free_on_load: assert (!(outbox_load & outbox_valid));

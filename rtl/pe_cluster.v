@@ -327,11 +327,18 @@ module pe_cluster #(
     always @(posedge clk)
         stall_req_last <= ctl_stall_req;
 
+    // Checks start at the first reset, because the state before it is arbitrary.
+    reg checks_on = 1'b0;
+
+    always @(posedge clk)
+        if (!reset_n)
+            checks_on <= 1'b1;
+
     always @(posedge clk) begin
-        if (reset_n) begin
+        if (reset_n & checks_on) begin
             load_interlock: assert (!x_load_hazard);
         end
-        if (stall_req_last & |stall_flag_next) begin
+        if (checks_on & stall_req_last & |stall_flag_next) begin
             stall_reaches_array: assert (ctl_stall);
         end
     end

@@ -146,8 +146,15 @@ module pix_loader (
             write_wait <= 3'd0;
     end
 
+    // Checks start at the first reset, because the state before it is arbitrary.
+    reg checks_on = 1'b0;
+
+    always @(posedge clk)
+        if (!reset_n)
+            checks_on <= 1'b1;
+
     always @(posedge clk) begin
-        if (reset_n) begin
+        if (reset_n & checks_on) begin
             row_written_before_reuse: assert (!(word_valid & waiting[word_set] & ~(row_write & (row_write_set == word_set))));
             row_write_within_four: assert (bist_en | (write_wait <= 3'd4));
             load_queue_room: assert (!(arm & ((armed_count - done_count) == 2'd2)));

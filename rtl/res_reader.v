@@ -221,8 +221,15 @@ module res_reader (
             read_wait <= 3'd0;
     end
 
+    // Checks start at the first reset, because the state before it is arbitrary.
+    reg checks_on = 1'b0;
+
+    always @(posedge clk)
+        if (!reset_n)
+            checks_on <= 1'b1;
+
     always @(posedge clk) begin
-        if (reset_n) begin
+        if (reset_n & checks_on) begin
             output_buffer_room: assert (!(in_flight & (kept == 2'd3)));
             row_read_within_five: assert (bist_en | (read_wait <= 3'd5));
             read_queue_room: assert (!(arm & ((armed_count - done_count) == 2'd2)));

@@ -64,8 +64,15 @@ module sync_hub (
     end
 
     // Checks
+    // Checks start at the first reset, because the state before it is arbitrary.
+    reg checks_on = 1'b0;
+
+    always @(posedge clk)
+        if (!reset_n)
+            checks_on <= 1'b1;
+
     always @(posedge clk) begin
-        if (reset_n) begin
+        if (reset_n & checks_on) begin
             outbox_free_for_send: assert (!(send_loading & (|partition_send_busy)));
         end
     end
