@@ -81,6 +81,16 @@ and are estimates.
      -
      - 31,867 synth
      - 1,456.82 x 337.28 die
+   * - P5
+     - ``pe_cluster``
+     - sign-off
+     - +0.111
+     - 0
+     - +0.040
+     - 0
+     - 0
+     - 34,132 placed
+     - 1,456.82 x 337.28 die
 
 P1 and P2 compare synthesis settings on one RTL revision (record
 `p1-p2-synthesis.rst`). P3 is the partition at ``RF_ENTRIES`` = 12 with scan
@@ -90,3 +100,8 @@ only shows the reset path that T2 no longer misses (record
 `t1-t2-top-placement.rst`). P4 is the partition at ``RF_ENTRIES`` = 8, the
 value of this build, with 3,222 flops in two chains of 1,611 and the repair
 buffers joined to the supply.
+
+P5 is the first whole sign-off run of the routed partition (record
+`p5-partition-signoff.rst`): gatesim, clock slew at tt, electrical slew and
+capacitance at ss and the record fail, everything else passes, DRC and LVS
+included.
