@@ -11,14 +11,17 @@ the hardened partition `pe_cluster` (eight PEs) four times.
 ![yaupon_cpa placed: SRAM row at the north, the four partitions, the south band](doc/img/yaupon_cpa_placed.png)
 
 The design is **not signed off**. Both levels are placed at full size on the
-designed floorplan with timing met at the slow corner; the clock tree,
-routing, GDS and a whole sign-off run are the next work.
+designed floorplan with timing met at the slow corner. The partition is routed
+to GDS and has had a whole sign-off run (P5), which fails only on clock slew at
+the typical corner, electrical slew and load at ss, and the record. The top's
+clock tree, routing, GDS and sign-off run are the next work. Every open item
+is listed in `signoff/pending`.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clock at ss 1.60 V 100 C, OCV 5%, 375 ps | 12.5 ns, slack >= 0 | partition +0.817 ns; top func +0.441, bist +0.507, scan +18.199 (placed, ideal clock; the top on the `RF_ENTRIES` 12 partition) | P4, T2 |
+| clock at ss 1.60 V 100 C, OCV 5%, 375 ps | 12.5 ns, slack >= 0 | partition routed and extracted +0.111 ns (sign-off); top placed, ideal clock: func +0.441, bist +0.507, scan +18.199 (on the `RF_ENTRIES` 12 partition) | P5, T2 |
 | SRAM address, write-data, read-capture setup slack | >= 1.0 ns | 4.39 to 4.62 ns, capture 3.63 ns (estimate, typical-only SRAM view, derated) | T2 |
 | sustained pixel rate | 160 cycles a line | 160 (`bench_line_cycles`) | bench, RTL |
 | load latency | 5 cycles | 5 (bench results and the interlock assertion) | bench, RTL |
@@ -27,10 +30,12 @@ routing, GDS and a whole sign-off run are the next work.
 | partition utilization | 50% | 50% of the core (synthesized cells with scan), 1,456.82 x 337.28 um | P4 |
 | channels between partitions | at most 30 um | 29.90 um, pitch 1,486.72 um on the met4 grid | T2 |
 | scan chains | 10, at most 2,000 flops each | 2 per partition of 1,611, chains 8 and 9 of 1,188 (shift simulation passes on the placed netlists) | P4, T2 |
-| routing layers | partition met1 to met4, top to met5 | as set in the flow; not routed yet | |
-| static IR drop | 3% per rail (2% top, 1% partition) | not run | |
+| routing layers | partition met1 to met4, top to met5 | partition routed on met1 to met4 only | P5 |
+| static IR drop | 3% per rail (2% top, 1% partition) | partition 0.007% fed over its met4 pins; top not run | P5 |
 | cells | about 81,000 placed plus 8 SRAMs (estimate) | partition 31,867 synthesized at `RF_ENTRIES` 8; top's own 15,270 placed; about 143,000 in all | P4, T2 |
-| hold at ff | slack >= 0 | partition -0.002 ns before the clock tree | P4 |
+| hold at ff | slack >= 0 | partition +0.040 ns (sign-off); top not routed | P5 |
+| clock skew, ss | 0.15 ns in a partition, 0.25 ns flat | partition 0.235 ns, latency 2.145 ns; top has no tree yet | P5 |
+| DRC, LVS, antennas | clean | partition clean; top not routed | P5 |
 
 Every figure comes from a run in [runs/](runs/README.rst). Figures that rest on
 the SRAM's typical-only view are estimates.
