@@ -134,8 +134,8 @@ plan.
        those paths end at the macro, and escapes BIST, which bypasses them.
      - In ``test_mode`` each lane's read-capture register takes an XOR
        compression of its own SRAM input pins instead of the read data.
-     - Scan shift and capture simulation of the final netlist (not yet
-       written).
+     - A scan capture simulation in test mode, not yet written and listed
+       as open; the shift through all ten chains is simulated.
    * - R16
      - medium
      - March C- writes whole words, so a byte write enable stuck on passes
