@@ -8,8 +8,18 @@ pe_cluster_sdc := constraints/pe_cluster_func.sdc constraints/pe_cluster_scan.sd
 pe_cluster_sram_lef := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 pe_cluster_orfs := $(abspath $(PE_CLUSTER_BUILD))/orfs
 pe_cluster_results := $(pe_cluster_orfs)/results/sky130hd/pe_cluster/base
+pe_cluster_kit_lef := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+pe_cluster_kit_gds := $(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds
+pe_cluster_view_odb = $(if $(filter final,$(PE_CLUSTER_VIEW_STAGE)),final.odb,5_place.odb)
 
-.PHONY: pe_cluster-synth pe_cluster-floorplan pe_cluster-pdn pe_cluster-scan pe_cluster-place pe_cluster-abstract pe_cluster-inputs
+# The top's views come from the routed database once it exists, else from
+# placement: PE_CLUSTER_VIEW_STAGE = final or place. pe_cluster-gds always
+# writes them from the routed one.
+PE_CLUSTER_VIEW_STAGE ?= $(if $(wildcard $(PE_CLUSTER_BUILD)/final.odb),final,place)
+PE_CLUSTER_SKEW_LIMIT ?= 0.15
+
+.PHONY: pe_cluster-synth pe_cluster-floorplan pe_cluster-pdn pe_cluster-scan pe_cluster-place pe_cluster-cts \
+	pe_cluster-grt pe_cluster-route pe_cluster-gds pe_cluster-abstract pe_cluster-skew pe_cluster-inputs
 .DELETE_ON_ERROR:
 
 pe_cluster-synth: $(PE_CLUSTER_BUILD)/1_synth.odb
@@ -17,6 +27,11 @@ pe_cluster-floorplan: $(PE_CLUSTER_BUILD)/2_floorplan.odb
 pe_cluster-pdn: $(PE_CLUSTER_BUILD)/3_pdn.odb
 pe_cluster-scan: $(PE_CLUSTER_BUILD)/4_scan.odb
 pe_cluster-place: $(PE_CLUSTER_BUILD)/5_place.odb
+pe_cluster-cts: $(PE_CLUSTER_BUILD)/6_cts.odb
+pe_cluster-grt: $(PE_CLUSTER_BUILD)/7_grt.odb
+pe_cluster-route: $(PE_CLUSTER_BUILD)/final.odb
+pe_cluster-gds: $(PE_CLUSTER_BUILD)/final.gds
+	$(MAKE) --no-print-directory PE_CLUSTER_VIEW_STAGE=final pe_cluster-abstract
 pe_cluster-abstract: $(PE_CLUSTER_BUILD)/pe_cluster.lef
 
 # input hashes
@@ -33,13 +48,25 @@ $(PE_CLUSTER_BUILD)/2_floorplan.inputs: INPUTS = $(PE_CLUSTER_BUILD)/1_synth.odb
 $(PE_CLUSTER_BUILD)/3_pdn.inputs: INPUTS = $(PE_CLUSTER_BUILD)/2_floorplan.odb $(pe_cluster_flow)/common.tcl $(pe_cluster_flow)/pdn.tcl
 $(PE_CLUSTER_BUILD)/4_scan.inputs: INPUTS = $(PE_CLUSTER_BUILD)/3_pdn.odb $(pe_cluster_flow)/common.tcl $(pe_cluster_flow)/scan.tcl
 $(PE_CLUSTER_BUILD)/5_place.inputs: INPUTS = $(PE_CLUSTER_BUILD)/4_scan.odb $(pe_cluster_flow)/common.tcl $(pe_cluster_flow)/place.tcl $(pe_cluster_flow)/report.tcl $(pe_cluster_sdc)
-$(PE_CLUSTER_BUILD)/6_abstract.inputs: INPUTS = $(PE_CLUSTER_BUILD)/5_place.odb $(pe_cluster_flow)/common.tcl $(pe_cluster_flow)/abstract.tcl $(pe_cluster_sdc)
+$(PE_CLUSTER_BUILD)/6_cts.inputs: INPUTS = $(PE_CLUSTER_BUILD)/5_place.odb $(pe_cluster_flow)/common.tcl $(pe_cluster_flow)/cts.tcl $(pe_cluster_flow)/balance.tcl \
+	scripts/clock_skew.tcl $(pe_cluster_sdc)
+$(PE_CLUSTER_BUILD)/7_grt.inputs: INPUTS = $(PE_CLUSTER_BUILD)/6_cts.odb $(pe_cluster_flow)/common.tcl $(pe_cluster_flow)/grt.tcl \
+	scripts/clock_skew.tcl $(pe_cluster_sdc)
+$(PE_CLUSTER_BUILD)/8_route.inputs: INPUTS = $(PE_CLUSTER_BUILD)/7_grt.odb $(pe_cluster_flow)/common.tcl $(pe_cluster_flow)/route.tcl
+$(PE_CLUSTER_BUILD)/9_gds.inputs: INPUTS = $(PE_CLUSTER_BUILD)/final.def $(pe_cluster_kit_gds) $(pe_cluster_kit_lef) \
+	$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
+$(PE_CLUSTER_BUILD)/views.inputs: INPUTS = $(PE_CLUSTER_BUILD)/$(pe_cluster_view_odb) $(pe_cluster_flow)/common.tcl \
+	$(pe_cluster_flow)/abstract.tcl $(pe_cluster_sdc)
 
 $(PE_CLUSTER_BUILD)/2_floorplan.inputs: $(PE_CLUSTER_BUILD)/1_synth.odb
 $(PE_CLUSTER_BUILD)/3_pdn.inputs: $(PE_CLUSTER_BUILD)/2_floorplan.odb
 $(PE_CLUSTER_BUILD)/4_scan.inputs: $(PE_CLUSTER_BUILD)/3_pdn.odb
 $(PE_CLUSTER_BUILD)/5_place.inputs: $(PE_CLUSTER_BUILD)/4_scan.odb
-$(PE_CLUSTER_BUILD)/6_abstract.inputs: $(PE_CLUSTER_BUILD)/5_place.odb
+$(PE_CLUSTER_BUILD)/6_cts.inputs: $(PE_CLUSTER_BUILD)/5_place.odb
+$(PE_CLUSTER_BUILD)/7_grt.inputs: $(PE_CLUSTER_BUILD)/6_cts.odb
+$(PE_CLUSTER_BUILD)/8_route.inputs: $(PE_CLUSTER_BUILD)/7_grt.odb
+$(PE_CLUSTER_BUILD)/9_gds.inputs: $(PE_CLUSTER_BUILD)/final.odb
+$(PE_CLUSTER_BUILD)/views.inputs: $(PE_CLUSTER_BUILD)/$(pe_cluster_view_odb)
 
 # One stage: openroad on the stage's script, with its log and run time.
 pe_cluster_openroad = env PE_CLUSTER_BUILD=$(abspath $(PE_CLUSTER_BUILD)) THREADS=$(THREADS) QT_QPA_PLATFORM=offscreen $(2) \
@@ -75,7 +102,34 @@ $(PE_CLUSTER_BUILD)/5_place.odb: $(PE_CLUSTER_BUILD)/5_place.inputs
 	$(call pe_cluster_openroad,report,MODE=scan CORNER=slow,_scan_slow)
 	$(call pe_cluster_openroad,report,MODE=scan CORNER=fast,_scan_fast)
 
-$(PE_CLUSTER_BUILD)/pe_cluster.lef: $(PE_CLUSTER_BUILD)/6_abstract.inputs
-	$(call pe_cluster_openroad,abstract,CORNER=fast,_fast)
-	$(call pe_cluster_openroad,abstract,CORNER=typ,_typ)
-	$(call pe_cluster_openroad,abstract,CORNER=slow,_slow)
+$(PE_CLUSTER_BUILD)/6_cts.odb: $(PE_CLUSTER_BUILD)/6_cts.inputs
+	$(call pe_cluster_openroad,cts)
+
+$(PE_CLUSTER_BUILD)/7_grt.odb: $(PE_CLUSTER_BUILD)/7_grt.inputs
+	$(call pe_cluster_openroad,grt)
+
+$(PE_CLUSTER_BUILD)/final.odb: $(PE_CLUSTER_BUILD)/8_route.inputs
+	$(call pe_cluster_openroad,route)
+
+# GDS
+# The DEF is streamed with the platform's .lyt and merged with the kit's GDS,
+# as the stock flow's final stage does. The .lyt names its LEFs relative to
+# the DEF's folder, so it is written next to the DEF.
+$(PE_CLUSTER_BUILD)/final.gds: $(PE_CLUSTER_BUILD)/9_gds.inputs
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
+		--output $(PE_CLUSTER_BUILD)/klayout.lyt --lef-files $(pe_cluster_kit_lef) --reference-dir $(PE_CLUSTER_BUILD)
+	start=$$(date +%s); klayout -zz -rd design_name=pe_cluster -rd in_def=$(PE_CLUSTER_BUILD)/final.def \
+		-rd in_files=$(pe_cluster_kit_gds) -rd seal_file= -rd layer_map= -rd out_file=$@ \
+		-rd tech_file=$(PE_CLUSTER_BUILD)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(PE_CLUSTER_BUILD)/logs/gds.log; \
+	status=$${PIPESTATUS[0]}; echo "gds: $$(( $$(date +%s) - start )) s" | tee -a $(PE_CLUSTER_BUILD)/logs/gds.log; \
+	test $$status -eq 0 && ! grep -q "WARNING\|ERROR" $(PE_CLUSTER_BUILD)/logs/gds.log
+
+# views
+$(PE_CLUSTER_BUILD)/pe_cluster.lef: $(PE_CLUSTER_BUILD)/views.inputs
+	$(call pe_cluster_openroad,abstract,CORNER=fast VIEW_STAGE=$(PE_CLUSTER_VIEW_STAGE),_fast)
+	$(call pe_cluster_openroad,abstract,CORNER=typ VIEW_STAGE=$(PE_CLUSTER_VIEW_STAGE),_typ)
+	$(call pe_cluster_openroad,abstract,CORNER=slow VIEW_STAGE=$(PE_CLUSTER_VIEW_STAGE),_slow)
+
+# clock skew at ss on the routed database, against a limit
+pe_cluster-skew: $(PE_CLUSTER_BUILD)/final.odb
+	$(call pe_cluster_openroad,skew,SKEW_LIMIT=$(PE_CLUSTER_SKEW_LIMIT))

@@ -1,4 +1,4 @@
-# yaupon_cpa flow through placement
+# yaupon_cpa flow
 
 YAUPON_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 YAUPON_BUILD ?= $(YAUPON_ROOT)/build/yaupon_cpa
@@ -30,7 +30,7 @@ YAUPON_OPENROAD = env $(YAUPON_ENV) openroad -no_init -threads $(THREADS) -exit
 
 .DELETE_ON_ERROR:
 .PHONY: yaupon_cpa-kit yaupon_cpa-synth yaupon_cpa-floorplan yaupon_cpa-pdn yaupon_cpa-scan yaupon_cpa-place \
-	yaupon_cpa-clean yaupon_cpa-inputs
+	yaupon_cpa-bands yaupon_cpa-cts yaupon_cpa-grt yaupon_cpa-route yaupon_cpa-final yaupon_cpa-power yaupon_cpa-clean yaupon_cpa-inputs
 
 yaupon_cpa-kit: $(YAUPON_KIT_VIEWS)
 yaupon_cpa-synth: yaupon_cpa-kit $(YAUPON_SYNTH)
@@ -38,6 +38,11 @@ yaupon_cpa-floorplan: yaupon_cpa-synth $(YAUPON_BUILD)/2_floorplan.odb
 yaupon_cpa-pdn: yaupon_cpa-floorplan $(YAUPON_BUILD)/3_pdn.odb
 yaupon_cpa-scan: yaupon_cpa-pdn $(YAUPON_BUILD)/4_scan.odb
 yaupon_cpa-place: yaupon_cpa-scan $(YAUPON_BUILD)/5_place.odb
+yaupon_cpa-bands: yaupon_cpa-place $(YAUPON_BUILD)/5_bands.odb
+yaupon_cpa-cts: yaupon_cpa-bands $(YAUPON_BUILD)/6_cts.odb
+yaupon_cpa-grt: yaupon_cpa-cts $(YAUPON_BUILD)/7_grt.odb
+yaupon_cpa-route: yaupon_cpa-grt $(YAUPON_BUILD)/8_route.odb
+yaupon_cpa-final: yaupon_cpa-route $(YAUPON_BUILD)/final.odb $(YAUPON_BUILD)/final.gds
 
 # content of the inputs
 # A stage's hash file is rewritten only when the content of its inputs changes, and the stage follows its time.
@@ -114,6 +119,76 @@ $(YAUPON_BUILD)/5_place.odb: $(YAUPON_BUILD)/hash/place.sha
 	$(call yaupon_run,5_image,env QT_QPA_PLATFORM=offscreen $(YAUPON_ENV) openroad -no_init -gui -exit $(YAUPON_FLOW)/image.tcl)
 	@grep -h "^Mode\|^worst slack\|^tns" $(YAUPON_LOGS)/5_report_func.log $(YAUPON_LOGS)/5_report_scan.log \
 		$(YAUPON_LOGS)/5_report_bist.log
+
+# units held to their bands, scan chains reordered
+$(YAUPON_BUILD)/hash/bands.sha: yaupon_cpa-inputs $(YAUPON_BUILD)/5_place.odb
+	$(call yaupon_hash,$(YAUPON_FLOW)/bands.tcl $(YAUPON_COMMON) $(YAUPON_SDC) $(YAUPON_BUILD)/5_place.odb)
+
+$(YAUPON_BUILD)/5_bands.odb: $(YAUPON_BUILD)/hash/bands.sha
+	@mkdir -p $(YAUPON_BUILD)/reports
+	$(call yaupon_run,5_bands,$(YAUPON_OPENROAD) $(YAUPON_FLOW)/bands.tcl)
+
+# clock tree and repair
+# The partition's timing views set the tree's taps, so a new view rebuilds the tree.
+$(YAUPON_BUILD)/hash/cts.sha: yaupon_cpa-inputs $(YAUPON_BUILD)/5_bands.odb
+	$(call yaupon_hash,$(YAUPON_FLOW)/cts.tcl $(YAUPON_COMMON) $(YAUPON_SDC) $(YAUPON_ROOT)/scripts/clock_skew.tcl \
+		$(YAUPON_PARTITION) $(YAUPON_BUILD)/5_bands.odb)
+
+$(YAUPON_BUILD)/6_cts.odb: $(YAUPON_BUILD)/hash/cts.sha
+	$(call yaupon_run,6_cts,$(YAUPON_OPENROAD) $(YAUPON_FLOW)/cts.tcl)
+	@grep -h "^Arrival of\|^clock clk at\|^worst slack\|^tns" $(YAUPON_LOGS)/6_cts.log | tail -24
+
+# routing
+# The partition's LEF, like the SRAM's, has no antenna values. A run-time copy adds them to its inputs.
+YAUPON_PARTITION_LEF = $(YAUPON_KIT)/pe_cluster.lef
+
+$(YAUPON_BUILD)/hash/partition_lef.sha: yaupon_cpa-inputs
+	$(call yaupon_hash,$(YAUPON_ROOT)/scripts/partition_lef.py $(PE_CLUSTER_VIEWS)/pe_cluster.lef)
+
+$(YAUPON_PARTITION_LEF): $(YAUPON_BUILD)/hash/partition_lef.sha
+	$(call yaupon_run,partition_lef,python3 scripts/partition_lef.py $(PE_CLUSTER_VIEWS)/pe_cluster.lef --out $@)
+
+$(YAUPON_BUILD)/hash/grt.sha: yaupon_cpa-inputs $(YAUPON_BUILD)/6_cts.odb $(YAUPON_PARTITION_LEF)
+	$(call yaupon_hash,$(YAUPON_FLOW)/grt.tcl $(YAUPON_COMMON) $(YAUPON_SDC) $(YAUPON_ROOT)/scripts/clock_skew.tcl \
+		$(YAUPON_PARTITION_LEF) $(YAUPON_BUILD)/6_cts.odb)
+
+$(YAUPON_BUILD)/7_grt.odb: $(YAUPON_BUILD)/hash/grt.sha
+	$(call yaupon_run,7_grt,$(YAUPON_OPENROAD) $(YAUPON_FLOW)/grt.tcl)
+	@grep -h "^Global route\|^clock clk at\|^worst slack\|^tns\|^Antenna" $(YAUPON_LOGS)/7_grt.log | tail -12
+
+$(YAUPON_BUILD)/hash/route.sha: yaupon_cpa-inputs $(YAUPON_BUILD)/7_grt.odb
+	$(call yaupon_hash,$(YAUPON_FLOW)/route.tcl $(YAUPON_COMMON) $(YAUPON_BUILD)/7_grt.odb)
+
+$(YAUPON_BUILD)/8_route.odb: $(YAUPON_BUILD)/hash/route.sha
+	$(call yaupon_run,8_route,$(YAUPON_OPENROAD) $(YAUPON_FLOW)/route.tcl)
+
+# final database, layout and picture
+# The partition's GDS is the routed one from its own flow, the SRAM's the kit's.
+YAUPON_GDS = $(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds $(YAUPON_SRAM_DIR)/gds/$(YAUPON_SRAM).gds \
+	$(PE_CLUSTER_VIEWS)/final.gds
+
+$(YAUPON_BUILD)/hash/final.sha: yaupon_cpa-inputs $(YAUPON_BUILD)/8_route.odb
+	$(call yaupon_hash,$(addprefix $(YAUPON_FLOW)/,final.tcl image_route.tcl) $(YAUPON_COMMON) $(YAUPON_SDC) \
+		$(YAUPON_BUILD)/8_route.odb)
+
+$(YAUPON_BUILD)/final.odb $(YAUPON_BUILD)/final.def &: $(YAUPON_BUILD)/hash/final.sha
+	$(call yaupon_run,9_final,$(YAUPON_OPENROAD) $(YAUPON_FLOW)/final.tcl)
+	$(call yaupon_run,9_image,env QT_QPA_PLATFORM=offscreen $(YAUPON_ENV) openroad -no_init -gui -exit $(YAUPON_FLOW)/image_route.tcl)
+	@grep -h "^Filler\|^worst slack\|^tns\|^clock clk at" $(YAUPON_LOGS)/9_final.log
+
+$(YAUPON_BUILD)/hash/gds.sha: yaupon_cpa-inputs $(YAUPON_BUILD)/final.def
+	$(call yaupon_hash,$(YAUPON_FLOW)/gds.py $(YAUPON_BUILD)/final.def $(YAUPON_KIT)/$(YAUPON_SRAM).lef \
+		$(YAUPON_PARTITION_LEF) $(YAUPON_GDS))
+
+$(YAUPON_BUILD)/final.gds: $(YAUPON_BUILD)/hash/gds.sha
+	$(call yaupon_run,9_gds,$(PYTHON_EXE) $(YAUPON_FLOW)/gds.py --def $(YAUPON_BUILD)/final.def --out $@ \
+		--lef $(YAUPON_KIT)/$(YAUPON_SRAM).lef $(YAUPON_PARTITION_LEF) --gds $(YAUPON_GDS))
+
+# sign-off supply sources
+# A generated file that is committed, so it is written only on request.
+yaupon_cpa-power: $(YAUPON_BUILD)/final.odb
+	$(call yaupon_run,power_sources,env POWER_ODB=$< POWER_TOML=$(YAUPON_ROOT)/signoff/yaupon_cpa.power.toml \
+		openroad -no_init -exit $(YAUPON_ROOT)/scripts/power_sources.tcl)
 
 yaupon_cpa-clean:
 	rm -rf $(YAUPON_BUILD)

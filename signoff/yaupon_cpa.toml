@@ -1,5 +1,5 @@
 # Yaupon-CPA top level: sign-off configuration
-include = "signoff/yaupon_cpa.limits.toml"
+include = ["signoff/yaupon_cpa.limits.toml", "signoff/yaupon_cpa.power.toml"]
 design = "designs/yaupon_cpa.json"
 patience = 4
 
@@ -26,9 +26,10 @@ name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/yaupon_cpa/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/sram_model.v"]
 
+# The layout takes the partition's abstract as a run-time copy with antenna gate areas on its inputs
 [[macro]]
 name = "pe_cluster"
-lef = "build/pe_cluster/pe_cluster.lef"
+lef = "build/yaupon_cpa/kit/pe_cluster.lef"
 gds = "build/pe_cluster/final.gds"
 lib = { slow = "build/pe_cluster/pe_cluster_slow.lib", typical = "build/pe_cluster/pe_cluster_typ.lib", fast = "build/pe_cluster/pe_cluster_fast.lib" }
 

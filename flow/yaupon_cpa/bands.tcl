@@ -1,0 +1,324 @@
+# yaupon_cpa placement again, with each unit held to its band
+
+source [file join [file dirname [info script]] common.tcl]
+read_views
+read_db $::env(YAUPON_BUILD)/5_place.odb
+read_sdc $::env(YAUPON_ROOT)/constraints/yaupon_cpa_flow.sdc
+set_layers
+set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe_p_* */sky130_fd_sc_hd__probec_p_* */sky130_fd_sc_hd__lpflow_*}]
+set block [ord::get_db_block]
+
+# A free placement splits the result reader, the pixel loader and some lane registers between the
+# SRAM band and the south band, and about 150 nets then cross the partition row over the middle two
+# partitions, where no track is free. The units go to the band the floorplan gives them, so that
+# only the result word, its handshake and a few control nets cross, in the channels.
+set core [$block getCoreArea]
+set partitions [numbered_instances $partition_master {^u_cluster_(\d+)$}]
+set partition_bottom [[[lindex $partitions 0] getBBox] yMin]
+set partition_top [[[lindex $partitions 0] getBBox] yMax]
+set sram_bottom [[[lindex [numbered_instances $sram_master {^u_mem_(\d+)/u_macro$}] 0] getBBox] yMin]
+set units {sram {u_lane_* u_pix_loader u_res_reader u_bist_ctrl u_mem_*} south {u_op_issue u_cfg_decoder u_sync_hub}}
+
+# moves
+# Each cell of a unit that lies outside its band moves straight across the partition row into it,
+# to the middle of the band at the same x, and legalization spreads them.
+set targets [dict create sram [expr {($partition_top + $sram_bottom) / 2}] south [expr {$partition_bottom - 60000}]]
+set moved {sram 0 south 0}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
+    set unit [lindex [split [$inst getName] /] 0]
+    dict for {band patterns} $units {
+        foreach pattern $patterns {
+            if {![string match $pattern $unit]} continue
+            set y [[$inst getBBox] yMin]
+            set inside [expr {$band eq "sram" ? $y >= $partition_top : $y < $partition_bottom}]
+            if {!$inside} {
+                $inst setLocation [[$inst getBBox] xMin] [dict get $targets $band]
+                dict incr moved $band
+            }
+        }
+    }
+}
+puts "Cells moved into their band: $moved"
+
+# chains 8 and 9 again
+# The scan stage ordered the top's chains by a quick placement, in which they hop between the bands
+# a hundred times. Chain 8 now takes the west part of the SRAM band and chain 9 the rest of it with
+# the south band, each east along the upper half of its part and back west along the lower half,
+# so that chain 9 crosses the partition row twice and chain 8 never.
+proc port_net {name} {
+    set net [[[ord::get_db_block] findBTerm $name] getNet]
+    if {$net eq "NULL"} { error "no net on port $name" }
+    return $net
+}
+
+proc output_net {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set inst [$iterm getInst]
+        set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_[[$iterm getMTerm] getName]_scan"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+# The first scan input reached from a net, through buffers that repair put on the chain
+proc next_scan_input {net} {
+    set nets [list $net]
+    while {[llength $nets]} {
+        set further {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {[[$iterm getMTerm] getName] eq "SCD"} { return $iterm }
+                if {[regexp {__(clk)?buf_\d+$} [[$inst getMaster] getName]]} {
+                    set output [[$inst findITerm X] getNet]
+                    if {$output ne "NULL"} { lappend further $output }
+                }
+            }
+        }
+        set nets $further
+    }
+    return ""
+}
+
+proc chain_flops {chain} {
+    set flops {}
+    set input [next_scan_input [port_net scan_in\[$chain\]]]
+    while {$input ne ""} {
+        set flop [$input getInst]
+        lappend flops $flop
+        set input [next_scan_input [[$flop findITerm Q] getNet]]
+    }
+    return $flops
+}
+
+# The input that the chain's last flop drives toward its scan_out port, through buffers
+proc chain_tail {chain} {
+    set net [port_net scan_out\[$chain\]]
+    set load ""
+    while 1 {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || [$driver findITerm A] eq "NULL"} break
+        set load [$driver findITerm A]
+        set net [$load getNet]
+    }
+    if {$load eq ""} { error "scan_out\[$chain\] is not driven through a buffer" }
+    return $load
+}
+
+proc located {flops} {
+    return [lmap flop $flops {
+        set box [$flop getBBox]
+        list $flop [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    }]
+}
+
+# East along the upper half of the flops, back west along the lower half
+proc serpentine {entries} {
+    set entries [lsort -integer -decreasing -index 2 $entries]
+    set middle [expr {[llength $entries] / 2}]
+    return [list [lsort -integer -index 1 [lrange $entries 0 [expr {$middle - 1}]]] \
+        [lsort -integer -decreasing -index 1 [lrange $entries $middle end]]]
+}
+
+foreach chain {8 9} {
+    set head($chain) [[next_scan_input [port_net scan_in\[$chain\]]] getNet]
+    set tail($chain) [chain_tail $chain]
+}
+set flops [concat [chain_flops 8] [chain_flops 9]]
+set band_flops {}
+set south_flops {}
+foreach entry [located $flops] {
+    if {[lindex $entry 2] >= $partition_top} { lappend band_flops $entry } else { lappend south_flops $entry }
+}
+set band_flops [lsort -integer -index 1 $band_flops]
+set half [expr {[llength $flops] / 2}]
+lassign [serpentine [lrange $band_flops 0 [expr {$half - 1}]]] out back
+set order(8) [concat $out $back]
+lassign [serpentine [lrange $band_flops $half end]] band_out band_back
+lassign [serpentine $south_flops] south_out south_back
+set order(9) [concat $south_out $band_out $band_back $south_back]
+
+set report [open $::env(YAUPON_BUILD)/reports/5_bands_scan_chains.txt w]
+foreach chain {8 9} {
+    set previous $head($chain)
+    foreach entry $order($chain) {
+        set flop [lindex $entry 0]
+        set input [$flop findITerm SCD]
+        $input disconnect
+        $input connect $previous
+        set previous [output_net [$flop findITerm Q]]
+        puts $report "$chain [$flop getName]"
+    }
+    $tail($chain) disconnect
+    $tail($chain) connect $previous
+    puts "Chain $chain: [llength $order($chain)] flops"
+}
+close $report
+
+# Buffers left without a load, on the old hops, go with their nets.
+set removed 0
+while 1 {
+    set idle {}
+    foreach inst [$block getInsts] {
+        if {![regexp {__(clk)?buf_\d+$} [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm X] getNet]
+        if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} { lappend idle $inst }
+    }
+    if {![llength $idle]} break
+    foreach inst $idle {
+        set net [[$inst findITerm X] getNet]
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} { odb::dbNet_destroy $net }
+        incr removed
+    }
+}
+foreach net [$block getNets] {
+    if {[string match *_Q_scan [$net getName]] && [llength [$net getITerms]] < 2} { odb::dbNet_destroy $net }
+}
+puts "Buffers of the old chain order removed: $removed"
+
+# buffer trees below a net
+proc tree_buffers {net} {
+    set found {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set further {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[$iterm isInputSignal] && [regexp {__(clk)?buf_\d+$} [[$inst getMaster] getName]]} {
+                    lappend found $inst
+                    lappend further [[$inst findITerm X] getNet]
+                }
+            }
+        }
+        set nets $further
+    }
+    return $found
+}
+
+# message bus
+# Each message bus net joins a partition's east pins to its neighbour's west pins at the same height,
+# 30 um apart, between two registers. The place stage buffered some of them from outside the
+# channel, which turns them into long vertical wires in it, so those buffers go.
+set bus_buffers {}
+foreach inst $partitions {
+    foreach iterm [$inst getITerms] {
+        if {![regexp {^(eb|wb)_out_} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        foreach buffer [tree_buffers [$iterm getNet]] {
+            lappend bus_buffers [$buffer getName]
+        }
+    }
+}
+if {[llength $bus_buffers]} { remove_buffers {*}$bus_buffers }
+puts "Message bus buffers removed: [llength $bus_buffers]"
+
+# test inputs
+# The trees of the three static test inputs span both bands. Each is taken down to its port buffer
+# and fed again by one buffer at the west end of each band, on a net of that band's loads alone,
+# which repair then buffers.
+set core_llx [[$block getCoreArea] xMin]
+foreach port {scan_en test_mode bist_en} {
+    set buffers [tree_buffers [port_net $port]]
+    set root [[[lindex $buffers 0] findITerm X] getNet]
+    set below [lmap inst [lrange $buffers 1 end] {$inst getName}]
+    if {[llength $below]} { remove_buffers {*}$below }
+    set feeds {}
+    foreach band {sram south} y [list [expr {($partition_top + $sram_bottom) / 2}] [expr {$partition_bottom - 20000}]] {
+        set inst [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8] ${port}_${band}_buffer]
+        $inst setLocation [expr {$core_llx + 2000}] $y
+        $inst setPlacementStatus PLACED
+        set net [odb::dbNet_create $block ${port}_${band}]
+        [$inst findITerm X] connect $net
+        dict set feeds $band $net
+    }
+    set split {sram 0 south 0}
+    foreach iterm [$root getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set box [[$iterm getInst] getBBox]
+        set band [expr {[$box yMin] >= $partition_top ? "sram" : "south"}]
+        $iterm disconnect
+        $iterm connect [dict get $feeds $band]
+        dict incr split $band
+    }
+    foreach band {sram south} {
+        [[$block findInst ${port}_${band}_buffer] findITerm A] connect $root
+    }
+    puts "$port: [llength $below] buffers taken down, loads by band $split"
+}
+global_connect
+
+# The place stage's buffers on nets that now run between the bands go, and repair buffers them again.
+proc crossing_buffers {} {
+    global block partition_bottom partition_top
+    set found {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL"} continue
+        set south 0
+        set north 0
+        foreach iterm [$net getITerms] {
+            set y [[$iterm getInst] getBBox]
+            if {[[[$iterm getInst] getMaster] isBlock]} continue
+            if {[$y yMin] < $partition_bottom} { set south 1 } elseif {[$y yMin] >= $partition_top} { set north 1 }
+        }
+        if {!($south && $north)} continue
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set name [$inst getName]
+            if {[regexp {(^|/)place\d+$} $name] && $name ni $found} { lappend found $name }
+        }
+    }
+    return $found
+}
+for {set round 0} {$round < 4} {incr round} {
+    set buffers [crossing_buffers]
+    if {![llength $buffers]} break
+    remove_buffers {*}$buffers
+    puts "Buffers between the bands removed: [llength $buffers]"
+}
+
+# spreading
+# The moved cells crowd the middle of the SRAM band, up to 90% in places. A placement from the
+# present places, without the timing and routability passes, spreads the crowded spots to the target
+# density and leaves the rest. For it, every movable cell joins the region of the band it lies in,
+# since the placer would otherwise pull some across the partition row again. The regions go before
+# repair and legalization, which then see the rows as a whole.
+set core [$block getCoreArea]
+set limits [dict create sram [list $partition_top $sram_bottom] south [list [$core yMin] $partition_bottom]]
+dict for {band range} $limits {
+    set region [odb::dbRegion_create $block ${band}_band]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region [$core xMin] [lindex $range 0] [$core xMax] [lindex $range 1]
+    set groups($band) [odb::dbGroup_create $region ${band}_band]
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
+    set y [expr {([[$inst getBBox] yMin] + [[$inst getBBox] yMax]) / 2}]
+    $groups([expr {$y >= ($partition_bottom + $partition_top) / 2 ? "sram" : "south"}]) addInst $inst
+}
+global_placement -skip_initial_place -density 0.6
+foreach band {sram south} {
+    set region [$groups($band) getRegion]
+    odb::dbGroup_destroy $groups($band)
+    odb::dbRegion_destroy $region
+}
+
+# repair and legal placement
+estimate_parasitics -placement
+repair_design
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns -max
+report_design_area
+
+write_db $::env(YAUPON_BUILD)/5_bands.odb
