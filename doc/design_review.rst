@@ -1,12 +1,10 @@
 Design review
 =============
 
-The plan was reviewed before any design work by readers who had only the
-requirements and the plan, each working concrete cases through it. Every
-finding below failed the plan as first written. The fix is in the
-specification and the interface description, and the last column names the
-test or run that shows it. Rows R11 to R16 come from a second reading of the
-plan.
+Before any design work the plan was worked through concrete cases, and every
+finding below failed it as first written. The fix is in the specification and
+the interface description, and the last column names the test or run that
+shows it. Rows R11 to R16 come from a second pass over the plan.
 
 .. list-table::
    :header-rows: 1
