@@ -91,6 +91,16 @@ and are estimates.
      - 0
      - 34,132 placed
      - 1,456.82 x 337.28 die
+   * - P6
+     - ``pe_cluster``
+     - sign-off
+     - +0.093
+     - 0
+     - +0.035
+     - 0
+     - 0
+     - 34,101 placed
+     - 1,456.82 x 342.72 die
 
 P1 and P2 compare synthesis settings on one RTL revision (record
 `p1-p2-synthesis.rst`). P3 is the partition at ``RF_ENTRIES`` = 12 with scan
@@ -105,3 +115,9 @@ P5 is the first whole sign-off run of the routed partition (record
 `p5-partition-signoff.rst`): gatesim, clock slew at tt, electrical slew and
 capacitance at ss and the record fail, everything else passes, DRC and LVS
 included.
+
+P6 repeats P5 on the final RTL with the repairs that P5 asked for: electrical
+repair with slew and load margins at global route, and a leaf-slew limit in
+the tree balancing. Every check then passes in substance (clock slew at tt
+136 ps, no electrical miss, gate-level runs 24 of 24, DRC 0, LVS clean); the
+record stays open, and skew is 0.216 ns against 0.15.

@@ -9,7 +9,7 @@ proc route {report} {
     file delete $report
     detailed_route -output_drc $report -droute_end_iter 40 -verbose 1
     if {![file exists $report]} {
-        return 0
+        error "detailed route wrote no violation report"
     }
     set file [open $report]
     set markers [regexp -all -line {^\s*violation type:} [read $file]]

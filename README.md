@@ -12,8 +12,8 @@ the hardened partition `pe_cluster` (eight PEs) four times.
 
 The design is **not signed off**. Both levels are placed at full size on the
 designed floorplan with timing met at the slow corner. The partition is routed
-to GDS and has had a whole sign-off run (P5), which fails only on clock slew at
-the typical corner, electrical slew and load at ss, and the record. The top's
+to GDS and its whole sign-off run (P6) passes every check but the record,
+with skew of 0.216 ns over the specification's 0.15 ns. The top's
 clock tree, routing, GDS and sign-off run are the next work. Every open item
 is listed in `signoff/pending`.
 
@@ -21,7 +21,7 @@ is listed in `signoff/pending`.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clock at ss 1.60 V 100 C, OCV 5%, 375 ps | 12.5 ns, slack >= 0 | partition routed and extracted +0.111 ns (sign-off); top placed, ideal clock: func +0.441, bist +0.507, scan +18.199 (on the `RF_ENTRIES` 12 partition) | P5, T2 |
+| clock at ss 1.60 V 100 C, OCV 5%, 375 ps | 12.5 ns, slack >= 0 | partition routed and extracted +0.093 ns (sign-off); top placed, ideal clock: func +0.441, bist +0.507, scan +18.199 (on the `RF_ENTRIES` 12 partition) | P6, T2 |
 | SRAM address, write-data, read-capture setup slack | >= 1.0 ns | 4.39 to 4.62 ns, capture 3.63 ns (estimate, typical-only SRAM view, derated) | T2 |
 | sustained pixel rate | 160 cycles a line | 160 (`bench_line_cycles`) | bench, RTL |
 | load latency | 5 cycles | 5 (bench results and the interlock assertion) | bench, RTL |
@@ -33,8 +33,8 @@ is listed in `signoff/pending`.
 | routing layers | partition met1 to met4, top to met5 | partition routed on met1 to met4 only | P5 |
 | static IR drop | 3% per rail (2% top, 1% partition) | partition 0.007% fed over its met4 pins; top not run | P5 |
 | cells | about 81,000 placed plus 8 SRAMs (estimate) | partition 31,867 synthesized at `RF_ENTRIES` 8; top's own 15,270 placed; about 143,000 in all | P4, T2 |
-| hold at ff | slack >= 0 | partition +0.040 ns (sign-off); top not routed | P5 |
-| clock skew, ss | 0.15 ns in a partition, 0.25 ns flat | partition 0.235 ns, latency 2.145 ns; top has no tree yet | P5 |
+| hold at ff | slack >= 0 | partition +0.035 ns (sign-off); top not routed | P6 |
+| clock skew, ss | 0.15 ns in a partition, 0.25 ns flat | partition 0.216 ns, latency 2.209 ns; top has no tree yet | P6 |
 | DRC, LVS, antennas | clean | partition clean; top not routed | P5 |
 
 Every figure comes from a run in [runs/](runs/README.rst). Figures that rest on
