@@ -24,6 +24,7 @@ CHECK_BIST_TOP_NETLIST ?= $(CHECK_TOP_NETLIST)
 CHECK_SETUP_LIMIT ?= 0.0
 CHECK_HOLD_LIMIT ?= 0.0
 CHECK_FLAT_TOLERANCE ?= 0.05
+CHECK_FLAT_SKEW_LIMIT ?= 0.25
 CHECK_SRAM_LIMIT ?= 1.0
 
 check_sram_lib = $(CHECK_KIT)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
@@ -94,7 +95,7 @@ $(check_flat)/%.log: $(check_flat)/pe_cluster.done $(check_flat)/yaupon_cpa.done
 		FLAT_PARTITION_NETLIST=$(CHECK_PARTITION_NETLIST) FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
 		FLAT_PARTITION_SPEF=$(check_partition_spef) FLAT_TOP_SPEF=$(check_top_spef) FLAT_PROPAGATED=$(CHECK_PROPAGATED) \
 		FLAT_FIGURES="$(check_figures)" FLAT_SETUP_LIMIT=$(CHECK_SETUP_LIMIT) FLAT_HOLD_LIMIT=$(CHECK_HOLD_LIMIT) \
-		FLAT_TOLERANCE=$(CHECK_FLAT_TOLERANCE) FLAT_REPORT=$(check_flat)/$*.rpt \
+		FLAT_TOLERANCE=$(CHECK_FLAT_TOLERANCE) FLAT_SKEW_LIMIT=$(CHECK_FLAT_SKEW_LIMIT) FLAT_REPORT=$(check_flat)/$*.rpt \
 		$(check_sta) scripts/flat_timing.tcl > $@ 2>&1
 
 check-flat-timing: $(check_flat_runs)
@@ -121,6 +122,13 @@ check-sram-paths:
 # scan shift
 check-scan: $(CHECK_PARTITION_NETLIST) $(CHECK_TOP_NETLIST)
 	SCAN_TIMEOUT=$(CHECK_TIMEOUT) tests/scan/run.sh $(CHECK_TOP_NETLIST) $(CHECK_PARTITION_NETLIST) $(CHECKS_BUILD)/scan
+
+# scan capture
+.PHONY: check-scan-capture
+
+check-scan-capture: $(CHECK_PARTITION_NETLIST) $(CHECK_TOP_NETLIST)
+	SCAN_TIMEOUT=$(CHECK_TIMEOUT) tests/scan/capture.sh $(CHECK_TOP_NETLIST) $(CHECK_PARTITION_NETLIST) \
+		$(CHECKS_BUILD)/scan_capture $(CHECK_RTL)
 
 # reset X
 check-reset-x:

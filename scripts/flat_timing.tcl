@@ -203,6 +203,18 @@ if {$report ne ""} {
     puts "worst paths in $report"
 }
 
+# flat skew
+# With the tree built, the spread of clock arrival over every register and
+# macro clock pin of both levels is held to the specification's flat limit.
+set skew_limit [input FLAT_SKEW_LIMIT none]
+if {$skew_limit ne "none" && $corner eq "slow" && $propagated} {
+    source [file join [file dirname [info script]] clock_skew.tcl]
+    if {[catch {clock_skew clk [lindex [sta::scenes] 0] $skew_limit} message]} {
+        puts $message
+        set verdict "skew over $skew_limit ns"
+    }
+}
+
 if {$verdict ne "ok"} {
     puts "FLAT FAIL: $mode $check"
     exit 1
