@@ -53,6 +53,8 @@ $(PE_CLUSTER_BUILD)/6_cts.inputs: INPUTS = $(PE_CLUSTER_BUILD)/5_place.odb $(pe_
 $(PE_CLUSTER_BUILD)/7_grt.inputs: INPUTS = $(PE_CLUSTER_BUILD)/6_cts.odb $(pe_cluster_flow)/common.tcl $(pe_cluster_flow)/grt.tcl \
 	scripts/clock_skew.tcl $(pe_cluster_sdc)
 $(PE_CLUSTER_BUILD)/8_route.inputs: INPUTS = $(PE_CLUSTER_BUILD)/7_grt.odb $(pe_cluster_flow)/common.tcl $(pe_cluster_flow)/route.tcl
+$(PE_CLUSTER_BUILD)/9_eco.inputs: INPUTS = $(PE_CLUSTER_BUILD)/8_route.odb $(pe_cluster_flow)/common.tcl $(pe_cluster_flow)/eco.tcl \
+	$(pe_cluster_flow)/balance.tcl scripts/clock_skew.tcl $(pe_cluster_sdc)
 $(PE_CLUSTER_BUILD)/9_gds.inputs: INPUTS = $(PE_CLUSTER_BUILD)/final.def $(pe_cluster_kit_gds) $(pe_cluster_kit_lef) \
 	$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
 $(PE_CLUSTER_BUILD)/views.inputs: INPUTS = $(PE_CLUSTER_BUILD)/$(pe_cluster_view_odb) $(pe_cluster_flow)/common.tcl \
@@ -65,6 +67,7 @@ $(PE_CLUSTER_BUILD)/5_place.inputs: $(PE_CLUSTER_BUILD)/4_scan.odb
 $(PE_CLUSTER_BUILD)/6_cts.inputs: $(PE_CLUSTER_BUILD)/5_place.odb
 $(PE_CLUSTER_BUILD)/7_grt.inputs: $(PE_CLUSTER_BUILD)/6_cts.odb
 $(PE_CLUSTER_BUILD)/8_route.inputs: $(PE_CLUSTER_BUILD)/7_grt.odb
+$(PE_CLUSTER_BUILD)/9_eco.inputs: $(PE_CLUSTER_BUILD)/8_route.odb
 $(PE_CLUSTER_BUILD)/9_gds.inputs: $(PE_CLUSTER_BUILD)/final.odb
 $(PE_CLUSTER_BUILD)/views.inputs: $(PE_CLUSTER_BUILD)/$(pe_cluster_view_odb)
 
@@ -108,8 +111,14 @@ $(PE_CLUSTER_BUILD)/6_cts.odb: $(PE_CLUSTER_BUILD)/6_cts.inputs
 $(PE_CLUSTER_BUILD)/7_grt.odb: $(PE_CLUSTER_BUILD)/7_grt.inputs
 	$(call pe_cluster_openroad,grt)
 
-$(PE_CLUSTER_BUILD)/final.odb: $(PE_CLUSTER_BUILD)/8_route.inputs
+# The routing stage writes final.odb, which is kept as 8_route.odb for the
+# clock skew ECO. The ECO writes the final database and DEF.
+$(PE_CLUSTER_BUILD)/8_route.odb: $(PE_CLUSTER_BUILD)/8_route.inputs
 	$(call pe_cluster_openroad,route)
+	mv $(PE_CLUSTER_BUILD)/final.odb $@
+
+$(PE_CLUSTER_BUILD)/final.odb: $(PE_CLUSTER_BUILD)/9_eco.inputs
+	$(call pe_cluster_openroad,eco,SKEW_LIMIT=$(PE_CLUSTER_SKEW_LIMIT))
 
 # GDS
 # The DEF is streamed with the platform's .lyt and merged with the kit's GDS,

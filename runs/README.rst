@@ -101,6 +101,16 @@ and are estimates.
      - 0
      - 34,101 placed
      - 1,456.82 x 342.72 die
+   * - P7
+     - ``pe_cluster``
+     - sign-off
+     - +0.036
+     - 0
+     - +0.023
+     - 0
+     - 0
+     - 34,244 placed
+     - 1,456.82 x 342.72 die
 
 P1 and P2 compare synthesis settings on one RTL revision (record
 `p1-p2-synthesis.rst`). P3 is the partition at ``RF_ENTRIES`` = 12 with scan
@@ -121,3 +131,7 @@ repair with slew and load margins at global route, and a leaf-slew limit in
 the tree balancing. Every check then passes in substance (clock slew at tt
 136 ps, no electrical miss, gate-level runs 24 of 24, DRC 0, LVS clean); the
 record stays open, and skew is 0.216 ns against 0.15.
+
+P7 is P6 with a clock skew ECO on the routed database (record
+`p7-partition-skew-eco.rst`): skew 0.124 ns at ss against 0.15, and the
+whole sign-off run gives SIGNOFF PASS.
