@@ -5,7 +5,7 @@ BUILD := build
 THREADS ?= 4
 export THREADS
 
-.PHONY: all ci ci-function ci-flow ci-faults model cases
+.PHONY: all ci ci-function ci-flow ci-faults model cases signoff signoff-checks check-layouts
 
 all: yaupon_cpa-place
 
@@ -49,3 +49,25 @@ ci-faults:
 		--synth $(BUILD)/pe_cluster/1_synth.odb || status=$$?; test $$status -eq 1
 	status=0; DB=$(BUILD)/ci/bad_place.odb openroad -no_splash -exit scripts/check_supply.tcl || status=$$?; \
 		test $$status -eq 1
+
+# full sign-off
+# Both levels are built to GDS with their views, each is judged whole by signoff,
+# the partition first because the top's levels check reads its verdict, and then
+# the project's own checks run on the final databases. Every step runs even when
+# an earlier one fails, and the target fails if any did.
+signoff:
+	$(MAKE) -j1 pe_cluster-gds pe_cluster-abstract yaupon_cpa-final yaupon_cpa-power
+	status=0; \
+	signoff run signoff/pe_cluster.toml -j $(THREADS) || status=1; \
+	signoff run signoff/yaupon_cpa.toml -j $(THREADS) || status=1; \
+	$(MAKE) -k signoff-checks || status=1; \
+	exit $$status
+
+signoff-checks: pe_cluster-skew check-layouts check-flat-timing check-sram-paths check-scan check-scan-capture check-reset-x check-bist-gates
+
+# floorplan and scan targets on the final layouts
+check-layouts:
+	openroad -python -no_splash scripts/check_floorplan.py --level partition $(CHECK_PARTITION_ODB)
+	openroad -python -no_splash scripts/check_floorplan.py --level top $(CHECK_TOP_ODB) --partition-odb $(CHECK_PARTITION_ODB)
+	DB=$(CHECK_PARTITION_ODB) openroad -no_splash -exit scripts/check_supply.tcl
+	DB=$(CHECK_TOP_ODB) openroad -no_splash -exit scripts/check_supply.tcl

@@ -4,7 +4,8 @@ Design review
 Before any design work the plan was worked through concrete cases, and every
 finding below failed it as first written. The fix is in the specification and
 the interface description, and the last column names the test or run that
-shows it. Rows R11 to R16 come from a second pass over the plan.
+shows it. Rows R11 to R16 come from a second pass over the plan, and R17
+and R18 from the first routing of the top, which changed the floorplan.
 
 .. list-table::
    :header-rows: 1
@@ -132,8 +133,9 @@ shows it. Rows R11 to R16 come from a second pass over the plan.
        those paths end at the macro, and escapes BIST, which bypasses them.
      - In ``test_mode`` each lane's read-capture register takes an XOR
        compression of its own SRAM input pins instead of the read data.
-     - A scan capture simulation in test mode, not yet written and listed
-       as open; the shift through all ten chains is simulated.
+     - Scan capture simulation of the netlists (``make check-scan-capture``):
+       384 patterns, every capture bit equal to the compression of its SRAM's
+       pins, and each of the 376 SRAM input pins seen at 0 and at 1.
    * - R16
      - medium
      - March C- writes whole words, so a byte write enable stuck on passes
@@ -142,3 +144,23 @@ shows it. Rows R11 to R16 come from a second pass over the plan.
        that only that byte changed.
      - Bench runs ``test=bist`` with a stuck data bit and with a stuck byte
        enable in the SRAM model.
+   * - R17
+     - high
+     - A 100 um SRAM band cannot carry the row words between the eight lanes
+       and the loader and reader at the centre. Detailed routing of the top
+       stopped at 8,700 shorts and spacing violations in its middle (run T3).
+     - The band is 160 um high. The partition row moves 60 um south into the
+       south band, which holds little logic, and the outline stays.
+     - Top global and detailed routing with no overflow and no violation.
+   * - R18
+     - high
+     - The loader, the reader and the BIST controller take ``rst_n``
+       unregistered, and with the reset crossing in an outer channel its
+       path to the centre of the SRAM band ran 3.1 ns over its budget
+       (run T3).
+     - ``rst_n`` crosses in the centre channel, from a buffer at the south
+       centre to one at the channel's top. The result word, which has time
+       to spare, leaves the centre channel for the outer two, so that the
+       row requests between ``op_issue`` and the loader and reader cross
+       there too (run T5).
+     - Top timing at ss in every mode, and flat timing.

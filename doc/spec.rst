@@ -524,12 +524,26 @@ because every use of them is guarded by a valid bit or by the program.
 Floorplan
 ---------
 
-The strip is about 6.0 mm by 1.2 mm. The SRAM row lies along the north core
+The die is 5,999.78 um wide and 1,200.00 um high, 7.20 mm2, with the core
+inset by 26.22 um at the west and east and 27.20 um at the south and 33.12 um
+at the north. The width is the SRAM row, eight slots of 743.36 um on the
+site grid, and the height a fifth of it. The partition row (342.72 um, from
+50% utilization of the partition's synthesized cells with scan), the 160 um
+SRAM band and the 416.54 um SRAMs leave 220 um for the south band. This outline
+was fixed at RTL freeze and never grows.
+
+The SRAM row lies along the north core
 edge: eight SRAMs in orientation N at a pitch of 743.36 um, each 683.10 um
 wide with a channel of 60.26 um on its west side, where its address and
-control pins are. The port-0 data pins face south. Below them a band of about
-100 um holds the eight ``mem_lane`` units, each under its own SRAM's data pins,
-``pix_loader`` at the centre and ``bist_ctrl`` at the west end.
+control pins are. The port-0 data pins face south. Below them a band of
+160 um holds the eight ``mem_lane`` units, each under its own SRAM's data pins,
+``pix_loader`` and ``res_reader`` at the centre and ``bist_ctrl`` just west
+of them. The plan put the BIST controller at the west end, but a fence
+there made global placement diverge, and its nets reach all eight lanes
+from the middle as well. The band was first 100 um high, and its middle, where every row word
+runs between the lanes and the loader and reader, could not be routed (run
+T3). The extra 60 um come from the south band, which holds little logic, so
+the outline is unchanged.
 
 The four partitions follow in one row at a pitch of two SRAMs, 1,486.72 um
 (1,616 met4 pitches and 3,232 sites, so one abstract is on the top's tracks in
@@ -539,12 +553,17 @@ between them are 29.90 um. Partition ``p`` sits under SRAMs ``2p`` and
 PEs run west to east in bus order inside each partition. The partition height
 follows from 50% utilization of its synthesized cell area with scan.
 
-The south band holds ``op_issue``, ``cfg_decoder``, ``sync_hub`` and the
-``res_reader`` output at the die centre, below the sequencer. The centre
-channel, between partitions 1 and 2, carries only the result word and its
-handshake between the SRAM band and the south band. Control, status, scan and
-reset cross in the channels between partitions 0 and 1 and between 2 and 3,
-because the top can cross the partition row only in the channels.
+The south band holds ``op_issue``, ``cfg_decoder`` and ``sync_hub`` at the
+die centre, below the sequencer. The top can cross the partition row only in
+the three channels, and the centre one, between partitions 1 and 2, holds
+about 45 nets. It carries the crossings that have the least time: ``rst_n``,
+which the loader, the reader and the BIST controller take unregistered to
+close their ports in the first cycle of a reset, the row requests and line
+counts between ``op_issue`` and the loader and reader, and the reader's
+handshake. The result word has several nanoseconds to spare, so bits 0 to 15
+cross in the channel between partitions 0 and 1 and bits 16 to 31 in the one
+between partitions 2 and 3, together with status, scan and the registered
+reset.
 
 Pins by edge:
 
@@ -597,7 +616,7 @@ for all four. Flat timing over both levels confirms them.
 The worst placements are partitions 0 and 3, whose south-centre pins lie about
 2.23 mm from the die centre, where ``op_issue`` and ``sync_hub`` sit. A
 register-to-register run of 2.25 mm on met4 with two ``buf_8`` repeaters takes
-1.71 ns at ss, about 1.8 ns with the 5% derate. The SRAM band is about 100 um
+1.71 ns at ss, about 1.8 ns with the 5% derate. The SRAM band lies directly
 above every partition, so all four see the same distance on the north edge.
 The outside delays of the top's logic are estimates read from its RTL.
 
@@ -625,7 +644,7 @@ The outside delays of the top's logic are estimates read from its RTL.
        setup and the 1.0 ns margin, about 3.3 ns
    * - ``mem*_rdata`` in
      - 30%
-     - the capture register 100 um away, about 0.8 ns
+     - the capture register in the band above, about 0.8 ns
    * - ``rx*`` heads out
      - 50%
      - drain group selection and address registers, about 3.5 ns

@@ -131,7 +131,8 @@ $(YAUPON_BUILD)/5_bands.odb: $(YAUPON_BUILD)/hash/bands.sha
 # clock tree and repair
 # The partition's timing views set the tree's taps, so a new view rebuilds the tree.
 $(YAUPON_BUILD)/hash/cts.sha: yaupon_cpa-inputs $(YAUPON_BUILD)/5_bands.odb
-	$(call yaupon_hash,$(YAUPON_FLOW)/cts.tcl $(YAUPON_COMMON) $(YAUPON_SDC) $(YAUPON_ROOT)/scripts/clock_skew.tcl \
+	$(call yaupon_hash,$(addprefix $(YAUPON_FLOW)/,cts.tcl latency.tcl) $(YAUPON_COMMON) $(YAUPON_SDC) \
+		$(YAUPON_ROOT)/scripts/clock_skew.tcl \
 		$(YAUPON_PARTITION) $(YAUPON_BUILD)/5_bands.odb)
 
 $(YAUPON_BUILD)/6_cts.odb: $(YAUPON_BUILD)/hash/cts.sha
@@ -168,8 +169,8 @@ YAUPON_GDS = $(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds $(YAUPON_SR
 	$(PE_CLUSTER_VIEWS)/final.gds
 
 $(YAUPON_BUILD)/hash/final.sha: yaupon_cpa-inputs $(YAUPON_BUILD)/8_route.odb
-	$(call yaupon_hash,$(addprefix $(YAUPON_FLOW)/,final.tcl image_route.tcl) $(YAUPON_COMMON) $(YAUPON_SDC) \
-		$(YAUPON_BUILD)/8_route.odb)
+	$(call yaupon_hash,$(addprefix $(YAUPON_FLOW)/,final.tcl latency.tcl image_route.tcl) $(YAUPON_COMMON) $(YAUPON_SDC) \
+		$(YAUPON_ROOT)/scripts/clock_skew.tcl $(YAUPON_PARTITION) $(YAUPON_BUILD)/8_route.odb)
 
 $(YAUPON_BUILD)/final.odb $(YAUPON_BUILD)/final.def &: $(YAUPON_BUILD)/hash/final.sha
 	$(call yaupon_run,9_final,$(YAUPON_OPENROAD) $(YAUPON_FLOW)/final.tcl)

@@ -1,4 +1,4 @@
-# yaupon_cpa placement again, with each unit held to its band
+# yaupon_cpa placement, with each unit moved into its band
 
 source [file join [file dirname [info script]] common.tcl]
 read_views
@@ -10,12 +10,14 @@ set block [ord::get_db_block]
 
 # A free placement splits the result reader, the pixel loader and some lane registers between the
 # SRAM band and the south band, and about 150 nets then cross the partition row over the middle two
-# partitions, where no track is free. The units go to the band the floorplan gives them, so that
+# partitions, where no track is free. Each unit goes to the band that the floorplan gives it, so that
 # only the result word, its handshake and a few control nets cross, in the channels.
 set core [$block getCoreArea]
 set partitions [numbered_instances $partition_master {^u_cluster_(\d+)$}]
 set partition_bottom [[[lindex $partitions 0] getBBox] yMin]
 set partition_top [[[lindex $partitions 0] getBBox] yMax]
+set channel_west [expr {([[[lindex $partitions 0] getBBox] xMax] + [[[lindex $partitions 1] getBBox] xMin]) / 2}]
+set channel_east [expr {([[[lindex $partitions 2] getBBox] xMax] + [[[lindex $partitions 3] getBBox] xMin]) / 2}]
 set sram_bottom [[[lindex [numbered_instances $sram_master {^u_mem_(\d+)/u_macro$}] 0] getBBox] yMin]
 set units {sram {u_lane_* u_pix_loader u_res_reader u_bist_ctrl u_mem_*} south {u_op_issue u_cfg_decoder u_sync_hub}}
 
@@ -219,12 +221,17 @@ foreach inst $partitions {
 if {[llength $bus_buffers]} { remove_buffers {*}$bus_buffers }
 puts "Message bus buffers removed: [llength $bus_buffers]"
 
-# test inputs
-# The trees of the three static test inputs span both bands. Each is taken down to its port buffer
-# and fed again by one buffer at the west end of each band, on a net of that band's loads alone,
-# which repair then buffers.
+# test inputs and reset
+# The trees of the three static test inputs and of rst_n span both bands. Each is taken down to its
+# port buffer and fed again by one buffer in each band, on a net of that band's loads alone, which
+# repair then buffers. The test inputs enter at the west end. The reset enters at the south centre
+# and must reach the loader, the reader and the BIST controller in the SRAM band within its input
+# budget, so its band buffer stands at the top of the centre channel. Left to the placer, its tree
+# went round through the east channel and the SRAM channels, 3.1 ns too long (run T3).
 set core_llx [[$block getCoreArea] xMin]
-foreach port {scan_en test_mode bist_en} {
+set centre [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
+foreach port {scan_en test_mode bist_en rst_n} {
+    set feed_x [expr {$port eq "rst_n" ? $centre : $core_llx + 2000}]
     set buffers [tree_buffers [port_net $port]]
     set root [[[lindex $buffers 0] findITerm X] getNet]
     set below [lmap inst [lrange $buffers 1 end] {$inst getName}]
@@ -232,7 +239,7 @@ foreach port {scan_en test_mode bist_en} {
     set feeds {}
     foreach band {sram south} y [list [expr {($partition_top + $sram_bottom) / 2}] [expr {$partition_bottom - 20000}]] {
         set inst [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8] ${port}_${band}_buffer]
-        $inst setLocation [expr {$core_llx + 2000}] $y
+        $inst setLocation $feed_x $y
         $inst setPlacementStatus PLACED
         set net [odb::dbNet_create $block ${port}_${band}]
         [$inst findITerm X] connect $net
@@ -263,9 +270,9 @@ proc crossing_buffers {} {
         set south 0
         set north 0
         foreach iterm [$net getITerms] {
-            set y [[$iterm getInst] getBBox]
+            set box [[$iterm getInst] getBBox]
             if {[[[$iterm getInst] getMaster] isBlock]} continue
-            if {[$y yMin] < $partition_bottom} { set south 1 } elseif {[$y yMin] >= $partition_top} { set north 1 }
+            if {[$box yMin] < $partition_bottom} { set south 1 } elseif {[$box yMin] >= $partition_top} { set north 1 }
         }
         if {!($south && $north)} continue
         foreach iterm [$net getITerms] {
@@ -289,7 +296,6 @@ for {set round 0} {$round < 4} {incr round} {
 # density and leaves the rest. For it, every movable cell joins the region of the band it lies in,
 # since the placer would otherwise pull some across the partition row again. The regions go before
 # repair and legalization, which then see the rows as a whole.
-set core [$block getCoreArea]
 set limits [dict create sram [list $partition_top $sram_bottom] south [list [$core yMin] $partition_bottom]]
 dict for {band range} $limits {
     set region [odb::dbRegion_create $block ${band}_band]
@@ -308,6 +314,45 @@ foreach band {sram south} {
     odb::dbGroup_destroy $groups($band)
     odb::dbRegion_destroy $region
 }
+
+# result word
+# The three channels are the only way across the partition row, and the centre one holds about 45
+# nets. The row requests and reset between op_issue and the loader and reader need it, while the
+# result word has several nanoseconds to spare. Each bit therefore gets a buffer at the top of an
+# outer channel, bits 0 to 15 in the west one and 16 to 31 in the east one, and runs down there to
+# its port. Left to the router, the word filled the centre channel and the row request went round,
+# 4 ns late (run T5). The buffers go in after the spreading, which would pull them back to the
+# centre, and legalization moves them only to the nearest free sites.
+set result_buffers {}
+for {set bit 0} {$bit < 32} {incr bit} {
+    set net [port_net "res_data\[$bit\]"]
+    set load ""
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq ""} { error "res_data\[$bit\]: no driver" }
+        if {[[[$driver getInst] getBBox] yMin] >= $partition_top} break
+        set load [[$driver getInst] findITerm A]
+        if {$load eq "NULL"} { error "res_data\[$bit\]: [[$driver getInst] getName] is not a buffer" }
+        set net [$load getNet]
+    }
+    if {$load eq ""} { error "res_data\[$bit\]: no buffer in the south band" }
+    set x [expr {$bit < 16 ? $channel_west : $channel_east}]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4] res_data_${bit}_channel_buffer]
+    set site_x [expr {[$core xMin] + 460 * round(($x - [$core xMin]) / 460.0) - 3220 * ($bit % 4)}]
+    $inst setLocation $site_x [expr {$partition_top + 2720 * (1 + $bit % 16 / 4)}]
+    $inst setPlacementStatus PLACED
+    set below [odb::dbNet_create $block res_data_${bit}_channel]
+    $load disconnect
+    $load connect $below
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $below
+    lappend result_buffers $inst
+}
+global_connect
+puts "Result word buffers at the outer channels: [llength $result_buffers]"
 
 # repair and legal placement
 estimate_parasitics -placement

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source $::env(YAUPON_ROOT)/scripts/clock_skew.tcl
+source [file join [file dirname [info script]] latency.tcl]
 read_views
 read_db $::env(YAUPON_BUILD)/5_bands.odb
 read_sdc $::env(YAUPON_ROOT)/constraints/yaupon_cpa_flow.sdc
@@ -11,21 +12,6 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# partition latency
-# The partition's slow view gives the insertion delay from its clk pin to its registers as the
-# max_clock_tree_path arc of that pin.
-proc partition_latency {} {
-    set file [open $::env(PE_CLUSTER_VIEWS)/pe_cluster_slow.lib]
-    set text [read $file]
-    close $file
-    set start [string first {pin("clk")} $text]
-    set end [string first {pin(} $text [expr {$start + 1}]]
-    if {$start < 0 || ![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)} \
-            [string range $text $start $end] -> latency]} {
-        error "pe_cluster_slow.lib: no max_clock_tree_path on clk"
-    }
-    return $latency
-}
 set partition_latency [partition_latency]
 puts [format "Partition clock latency at the slow corner: %.3f ns" $partition_latency]
 
@@ -92,9 +78,10 @@ foreach inst [concat $srams $partitions] {
 # from which a branch runs up the channel into the SRAM band.
 set root [clock_buffer clk_root buf_16 $centre $trunk_y $clock]
 set south [clock_buffer clk_south buf_8 $centre [expr {$trunk_y - 16}] $root]
-foreach side {west east} sign {-1 1} {
+foreach side {west east} sign {-1 1} inner {1 2} {
     set start [clock_buffer clk_trunk_${side}_0 buf_16 [expr {$centre + $sign * 12}] $trunk_y $root]
-    set trunk($side,1) [clock_buffer clk_trunk_${side}_1 buf_16 [expr {$centre + $sign * 743.36}] $trunk_y $start]
+    set x [lindex [pin_point [[lindex $partitions $inner] findITerm clk]] 0]
+    set trunk($side,1) [clock_buffer clk_trunk_${side}_1 buf_16 $x $trunk_y $start]
     set trunk($side,2) [clock_buffer clk_trunk_${side}_2 buf_16 $channel($side) $trunk_y $trunk($side,1)]
     set band($side) [clock_buffer clk_band_$side buf_8 $channel($side) $band_y $trunk($side,2)]
 }
@@ -143,8 +130,9 @@ foreach inst [$block getInsts] {
         lappend leaf_nets [[[$inst findITerm GCLK] getNet] getName]
     }
 }
+# The trees get no non-default rule: with one, repair at global route stops on a clock net (GRT-0183).
 clock_tree_synthesis -clk_nets [join $leaf_nets " "] -root_buf sky130_fd_sc_hd__buf_16 \
-    -buf_list sky130_fd_sc_hd__buf_16 -sink_clustering_enable -balance_levels
+    -buf_list sky130_fd_sc_hd__buf_16 -sink_clustering_enable -balance_levels -apply_ndr none -repair_clock_nets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -233,6 +221,24 @@ proc delay_group {name target} {
     return $now
 }
 
+# SRAM clock pins
+# Each SRAM gets a buffer beside its clock pin in its channel, fed from the band branch of its half.
+# The leaves of the register tree lie too far from the outer SRAMs to feed them.
+foreach inst $srams {
+    regexp {u_mem_(\d+)} [$inst getName] -> k
+    set pin [$inst findITerm clk0]
+    lassign [pin_point $pin] x y
+    set side [expr {$x < $centre ? "west" : "east"}]
+    $pin connect [clock_buffer clk_sram_$k clkbuf_4 [expr {$x - 8}] $y $band($side)]
+    group sram_$k [list $pin] [[$block findInst clk_sram_${k}_buffer] findITerm A]
+}
+
+# The branches to the SRAMs and some leaves run over several hundred microns, so clock wires longer
+# than 400 um get repeaters before the taps are matched to the common arrival.
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length 400
+estimate_parasitics -placement
+
 # leaf trees against their clock gates
 # The builder puts the clock gates and the registers of a tap on separate trees. The register
 # tree is delayed to the mean of the gated branches.
@@ -267,9 +273,23 @@ foreach inst $partitions {
         $partition_latency
     lappend names partition_$p
 }
+# A partition view from before its own tree (a placed one) gives its clock pin the load of every
+# register and almost no latency, so its tap cannot be matched. A partition that would end more than
+# 1 ns after the registers is left at its earliest arrival instead of delaying the whole top.
 set common 0.0
 foreach name $names {
-    set common [expr {max($common, [arrival $name])}]
+    if {![string match partition_* $name]} { set common [expr {max($common, [arrival $name])}] }
+}
+foreach name $names {
+    if {[string match partition_* $name]} {
+        set earliest [arrival $name]
+        if {$earliest - $common > 1.0} {
+            puts [format "Warning: %s reaches its registers at %.3f ns at the earliest, %.3f ns after the top's" \
+                $name $earliest [expr {$earliest - $common}]]
+        } else {
+            set common [expr {max($common, $earliest)}]
+        }
+    }
 }
 puts [format "Common arrival at the slow corner: %.3f ns" $common]
 foreach name $names {
@@ -277,39 +297,13 @@ foreach name $names {
     puts [format "%-12s %.3f ns, delayed to %.3f ns" $name $before [delay_group $name $common]]
 }
 
-# SRAM clock pins
-# Each SRAM hangs on the leaf net of the register tree whose driver is nearest its clock pin, with
-# delay cells in front of the pin where the leaf is early.
-set leaves {}
-foreach tap {band_west band_east} {
-    foreach iterm [sinks_below [$block findNet clk_${tap}_regs]] {
-        set net [$iterm getNet]
-        if {$net ni $leaves} { lappend leaves $net }
-    }
-}
+# SRAM clock pins against the common arrival
 foreach inst $srams {
     regexp {u_mem_(\d+)} [$inst getName] -> k
-    set pin [$inst findITerm clk0]
-    lassign [pin_point $pin] x y
-    set best ""
-    foreach net $leaves {
-        foreach iterm [$net getITerms] {
-            if {![$iterm isOutputSignal]} continue
-            lassign [pin_point $iterm] driver_x driver_y
-            set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-            if {$best eq "" || $distance < $nearest} {
-                set best $net
-                set nearest $distance
-            }
-        }
-    }
-    $pin connect $best
-    estimate_nets $best
-    group sram_$k [list $pin] $pin
     set before [arrival sram_$k]
-    puts [format "sram_%d on %s, %.0f um away: %.3f ns, delayed to %.3f ns" $k [$best getName] $nearest $before \
-        [delay_group sram_$k $common]]
+    puts [format "sram_%d at %.3f ns, delayed to %.3f ns" $k $before [delay_group sram_$k $common]]
 }
+
 
 # legal places
 global_connect

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source $::env(YAUPON_ROOT)/scripts/clock_skew.tcl
+source [file join [file dirname [info script]] latency.tcl]
 read_views
 read_db $::env(YAUPON_BUILD)/8_route.odb
 set_layers
@@ -36,3 +37,29 @@ report_tns -digits 3
 report_design_area
 clock_skew clk slow
 clock_skew clk fast
+
+# clock arrival over all sinks
+# Each sink's arrival is midway between early and late. A partition's clock pin counts with its
+# view's latency, which puts the partition's registers on the scale of the top's.
+foreach corner {slow fast} {
+    set latency [partition_latency $corner]
+    set arrivals {}
+    foreach pin [get_pins -hierarchical -filter "is_register_clock==1"] {
+        set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        if {[dict exists $times clk $corner]} { lappend arrivals [list [sta::time_sta_ui [dict get $times clk $corner]] register] }
+    }
+    foreach inst [get_cells -hierarchical -filter "is_macro==1"] {
+        set master [get_property $inst ref_name]
+        set pin [get_pins -of_objects $inst -filter "name==[expr {$master eq $partition_master ? "clk" : "clk0"}]"]
+        set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        if {![dict exists $times clk $corner]} continue
+        set time [sta::time_sta_ui [dict get $times clk $corner]]
+        lappend arrivals [expr {$master eq $partition_master ? [list [expr {$time + $latency}] partition] : [list $time sram]}]
+    }
+    set arrivals [lsort -real -index 0 $arrivals]
+    set sum 0.0
+    foreach item $arrivals { set sum [expr {$sum + [lindex $item 0]}] }
+    puts [format "All sinks at %s (partitions with %.3f ns of latency): %d, %.3f to %.3f ns, mean %.3f ns, spread %.3f ns" \
+        $corner $latency [llength $arrivals] [lindex $arrivals 0 0] [lindex $arrivals end 0] \
+        [expr {$sum / [llength $arrivals]}] [expr {[lindex $arrivals end 0] - [lindex $arrivals 0 0]}]]
+}

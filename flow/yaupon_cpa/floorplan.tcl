@@ -58,13 +58,16 @@ foreach inst $srams {
     $inst setPlacementStatus FIRM
 }
 
-# partitions, about 100 um below the SRAMs on a row boundary
+# partitions, 160 um below the SRAMs on a row boundary
+# The band between them carries every row word between the lanes and the loader and reader at the
+# centre. At 100 um its middle could not be routed (run T3), so it takes 60 um of the south band,
+# which holds little logic.
 set partitions [numbered_instances $partition_master {^u_cluster_(\d+)$}]
 if {[llength $partitions] != 4} { error "[llength $partitions] partitions, expected 4" }
 set master [[lindex $partitions 0] getMaster]
 set partition_width [expr {[$master getWidth] / double([$block getDbUnitsPerMicron])}]
 set partition_height [expr {[$master getHeight] / double([$block getDbUnitsPerMicron])}]
-set rows [expr {int(floor(($sram_bottom - 100.0 - $partition_height - $core_lly) / 2.72))}]
+set rows [expr {int(floor(($sram_bottom - 160.0 - $partition_height - $core_lly) / 2.72))}]
 set partition_y [expr {$core_lly + 2.72 * $rows}]
 set met4 [$block findTrackGrid [[ord::get_db_tech] findLayer met4]]
 set first_track [lindex [$met4 getGridX] 0]

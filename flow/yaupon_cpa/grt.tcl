@@ -39,73 +39,54 @@ proc report_stage {label} {
 }
 
 # global route
-# Usage is low everywhere but in the middle of the SRAM band, where the stock reduction of 0.2 on
-# every layer leaves too few tracks. Only met1 keeps some for pin access.
-set_global_routing_layer_adjustment met1 0.1
-set_global_routing_layer_adjustment met2-met5 0.0
+# met1 over the rows is mostly taken by pins and rails, so the guides keep long wires off it. With
+# every layer counted in full (run T3), the band's middle was planned on met1 and detailed routing
+# stopped at 8,700 shorts and spacing violations there.
+# The vertical layers keep nearly all their tracks, because the channels between partitions hold no
+# cells and carry every crossing. With 0.3 on met2 the centre channel took only the result word, and
+# rst_n and the reader's line count went round through the outer channels (run T4).
+set_global_routing_layer_adjustment met1 0.5
+set_global_routing_layer_adjustment met2 0.1
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4-met5 0.0
 
-# Routing stays where repeaters can be placed. Only met5 is free over the SRAMs and partitions, and
-# the strips between the core and the north and south die edges have no rows, so obstructions
-# close both while the router and repair work, except around the ports on those edges. The north
-# one reaches a routing cell down into the core, since the row of cells along the SRAMs' top edges
-# would otherwise carry wires. They go again before the database is written, and the detailed router
-# follows the guides.
-set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
-set die [$block getDieArea]
-set obstructions {}
-proc obstruct {layers x1 y1 x2 y2} {
-    global block obstructions
-    if {$x2 <= $x1} return
-    foreach layer $layers {
-        lappend obstructions [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $x1 $y1 $x2 $y2]
-    }
-}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set box [$inst getBBox]
-        obstruct met5 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-    }
-}
-foreach edge {south north} {
-    set y1 [expr {$edge eq "south" ? [$die yMin] : [$core yMax] - 7 * $dbu}]
-    set y2 [expr {$edge eq "south" ? [$core yMin] : [$die yMax]}]
-    set ports {}
-    foreach bterm [$block getBTerms] {
-        if {[$bterm getSigType] in {POWER GROUND}} continue
-        set box [$bterm getBBox]
-        if {($edge eq "south" && [$box yMin] == [$die yMin]) || ($edge eq "north" && [$box yMax] == [$die yMax])} {
-            lappend ports [$box xMin] [$box xMax]
-        }
-    }
-    set margin [expr {20 * $dbu}]
-    set layers {met1 met2 met3 met4 met5}
-    if {[llength $ports]} {
-        obstruct $layers [$die xMin] $y1 [expr {[tcl::mathfunc::min {*}$ports] - $margin}] $y2
-        obstruct $layers [expr {[tcl::mathfunc::max {*}$ports] + $margin}] $y1 [$die xMax] $y2
-    } else {
-        obstruct $layers [$die xMin] $y1 [$die xMax] $y2
-    }
-}
+# The three channels are the only way across the partition row, and the centre one fills first. The
+# nets of the least slack are routed first, so that they take it, and the rest go round through the
+# outer channels. Left to the router's order, the loader's row request to op_issue went round and
+# missed setup by 4 ns (run T5).
+set critical {-critical_nets_percentage 10}
 
-global_route -congestion_report_file $reports/7_congestion.rpt -congestion_iterations 60 -verbose
+global_route -congestion_report_file $reports/7_congestion.rpt -congestion_iterations 100 {*}$critical -verbose
 estimate_parasitics -global_routing
 report_stage "Global route, before repair"
 
 # repair
+# Some long band nets run up an SRAM channel and along the SRAMs' north edge, where no row is. Their
+# repeaters are legalized into the channels, which needs more room than the placer's default move.
 repair_design
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement {700 200}
 global_route -end_incremental -congestion_report_file $reports/7_congestion_design.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.05 -repair_tns 100
+# The repair's last phase legalizes after every move and ran for over an hour without converging
+# (run T4). Without it, setup repair takes seconds here and leaves a few scan input paths.
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_last_gasp -max_passes 20
+repair_timing -hold -hold_margin 0.05
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement {700 200}
 global_route -end_incremental -congestion_report_file $reports/7_congestion_timing.rpt
 
 # antennas
 # Diodes go in with a margin on the ratio, because the routed wires come out longer than the guides.
+# Their load breaks the slew limit on some nets, which are repaired. The design is then routed
+# afresh, since the incremental router leaves congestion behind, and the antennas of the new routes
+# get diodes of their own.
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+estimate_parasitics -global_routing
+repair_design
+detailed_placement -max_displacement {700 200}
+global_route -congestion_report_file $reports/7_congestion_final.rpt -congestion_iterations 100 {*}$critical -verbose
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 30
 check_placement -verbose
 check_antennas -report_file $reports/7_antennas.rpt
 
@@ -117,7 +98,4 @@ report_checks -path_delay min -group_path_count 3 -digits 3
 clock_skew clk slow
 clock_skew clk fast
 
-foreach obstruction $obstructions {
-    odb::dbObstruction_destroy $obstruction
-}
 write_db $::env(YAUPON_BUILD)/7_grt.odb
