@@ -374,12 +374,17 @@ module op_issue (
     end
 
     // Checks
-    // Checks start at the first reset, because the state before it is arbitrary.
+    // Checks start after the first reset of the minimum two edges, because the
+    // state before it is arbitrary. A random start can hold the registered
+    // reset low for a single edge, which clears only part of the state.
+    reg reset_seen = 1'b0;
     reg checks_on = 1'b0;
 
-    always @(posedge clk)
-        if (!reset_n)
+    always @(posedge clk) begin
+        reset_seen <= !reset_n;
+        if (!reset_n & reset_seen)
             checks_on <= 1'b1;
+    end
 
     always @(posedge clk) begin
         if (reset_n & checks_on) begin
