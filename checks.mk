@@ -9,8 +9,8 @@ CHECK_TIMEOUT ?= 1800
 # empty (parasitics estimated from placement) and CHECK_PROPAGATED=0.
 CHECK_PARTITION_ODB ?= build/pe_cluster/final.odb
 CHECK_TOP_ODB ?= build/yaupon_cpa/final.odb
-CHECK_PARTITION_SPEF ?= build/signoff/pe_cluster/parasitics/%CORNER%.spef
-CHECK_TOP_SPEF ?= build/signoff/yaupon_cpa/parasitics/%CORNER%.spef
+CHECK_PARTITION_SPEF ?= build/signoff/pe_cluster/parasitics/%PVT%.spef
+CHECK_TOP_SPEF ?= build/signoff/yaupon_cpa/parasitics/%PVT%.spef
 CHECK_PROPAGATED ?= 1
 CHECK_PARTITION_VIEWS ?= build/pe_cluster
 CHECK_KIT ?= build/yaupon_cpa/kit
@@ -114,7 +114,7 @@ check-sram-paths:
 	@mkdir -p $(CHECKS_BUILD)
 	@status=0; env SRAM_ODB=$(CHECK_TOP_ODB) SRAM_SDC=constraints/yaupon_cpa_func.sdc SRAM_LIB=$(check_sram_lib) \
 		SRAM_PARTITION_LIB=$(CHECK_PARTITION_VIEWS)/pe_cluster_slow.lib SRAM_LIMIT=$(CHECK_SRAM_LIMIT) \
-		SRAM_SPEF=$(subst %CORNER%,slow,$(CHECK_TOP_SPEF)) SRAM_PROPAGATED=$(CHECK_PROPAGATED) \
+		SRAM_SPEF=$(subst %PVT%,ss_100C_1v60,$(subst %CORNER%,slow,$(CHECK_TOP_SPEF))) SRAM_PROPAGATED=$(CHECK_PROPAGATED) \
 		$(check_openroad) scripts/sram_paths.tcl > $(CHECKS_BUILD)/sram_paths.log 2>&1 || status=$$?; \
 	grep -v "STA-1140" $(CHECKS_BUILD)/sram_paths.log; \
 	exit $$status

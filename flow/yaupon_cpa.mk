@@ -30,7 +30,7 @@ YAUPON_OPENROAD = env $(YAUPON_ENV) openroad -no_init -threads $(THREADS) -exit
 
 .DELETE_ON_ERROR:
 .PHONY: yaupon_cpa-kit yaupon_cpa-synth yaupon_cpa-floorplan yaupon_cpa-pdn yaupon_cpa-scan yaupon_cpa-place \
-	yaupon_cpa-bands yaupon_cpa-cts yaupon_cpa-grt yaupon_cpa-route yaupon_cpa-final yaupon_cpa-power yaupon_cpa-clean yaupon_cpa-inputs
+	yaupon_cpa-bands yaupon_cpa-cts yaupon_cpa-grt yaupon_cpa-route yaupon_cpa-eco yaupon_cpa-final yaupon_cpa-power yaupon_cpa-clean yaupon_cpa-inputs
 
 yaupon_cpa-kit: $(YAUPON_KIT_VIEWS)
 yaupon_cpa-synth: yaupon_cpa-kit $(YAUPON_SYNTH)
@@ -42,7 +42,8 @@ yaupon_cpa-bands: yaupon_cpa-place $(YAUPON_BUILD)/5_bands.odb
 yaupon_cpa-cts: yaupon_cpa-bands $(YAUPON_BUILD)/6_cts.odb
 yaupon_cpa-grt: yaupon_cpa-cts $(YAUPON_BUILD)/7_grt.odb
 yaupon_cpa-route: yaupon_cpa-grt $(YAUPON_BUILD)/8_route.odb
-yaupon_cpa-final: yaupon_cpa-route $(YAUPON_BUILD)/final.odb $(YAUPON_BUILD)/final.gds
+yaupon_cpa-eco: yaupon_cpa-route $(YAUPON_BUILD)/8_eco.odb
+yaupon_cpa-final: yaupon_cpa-eco $(YAUPON_BUILD)/final.odb $(YAUPON_BUILD)/final.gds
 
 # content of the inputs
 # A stage's hash file is rewritten only when the content of its inputs changes, and the stage follows its time.
@@ -163,14 +164,23 @@ $(YAUPON_BUILD)/hash/route.sha: yaupon_cpa-inputs $(YAUPON_BUILD)/7_grt.odb
 $(YAUPON_BUILD)/8_route.odb: $(YAUPON_BUILD)/hash/route.sha
 	$(call yaupon_run,8_route,$(YAUPON_OPENROAD) $(YAUPON_FLOW)/route.tcl)
 
+# repair on the routed database
+$(YAUPON_BUILD)/hash/eco.sha: yaupon_cpa-inputs $(YAUPON_BUILD)/8_route.odb
+	$(call yaupon_hash,$(YAUPON_FLOW)/eco.tcl $(YAUPON_COMMON) $(YAUPON_SDC) $(YAUPON_ROOT)/scripts/clock_skew.tcl \
+		$(YAUPON_PARTITION) $(YAUPON_BUILD)/8_route.odb)
+
+$(YAUPON_BUILD)/8_eco.odb: $(YAUPON_BUILD)/hash/eco.sha
+	$(call yaupon_run,8_eco,$(YAUPON_OPENROAD) $(YAUPON_FLOW)/eco.tcl)
+	@grep -h "^ECO:\|^worst slack\|^tns\|^Antenna" $(YAUPON_LOGS)/8_eco.log | tail -12
+
 # final database, layout and picture
 # The partition's GDS is the routed one from its own flow, the SRAM's the kit's.
 YAUPON_GDS = $(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds $(YAUPON_SRAM_DIR)/gds/$(YAUPON_SRAM).gds \
 	$(PE_CLUSTER_VIEWS)/final.gds
 
-$(YAUPON_BUILD)/hash/final.sha: yaupon_cpa-inputs $(YAUPON_BUILD)/8_route.odb
+$(YAUPON_BUILD)/hash/final.sha: yaupon_cpa-inputs $(YAUPON_BUILD)/8_eco.odb
 	$(call yaupon_hash,$(addprefix $(YAUPON_FLOW)/,final.tcl latency.tcl image_route.tcl) $(YAUPON_COMMON) $(YAUPON_SDC) \
-		$(YAUPON_ROOT)/scripts/clock_skew.tcl $(YAUPON_PARTITION) $(YAUPON_BUILD)/8_route.odb)
+		$(YAUPON_ROOT)/scripts/clock_skew.tcl $(YAUPON_PARTITION) $(YAUPON_BUILD)/8_eco.odb)
 
 $(YAUPON_BUILD)/final.odb $(YAUPON_BUILD)/final.def &: $(YAUPON_BUILD)/hash/final.sha
 	$(call yaupon_run,9_final,$(YAUPON_OPENROAD) $(YAUPON_FLOW)/final.tcl)

@@ -18,6 +18,23 @@ proc existing {path} {
     return $path
 }
 
+# Yosys names some nets after their source line (file.v:155), and the SPEF
+# writer leaves the colon, which the reader takes as a pin delimiter. Those
+# nets stay without parasitics and are listed; any other warning is kept.
+set delimiter_nets {}
+proc spef_warnings {text} {
+    global delimiter_nets
+    set kept {}
+    foreach line [split $text "\n"] {
+        if {[regexp {STA-1650\] .* net (\S+) not found} $line -> net] && [string first : $net] >= 0} {
+            lappend delimiter_nets $net
+        } elseif {[string trim $line] ne ""} {
+            lappend kept $line
+        }
+    }
+    return [join $kept "\n"]
+}
+
 set mode [input FLAT_MODE]
 set corner [input FLAT_CORNER]
 set partition_mode [input FLAT_PARTITION_MODE $mode]
@@ -71,7 +88,8 @@ if {$propagated} {
 read_sdc [existing [input FLAT_SDC]]
 
 # parasitics
-# Each level's SPEF of this corner (%CORNER% in the name), the partition's
+# Each level's SPEF of this corner (%CORNER% in the name, or %PVT% for the
+# sign-off run's corner names), the partition's
 # once for every copy. Without them wires are ideal, which serves only before
 # placement and is printed as such.
 set top_spef [input FLAT_TOP_SPEF none]
@@ -82,9 +100,10 @@ if {$top_spef eq "none" && $partition_spef eq "none"} {
     error "FLAT_TOP_SPEF and FLAT_PARTITION_SPEF go together"
 } else {
     set parasitics "SPEF"
-    set files [list [string map [list %CORNER% $corner] $top_spef] {}]
+    set names [list %CORNER% $corner %PVT% [dict get {slow ss_100C_1v60 fast ff_n40C_1v95} $corner]]
+    set files [list [string map $names $top_spef] {}]
     foreach name $instances {
-        lappend files [string map [list %CORNER% $corner] $partition_spef] $name
+        lappend files [string map $names $partition_spef] $name
     }
 
     # A name in the SPEF that the netlist lacks is only a warning to the reader, so any warning stops the run.
@@ -95,7 +114,7 @@ if {$top_spef eq "none" && $partition_spef eq "none"} {
         } else {
             read_spef -path $path [existing $file]
         }
-        set warnings [string trim [sta::redirect_string_end]]
+        set warnings [spef_warnings [string trim [sta::redirect_string_end]]]
         if {$warnings ne ""} {
             error "$file does not match the netlist:\n[join [lrange [split $warnings "\n"] 0 9] "\n"]"
         }
@@ -113,6 +132,7 @@ if {$top_spef eq "none" && $partition_spef eq "none"} {
         }
     }
     set missing {}
+    set colon {}
     foreach line $lines {
         set name [string trim $line]
         if {[string match "Found *" $name]} continue
@@ -139,10 +159,17 @@ if {$top_spef eq "none" && $partition_spef eq "none"} {
             }
         }
         if {!$propagated && !$data} continue
+        if {[string first : [get_full_name $net]] >= 0} {
+            lappend colon $name
+            continue
+        }
         lappend missing $name
     }
     if {[llength $missing]} {
         error "[llength $missing] drivers without parasitics, such as [join [lrange $missing 0 4] {, }]"
+    }
+    if {[llength $delimiter_nets]} {
+        puts "note: [llength [lsort -unique $delimiter_nets]] SPEF nets with a colon in the name, and [llength $colon] drivers on them, are timed without parasitics"
     }
 }
 

@@ -72,12 +72,20 @@ set given [input EXPORT_SPEF {}]
 if {$given ne ""} {
     set source "extracted"
     foreach corner [dict keys $corner_libs] {
-        set file [existing [string map [list %CORNER% $corner] $given]]
+        set names [list %CORNER% $corner %PVT% [dict get {slow ss_100C_1v60 fast ff_n40C_1v95} $corner]]
+        set file [existing [string map $names $given]]
 
         # A name that the netlist lacks is only a warning to the reader, so any warning stops the run.
         sta::redirect_string_begin
         read_spef -corner $corner $file
-        set warnings [string trim [sta::redirect_string_end]]
+        set warnings {}
+        foreach line [split [string trim [sta::redirect_string_end]] "\n"] {
+            # Nets named after a source line (file.v:155) keep a colon that the SPEF reader takes
+            # as a pin delimiter. They stay without parasitics, as in flat timing.
+            if {[regexp {STA-1650\] .* net (\S+) not found} $line -> net] && [string first : $net] >= 0} continue
+            if {[string trim $line] ne ""} { lappend warnings $line }
+        }
+        set warnings [join $warnings "\n"]
         if {$warnings ne ""} {
             error "$file does not match the database:\n[join [lrange [split $warnings "\n"] 0 9] "\n"]"
         }

@@ -42,7 +42,14 @@ if {$spef ne ""} {
     # A name that the database lacks is only a warning to the reader, so any warning stops the run.
     sta::redirect_string_begin
     read_spef [existing $spef]
-    set warnings [string trim [sta::redirect_string_end]]
+    set warnings {}
+    foreach line [split [string trim [sta::redirect_string_end]] "\n"] {
+        # Nets named after a source line (file.v:155) keep a colon that the SPEF reader takes as a
+        # pin delimiter. They stay without parasitics, as in flat timing.
+        if {[regexp {STA-1650\] .* net (\S+) not found} $line -> net] && [string first : $net] >= 0} continue
+        if {[string trim $line] ne ""} { lappend warnings $line }
+    }
+    set warnings [join $warnings "\n"]
     if {$warnings ne ""} {
         error "$spef does not match the database:\n[join [lrange [split $warnings "\n"] 0 9] "\n"]"
     }
