@@ -111,6 +111,56 @@ and are estimates.
      - 0
      - 34,244 placed
      - 1,456.82 x 342.72 die
+   * - T3
+     - ``yaupon_cpa``
+     - detailed route, stopped
+     -
+     -
+     -
+     - 0
+     - 8,728 (router)
+     - 16,240 placed
+     - 5,999.78 x 1,200.00 die
+   * - T4
+     - ``yaupon_cpa``
+     - global route
+     - -4.812
+     - -539.382
+     - -0.119
+     - 0
+     -
+     -
+     - 5,999.78 x 1,200.00 die
+   * - T5
+     - ``yaupon_cpa``
+     - global route
+     - -4.065
+     - -103.097
+     - +0.044
+     - 0
+     -
+     -
+     - 5,999.78 x 1,200.00 die
+   * - T6
+     - ``yaupon_cpa``
+     - sign-off
+     - -0.391
+     - -0.812
+     - -0.043 (scan, ss)
+     - 0
+     - 0
+     - 20,289 placed
+     - 5,999.78 x 1,200.00 die
+   * - T7
+     - ``yaupon_cpa``
+     - sign-off
+     - -0.530
+     - -1.203
+     - -0.076 (scan, ss)
+     - 0
+     - 0
+     - 20,966 placed
+     - 5,999.78 x 1,200.00 die
 
 P1 and P2 compare synthesis settings on one RTL revision (record
 `p1-p2-synthesis.rst`). P3 is the partition at ``RF_ENTRIES`` = 12 with scan
@@ -135,3 +185,10 @@ record stays open, and skew is 0.216 ns against 0.15.
 P7 is P6 with a clock skew ECO on the routed database (record
 `p7-partition-skew-eco.rst`): skew 0.124 ns at ss against 0.15, and the
 whole sign-off run gives SIGNOFF PASS.
+
+T3 to T7 take the top from its clock tree to GDS (record
+`t3-t7-top-routing.rst`). T3 to T5 found and removed the causes that kept
+the top from routing or from timing at the global route: a 100 um SRAM band,
+and detours of up to 5 mm around a full centre channel. T6 is the first
+routed top and its first whole sign-off run, and T7 the same after a repair
+stage on the routed database.

@@ -59,3 +59,13 @@ The skew was bought with 1.6 mW more clock power and 23 ps of setup and
 12 ps of hold margin. The stage tunes at ss only, and a second pass over its
 own output did not repeat exactly (one group came out 33 ps off), so it
 checks the limit after routing rather than tuning again.
+
+The worst setup path at ss after the ECO (sign-off's report) runs from an op
+field copy through a PE's register-file write decode:
+
+.. code-block:: text
+
+   Startpoint: g_op_copy[3].select_fields[9]$_DFF_P_
+   Endpoint:   g_pe[6].u_pe/g_entry[3].value[3]$_DFF_P_
+   clock at the start point 2.405 ns (through eco_clk_delay2679)
+   slack +0.036 ns
