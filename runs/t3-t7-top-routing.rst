@@ -161,8 +161,11 @@ The whole sign-off run on the result (``signoff run signoff/yaupon_cpa.toml
 
 The project's checks on T7's databases: SRAM paths pass (write data 2.60 ns
 at the least, read capture 3.47 ns, estimates), scan shift through all ten
-chains passes, and the gate-level BIST run passes and finds the stuck bit in
-SRAM 3. Flat timing with both levels' netlists and sign-off SPEF:
+chains passes, the scan capture run passes (384 patterns, all 256 capture
+flops equal to the compression of their SRAM's pins, each of the 376 pins
+seen at 0 and at 1), the gate-level BIST run passes and finds the stuck bit
+in SRAM 3, and the floorplan, chain and supply checks pass on both final
+layouts. Flat timing with both levels' netlists and sign-off SPEF:
 
 .. code-block:: text
 
@@ -178,7 +181,10 @@ SRAM 3. Flat timing with both levels' netlists and sign-off SPEF:
 The flat worst path is the scan input into partition 3, which the Liberty
 view times only to its pin. Flat skew is 2.2 ns against 0.25: the top's
 tree matches each tap's mean arrival, but not the leaves below it, and a few
-registers of lanes 0, 1 and 7 come 1.5 to 2 ns late. Where the checks read
+registers of lanes 0, 1 and 7 come 1.5 to 2 ns late. ``u_lane_0/read_last``,
+at x = 446 um, hangs on a leaf buffer at x = 2,236 um through five repeaters
+that clock-net repair added, so the tree builder's clustering left it far from
+its leaf. Where the checks read
 the top's database rather than its netlist (each level's own figures and the
 SRAM paths), the decode nets of ``op_issue`` whose Yosys names hold a colon
 (``op_issue.v:155``) are read without parasitics, because the SPEF reader
