@@ -751,6 +751,17 @@ repair stage on the routed database therefore resizes each partition's tap
 buffer on the extracted routes, so that the span of each partition's
 registers is centred on the span of the top's own sinks.
 
+The south tap and the band's slots share only the root, so 5% OCV costs about
+0.55 ns on paths between them, and the CRC update and the op link's decode
+missed setup by up to 0.16 ns on the band's launches (run T10b). The repair
+stage therefore applies useful skew to the registers whose setup slack on the
+extracted routes is below 0.15 ns. Those of one leaf net move to a clock
+buffer of their own, of the smallest delay that brings them to 0.15 ns,
+provided that every path they launch keeps 0.05 ns at ss and their hold at ff
+keeps 0.05 ns too. On run T10's routes this put 11 buffers (``clkbuf_8`` and
+``clkbuf_4``) in front of 1 to 11 registers each, most of them in the south
+band, each adding 0.21 to 0.25 ns at ss and 0.07 to 0.09 ns at ff.
+
 The partition's own skew is 0.124 ns at ss (run P7). The flat skew is the
 spread of the late rising arrivals at ss, with the 5% derate, over every
 register and macro clock pin of both levels, and its limit is 0.25 ns. The

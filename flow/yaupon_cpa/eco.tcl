@@ -11,6 +11,12 @@ set ::clock_tree_built 1
 read_sdc $::env(YAUPON_ROOT)/constraints/yaupon_cpa_flow.sdc
 set_layers
 set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe_p_* */sky130_fd_sc_hd__probec_p_* */sky130_fd_sc_hd__lpflow_*}]
+# The electrical repair took clkbuf_1 and clkbuf_2 as wire buffers on the op link's decode, and
+# the path to head_decode[13] went from +0.018 to -0.089 ns with two of them on it (runs T10b and
+# T13a). With those kept out it took a dlymetal6s2s_1 instead (run T13c). Repair here gets buffers
+# of drive 2 and up, and no delay cells, since no hold repair runs after routing.
+set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__clkbuf_1 */sky130_fd_sc_hd__clkbuf_2 */sky130_fd_sc_hd__buf_1 \
+    */sky130_fd_sc_hd__dly* */sky130_fd_sc_hd__clkdly*}]
 set block [ord::get_db_block]
 set reports $::env(YAUPON_BUILD)/reports
 
@@ -69,6 +75,72 @@ foreach net [$block getNets] {
         dict set routed [$net getName] [net_pins $net]
     }
 }
+
+# Every change from here on is seen by the incremental router.
+close_north_margin
+global_route -start_incremental
+
+# detours
+# Where the band is full, the global router sent a few nets up an SRAM channel and along the SRAMs'
+# north edge on met1 and met2. One net of run T10 ran 2,049 um for 563 um between its pins and
+# reached 1.49 ns of slew, and repair cannot see why, since it buffers along the pins' Steiner tree.
+# Each net over the slew limit whose route is more than half as long again as its pins' box plus
+# 100 um moves to a new net of its own, because the incremental router routes again only new nets
+# and nets whose pins change gcell.
+proc routed_length {net} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    set length 0
+    set previous ""
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+            set point [$decoder getPoint]
+            if {$previous ne ""} {
+                incr length [expr {abs([lindex $point 0] - [lindex $previous 0]) + abs([lindex $point 1] - [lindex $previous 1])}]
+            }
+            set previous $point
+        } elseif {$opcode ni [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
+            set previous ""
+        }
+    }
+    return $length
+}
+set slew_limit 0.5
+set unit [$block getDbUnitsPerMicron]
+set detours 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL" || [llength [$net getBTerms]]} continue
+    set xs {}
+    set ys {}
+    set loads {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} continue
+        lappend xs $x
+        lappend ys $y
+        if {![$iterm isOutputSignal]} {
+            lappend loads [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+    if {[llength $xs] < 2 || ![llength $loads]} continue
+    set box [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set length [routed_length $net]
+    if {$length <= 1.5 * $box + 100 * $unit} continue
+    set worst [tcl::mathfunc::max {*}[lmap pin $loads {get_property $pin slew_max}]]
+    if {$worst <= $slew_limit} continue
+    set name [$net getName]
+    set iterms [$net getITerms]
+    odb::dbNet_destroy $net
+    set net [odb::dbNet_create $block ${name}_reroute]
+    $net setSigType SIGNAL
+    foreach iterm $iterms {
+        $iterm connect $net
+    }
+    incr detours
+    puts [format "detour %s: %.0f um routed for %.0f um between pins, slew %.3f ns" $name \
+        [expr {double($length) / $unit}] [expr {double($box) / $unit}] $worst]
+}
+puts "Detoured nets routed again: $detours"
 
 # partition taps
 # The clock stage matched the partitions on placement estimates with whole delay cells, and the four
@@ -150,6 +222,110 @@ foreach net [$block getNets] {
 }
 puts "Clock leaf drivers resized: $resized_leaves"
 
+# useful skew
+# The CRC update and the op link's decode in the south band missed setup by up to 0.16 ns from the
+# SRAM band's registers (run T10b). The south tap and the band's slots share only the root, so 5%
+# OCV on the 6 ns tree costs about 0.55 ns between them. Those registers launch little but their
+# own feedback, so each register that misses setup here gets its clock later, when the paths that it
+# launches and its hold at ff have room: the ones chosen on a leaf net move to a buffer of their own,
+# of the smallest delay that brings their worst slack to 0.15 ns, because the routed repair lost
+# about 0.1 ns against its own estimates (runs T10b and T13a).
+set skew_margin 0.05
+set skew_target 0.15
+set skew_cells {clkbuf_8 clkbuf_4 clkbuf_2 clkbuf_1}
+proc average {values} {
+    set sum 0.0
+    foreach value $values {
+        set sum [expr {$sum + $value}]
+    }
+    return [expr {$sum / max([llength $values], 1)}]
+}
+proc mean_clock {pins corner} {
+    return [average [lmap item [clock_arrivals clk $corner $pins] {lindex $item 1}]]
+}
+set late_groups [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] || [$inst isBlock] || ![[$inst getMaster] isSequential]} continue
+        if {[string match *dlclkp* [[$inst getMaster] getName]]} continue
+        set setup ""
+        set launch ""
+        set hold ""
+        foreach data [$inst getITerms] {
+            set type [[$data getMTerm] getSigType]
+            if {$type in {POWER GROUND CLOCK} || $data eq $iterm} continue
+            set pin [sta::find_pin [$inst getName]/[[$data getMTerm] getName]]
+            if {[$data isOutputSignal]} {
+                set launch [expr {$launch eq "" ? [get_property $pin slack_max] : min($launch, [get_property $pin slack_max])}]
+            } else {
+                set setup [expr {$setup eq "" ? [get_property $pin slack_max] : min($setup, [get_property $pin slack_max])}]
+                set hold [expr {$hold eq "" ? [get_property $pin slack_min] : min($hold, [get_property $pin slack_min])}]
+            }
+        }
+        if {$setup eq "" || $launch eq "" || $setup >= $skew_target} continue
+        dict lappend late_groups [$net getName] [list $iterm $setup $launch $hold]
+    }
+}
+set skew_buffers 0
+dict for {leaf members} $late_groups {
+    set need [expr {$skew_target - [tcl::mathfunc::min {*}[lmap member $members {lindex $member 1}]]}]
+    set room [expr {[tcl::mathfunc::min {*}[lmap member $members {lindex $member 2}]] - $skew_margin}]
+    set hold_room [expr {[tcl::mathfunc::min {*}[lmap member $members {lindex $member 3}]] - $skew_margin}]
+    if {$room <= 0 || $hold_room <= 0} {
+        puts [format "useful skew %s: %d registers need %.3f ns, launches leave %.3f, hold %.3f; left" $leaf \
+            [llength $members] $need $room $hold_room]
+        continue
+    }
+    set iterms [lmap member $members {lindex $member 0}]
+    set pins [lmap iterm $iterms {sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+    set slow_before [mean_clock $pins slow]
+    set fast_before [mean_clock $pins fast]
+    set xs [lmap iterm $iterms {lindex [$iterm getAvgXY] 1}]
+    set ys [lmap iterm $iterms {lindex [$iterm getAvgXY] 2}]
+    set x [expr {[average $xs] / $unit}]
+    set y [expr {[average $ys] / $unit}]
+    set name clk_skew_$skew_buffers
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__[lindex $skew_cells 0]] ${name}_buffer]
+    $inst setLocation [microns [expr {0.46 * round($x / 0.46)}]] [microns [expr {2.72 * round($y / 2.72)}]]
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect [$block findNet $leaf]
+    [$inst findITerm X] connect $net
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    set chosen ""
+    foreach cell $skew_cells {
+        $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$cell]
+        set delay [expr {[mean_clock $pins slow] - $slow_before}]
+        set fast_delay [expr {[mean_clock $pins fast] - $fast_before}]
+        set slew [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
+        if {$delay > $room || $fast_delay > $hold_room || $slew > $leaf_limit} break
+        set chosen $cell
+        if {$delay >= $need} break
+    }
+    if {$chosen eq ""} {
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect [$block findNet $leaf]
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        puts [format "useful skew %s: %d registers need %.3f ns, no buffer fits; left" $leaf [llength $members] $need]
+        continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$chosen]
+    incr skew_buffers
+    puts [format "useful skew %s: %d registers from %.3f ns, %s adds %.3f ns at ss and %.3f at ff (room %.3f, hold %.3f)" \
+        $leaf [llength $members] [expr {$skew_target - $need}] $chosen [expr {[mean_clock $pins slow] - $slow_before}] \
+        [expr {[mean_clock $pins fast] - $fast_before}] $room $hold_room]
+}
+puts "Useful skew buffers: $skew_buffers"
+
 # repair
 # The antenna diodes and the routes' real lengths leave long nets, such as the op broadcast to the
 # outer partitions, over the SDC's 0.5 ns transition. Repair needs estimates on every net before it
@@ -162,8 +338,6 @@ foreach corner {slow fast} {
 # the nets as wires with no global routes, so it cannot join two nets when a buffer goes: it stopped
 # with GRT-0703 at the buffer's pins (run T7), and with GRT-0013 once the guides were loaded as
 # routes. The drawn test-port repeaters also look removable on placement estimates and are not.
-close_north_margin
-global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 upsize_slow_drivers 0.45
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -verbose
