@@ -8,7 +8,9 @@ shows it. Rows R11 to R16 come from a second pass over the plan, and R17
 and R18 from the first routing of the top, which changed the floorplan. Rows
 R19 to R25 come from a review of the top clock tree's plan (Clock and power in
 the specification) by a reviewer who had only the specification, before the
-tree was built.
+tree was built. Rows R26 to R32 come from a review of the useful skew that the
+top's routed repair stage applies (Top clock tree in the specification), by a
+reviewer who had only the specification and that stage's script.
 
 .. list-table::
    :header-rows: 1
@@ -222,3 +224,53 @@ tree was built.
      - Clock wires longer than 600 um get repeaters, drawn ones too. At 400 um
        the rule split some leaf nets and made their sinks 0.2 ns late.
      - Clock transition check at tt of run T8.
+   * - R26
+     - high
+     - The new clock net of a skew buffer had no wire when its cell was
+       chosen. A ``clkbuf_4`` before 11 registers, chosen at 0.278 ns at ss
+       and 0.109 ns at ff, comes to about 0.384 and 0.157 ns with 30 fF of
+       wire, so a launch kept at 0.05 ns ends at -0.056 ns.
+     - Each new net gets the wire capacitance of 1.5 times its pins' box on
+       met3 before any cell is measured.
+     - Sign-off setup and hold of run T13g.
+   * - R27
+     - high
+     - With no wire, a ``clkbuf_1`` before four registers passes the 0.19 ns
+       slew bound at ss and reaches 0.213 ns at tt with 10 fF, against
+       150 ps. Nothing after the step repairs clock nets.
+     - The slew bound is applied with the estimated wire.
+     - Sign-off clock slew at tt of run T13g.
+   * - R28
+     - high
+     - The delayed registers sit up to 0.25 ns after the others, so the flat
+       skew cannot meet 0.25 ns while they count.
+     - No change to the limit. The specification says that these registers
+       are clocked apart on purpose and widen the flat skew, which already
+       misses for other causes and stays open.
+     - Flat skew check of ``make signoff``.
+   * - R29
+     - medium
+     - The cells were tried in a fixed order taken as rising delay, which it
+       is not with a light load, so a group could get less delay than a cell
+       that fitted would give, or none.
+     - Every cell is measured, and the group takes the smallest delay that
+       reaches its need, or else the largest that fits.
+     - The stage's log of run T13g.
+   * - R30
+     - medium
+     - A register on a port path could be moved past sign-off's 0.5 ns window
+       around the port registers' mean arrival.
+     - A register on a port path keeps within 0.4 ns of that mean.
+     - Sign-off port skew of run T13g.
+   * - R31
+     - low
+     - The added delay was measured late, but setup gains only the early
+       change, about 0.905 times as much.
+     - The need is compared with the early change.
+     - The stage's log of run T13g.
+   * - R32
+     - low
+     - A group's own feedback paths count against its room although both
+       ends move, so a group can be refused the delay it needs.
+     - No change. The error refuses delay and so errs on the safe side.
+     - None.

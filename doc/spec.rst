@@ -754,13 +754,19 @@ registers is centred on the span of the top's own sinks.
 The south tap and the band's slots share only the root, so 5% OCV costs about
 0.55 ns on paths between them, and the CRC update and the op link's decode
 missed setup by up to 0.16 ns on the band's launches (run T10b). The repair
-stage therefore applies useful skew to the registers whose setup slack on the
-extracted routes is below 0.15 ns. Those of one leaf net move to a clock
-buffer of their own, of the smallest delay that brings them to 0.15 ns,
-provided that every path they launch keeps 0.05 ns at ss and their hold at ff
-keeps 0.05 ns too. On run T10's routes this put 11 buffers (``clkbuf_8`` and
-``clkbuf_4``) in front of 1 to 11 registers each, most of them in the south
-band, each adding 0.21 to 0.25 ns at ss and 0.07 to 0.09 ns at ff.
+stage therefore applies useful skew, after its electrical repair, to the
+registers whose setup slack is still below 0.15 ns. Those of one leaf net
+move to a clock buffer of their own (``clkbuf_1`` to ``clkbuf_8``, or a
+``clkdlybuf4s*`` for a single register), of the smallest delay that brings
+them to 0.15 ns, provided that every path they launch keeps 0.05 ns at ss,
+their hold at ff keeps 0.05 ns, their clock pins stay within 0.19 ns of slew
+at ss, and a register on a port path stays within 0.4 ns of the mean arrival
+of the port registers. The delay is measured with the new net's wire
+estimated on met3. On run T10's routes this put 11 buffers in front of 1 to
+11 registers each, most of them in the south band, each adding 0.14 to
+0.36 ns at ss and 0.05 to 0.13 ns at ff (run T13g). These registers are
+clocked apart on purpose, and they widen the flat skew below by up to that
+much.
 
 The partition's own skew is 0.124 ns at ss (run P7). The flat skew is the
 spread of the late rising arrivals at ss, with the 5% derate, over every

@@ -108,6 +108,7 @@ proc routed_length {net} {
 set slew_limit 0.5
 set unit [$block getDbUnitsPerMicron]
 set detours 0
+set long_nets {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL" || [llength [$net getBTerms]]} continue
     set xs {}
@@ -124,10 +125,13 @@ foreach net [$block getNets] {
     }
     if {[llength $xs] < 2 || ![llength $loads]} continue
     set box [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set length [routed_length $net]
-    if {$length <= 1.5 * $box + 100 * $unit} continue
     set worst [tcl::mathfunc::max {*}[lmap pin $loads {get_property $pin slew_max}]]
     if {$worst <= $slew_limit} continue
+    set length [routed_length $net]
+    if {$length <= 1.5 * $box + 100 * $unit} {
+        lappend long_nets [$net getName]
+        continue
+    }
     set name [$net getName]
     set iterms [$net getITerms]
     odb::dbNet_destroy $net
@@ -222,17 +226,55 @@ foreach net [$block getNets] {
 }
 puts "Clock leaf drivers resized: $resized_leaves"
 
+# repair
+# The antenna diodes and the routes' real lengths leave long nets, such as the op broadcast to the
+# outer partitions, over the SDC's 0.5 ns transition. Repair needs estimates on every net before it
+# starts, so the extracted values are read again over them.
+estimate_parasitics -placement
+foreach corner {slow fast} {
+    read_spef -corner $corner $reports/8_eco_routed_$corner.spef
+}
+repair_design -slew_margin 10 -cap_margin 10
+upsize_slow_drivers 0.45
+
+# long nets
+# Some band nets of about 1 mm between two buf_16 wire buffers, such as the one into wire20299,
+# stay over the slew limit on their routes (0.60 ns in run T13d), and repair leaves them, because
+# their Steiner estimate meets it. Each net still over the limit that is not a detour gets a
+# repeater for every 500 um of its tree.
+set split_nets 0
+foreach name $long_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend loads [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+    if {[tcl::mathfunc::max {*}[lmap pin $loads {get_property $pin slew_max}]] <= $slew_limit} continue
+    rsz::repair_net_cmd [get_nets -of_objects [lindex $loads 0]] [sta::distance_ui_sta 500] 0 0
+    incr split_nets
+}
+puts "Long nets given repeaters: $split_nets of [llength $long_nets]"
+
 # useful skew
 # The CRC update and the op link's decode in the south band missed setup by up to 0.16 ns from the
 # SRAM band's registers (run T10b). The south tap and the band's slots share only the root, so 5%
 # OCV on the 6 ns tree costs about 0.55 ns between them. Those registers launch little but their
-# own feedback, so each register that misses setup here gets its clock later, when the paths that it
-# launches and its hold at ff have room: the ones chosen on a leaf net move to a buffer of their own,
-# of the smallest delay that brings their worst slack to 0.15 ns, because the routed repair lost
-# about 0.1 ns against its own estimates (runs T10b and T13a).
+# own feedback, so each register still under 0.15 ns of setup slack here gets its clock later, when
+# the paths that it launches and its hold at ff have room: the ones chosen on a leaf net move to a
+# buffer of their own. The target is above zero because the routed repair lost about 0.1 ns against
+# its own estimates (runs T10b and T13a), and the step follows the electrical repair, whose wire
+# buffers took a register that had been above the target to -0.106 ns (run T13d).
 set skew_margin 0.05
 set skew_target 0.15
-set skew_cells {clkbuf_8 clkbuf_4 clkbuf_2 clkbuf_1}
+# A register on a port path must stay within sign-off's 0.5 ns of the mean arrival at its ports.
+set port_window 0.4
+# Setup gains the early change of the capture clock, and the arrivals measured are late ones.
+set early_per_late [expr {0.95 / 1.05}]
+# A single register is a small load, so delay cells serve where a clkbuf_1 adds too little.
+set skew_cells {clkbuf_8 clkbuf_4 clkbuf_2 clkbuf_1 clkdlybuf4s15_1 clkdlybuf4s18_1 clkdlybuf4s25_1}
 proc average {values} {
     set sum 0.0
     foreach value $values {
@@ -243,6 +285,43 @@ proc average {values} {
 proc mean_clock {pins corner} {
     return [average [lmap item [clock_arrivals clk $corner $pins] {lindex $item 1}]]
 }
+proc latest_clock {pins corner} {
+    return [tcl::mathfunc::max {*}[lmap item [clock_arrivals clk $corner $pins] {lindex $item 1}]]
+}
+proc iterm_pin {iterm} {
+    return [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+# registers at the ports
+set port_cells [dict create]
+set port_pins {}
+foreach end [sta::find_timing_paths -from [all_inputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    lappend port_pins [$end pin]
+}
+foreach end [sta::find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 100] {
+    lappend port_pins [get_property $end startpoint]
+}
+foreach pin $port_pins {
+    if {![$pin is_top_level_port]} {
+        dict set port_cells [get_full_name [$pin instance]] 1
+    }
+}
+set port_clock_pins {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] || [$inst isBlock]} continue
+        set pin [iterm_pin $iterm]
+        if {[dict exists $port_cells [get_full_name [$pin instance]]]} {
+            lappend port_clock_pins $pin
+        }
+    }
+}
+set port_mean [mean_clock $port_clock_pins slow]
+puts [format "Registers at the ports: %d, mean clock %.3f ns at ss" [llength $port_clock_pins] $port_mean]
+
+# candidates, by leaf net
 set late_groups [dict create]
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
@@ -256,7 +335,7 @@ foreach net [$block getNets] {
         foreach data [$inst getITerms] {
             set type [[$data getMTerm] getSigType]
             if {$type in {POWER GROUND CLOCK} || $data eq $iterm} continue
-            set pin [sta::find_pin [$inst getName]/[[$data getMTerm] getName]]
+            set pin [iterm_pin $data]
             if {[$data isOutputSignal]} {
                 set launch [expr {$launch eq "" ? [get_property $pin slack_max] : min($launch, [get_property $pin slack_max])}]
             } else {
@@ -265,30 +344,26 @@ foreach net [$block getNets] {
             }
         }
         if {$setup eq "" || $launch eq "" || $setup >= $skew_target} continue
-        dict lappend late_groups [$net getName] [list $iterm $setup $launch $hold]
+        set at_port [dict exists $port_cells [get_full_name [[iterm_pin $iterm] instance]]]
+        dict lappend late_groups [$net getName] [list $iterm $setup $launch $hold $at_port]
     }
 }
-set skew_buffers 0
+
+# A new net has no parasitics in this session, so each gets the wire capacitance of 1.5 times its
+# pins' box on met3, the clock layer of the kit's RC settings.
+set clock_wire_per_um 0.000215
+set skew_groups {}
 dict for {leaf members} $late_groups {
-    set need [expr {$skew_target - [tcl::mathfunc::min {*}[lmap member $members {lindex $member 1}]]}]
-    set room [expr {[tcl::mathfunc::min {*}[lmap member $members {lindex $member 2}]] - $skew_margin}]
-    set hold_room [expr {[tcl::mathfunc::min {*}[lmap member $members {lindex $member 3}]] - $skew_margin}]
-    if {$room <= 0 || $hold_room <= 0} {
-        puts [format "useful skew %s: %d registers need %.3f ns, launches leave %.3f, hold %.3f; left" $leaf \
-            [llength $members] $need $room $hold_room]
-        continue
-    }
     set iterms [lmap member $members {lindex $member 0}]
-    set pins [lmap iterm $iterms {sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
-    set slow_before [mean_clock $pins slow]
-    set fast_before [mean_clock $pins fast]
+    set pins [lmap iterm $iterms {iterm_pin $iterm}]
+    set group [dict create leaf $leaf members $members pins $pins \
+        slow [mean_clock $pins slow] fast [mean_clock $pins fast] latest [latest_clock $pins slow]]
     set xs [lmap iterm $iterms {lindex [$iterm getAvgXY] 1}]
     set ys [lmap iterm $iterms {lindex [$iterm getAvgXY] 2}]
-    set x [expr {[average $xs] / $unit}]
-    set y [expr {[average $ys] / $unit}]
-    set name clk_skew_$skew_buffers
+    set name clk_skew_[llength $skew_groups]
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__[lindex $skew_cells 0]] ${name}_buffer]
-    $inst setLocation [microns [expr {0.46 * round($x / 0.46)}]] [microns [expr {2.72 * round($y / 2.72)}]]
+    $inst setLocation [microns [expr {0.46 * round([average $xs] / $unit / 0.46)}]] \
+        [microns [expr {2.72 * round([average $ys] / $unit / 2.72)}]]
     $inst setPlacementStatus PLACED
     set net [odb::dbNet_create $block $name]
     $net setSigType CLOCK
@@ -298,48 +373,65 @@ dict for {leaf members} $late_groups {
         $iterm disconnect
         $iterm connect $net
     }
-    set chosen ""
+    set xs [concat $xs [lindex [[$inst findITerm X] getAvgXY] 1]]
+    set ys [concat $ys [lindex [[$inst findITerm X] getAvgXY] 2]]
+    set box [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($unit)}]
+    set_load [expr {1.5 * $box * $clock_wire_per_um}] [get_nets $name]
+    dict set group inst $inst
+    dict set group net $net
+    lappend skew_groups $group
+}
+
+# Each group takes the smallest delay that reaches its need, or else the largest that fits.
+set skew_buffers 0
+foreach group $skew_groups {
+    set members [dict get $group members]
+    set pins [dict get $group pins]
+    set inst [dict get $group inst]
+    set need [expr {$skew_target - [tcl::mathfunc::min {*}[lmap member $members {lindex $member 1}]]}]
+    set room [expr {[tcl::mathfunc::min {*}[lmap member $members {lindex $member 2}]] - $skew_margin}]
+    set hold_room [expr {[tcl::mathfunc::min {*}[lmap member $members {lindex $member 3}]] - $skew_margin}]
+    if {[lsearch -exact -index 4 $members 1] >= 0} {
+        set room [expr {min($room, $port_mean + $port_window - [dict get $group latest])}]
+    }
+    set fitting {}
     foreach cell $skew_cells {
         $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$cell]
-        set delay [expr {[mean_clock $pins slow] - $slow_before}]
-        set fast_delay [expr {[mean_clock $pins fast] - $fast_before}]
+        set delay [expr {[mean_clock $pins slow] - [dict get $group slow]}]
+        set fast_delay [expr {[mean_clock $pins fast] - [dict get $group fast]}]
         set slew [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
-        if {$delay > $room || $fast_delay > $hold_room || $slew > $leaf_limit} break
-        set chosen $cell
-        if {$delay >= $need} break
+        if {$delay <= $room && $fast_delay <= $hold_room && $slew <= $leaf_limit} {
+            lappend fitting [list $cell $delay $fast_delay]
+        }
+    }
+    set chosen ""
+    foreach candidate [lsort -real -index 1 $fitting] {
+        set chosen $candidate
+        if {$early_per_late * [lindex $candidate 1] >= $need} break
     }
     if {$chosen eq ""} {
-        foreach iterm $iterms {
+        foreach iterm [lmap member $members {lindex $member 0}] {
             $iterm disconnect
-            $iterm connect [$block findNet $leaf]
+            $iterm connect [$block findNet [dict get $group leaf]]
         }
         odb::dbInst_destroy $inst
-        odb::dbNet_destroy $net
-        puts [format "useful skew %s: %d registers need %.3f ns, no buffer fits; left" $leaf [llength $members] $need]
+        odb::dbNet_destroy [dict get $group net]
+        puts [format "useful skew %s: %d registers need %.3f ns, launches leave %.3f, hold %.3f; no buffer fits" \
+            [dict get $group leaf] [llength $members] $need $room $hold_room]
         continue
     }
-    $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$chosen]
+    lassign $chosen cell delay fast_delay
+    $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$cell]
     incr skew_buffers
     puts [format "useful skew %s: %d registers from %.3f ns, %s adds %.3f ns at ss and %.3f at ff (room %.3f, hold %.3f)" \
-        $leaf [llength $members] [expr {$skew_target - $need}] $chosen [expr {[mean_clock $pins slow] - $slow_before}] \
-        [expr {[mean_clock $pins fast] - $fast_before}] $room $hold_room]
+        [dict get $group leaf] [llength $members] [expr {$skew_target - $need}] $cell $delay $fast_delay $room $hold_room]
 }
 puts "Useful skew buffers: $skew_buffers"
 
-# repair
-# The antenna diodes and the routes' real lengths leave long nets, such as the op broadcast to the
-# outer partitions, over the SDC's 0.5 ns transition. Repair needs estimates on every net before it
-# starts, so the extracted values are read again over them.
-estimate_parasitics -placement
-foreach corner {slow fast} {
-    read_spef -corner $corner $reports/8_eco_routed_$corner.spef
-}
 # Timing repair must not remove buffers here. On a routed database the incremental router holds
 # the nets as wires with no global routes, so it cannot join two nets when a buffer goes: it stopped
 # with GRT-0703 at the buffer's pins (run T7), and with GRT-0013 once the guides were loaded as
 # routes. The drawn test-port repeaters also look removable on placement estimates and are not.
-repair_design -slew_margin 10 -cap_margin 10
-upsize_slow_drivers 0.45
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -verbose
 
 # Changed cells are legalized with the others LOCKED.
