@@ -8,23 +8,27 @@ sensor interface lies to the north and the host subsystem to the south. The
 block uses every routing layer up to met5 and carries supply straps on met5
 over its whole area, so the chip routes nothing across it.
 
-The block is not signed off. The hand-off database is run T10b. Run T10
-took the clock tree database of the closure run T8 and rebuilt the stages
-after it with a changed global route and repair stage, and T10b is T10's
-routed database with the routed repair stage run again, whose clock leaf
-resizing now takes ``buf_*`` leaf drivers as well (run record "T9 to T12:
-repair after the closure run"). With the open items listed, sign-off ends on
-T10b in ``SIGNOFF OPEN`` (not signed off) on setup and electrical slew, as
-listed under `Open items`_. The partition is run P9, its
-build in the closure run, which ends in ``SIGNOFF PASS`` and repeats run P8
-in every sign-off figure. Each figure below names its run, and figures that
-rest on the SRAM's typical-only view are estimates.
+The block is not signed off. Release 1.0 is commit 3525007, built whole by
+``make signoff`` from a clean checkout (runs P10 and T14). There the partition
+ends in ``SIGNOFF PASS`` and the top in ``SIGNOFF OPEN`` (not signed off) on
+setup and electrical slew. The next commit changed only the top's routed
+repair stage, and run T14b, that stage on T14's routed database, is the best
+top database: sign-off is open there on electrical slew alone, as listed under
+`Open items`_. P10 repeats the partition of P8 and P9 in every sign-off
+figure.
+
+The sections below were written from run T10b, the top before the release,
+and each figure names its run. T14 and T14b have the same floorplan, pins,
+grid, scan chains, BIST and clock tree above the leaves as T10b, and their own
+figures are under `Open items`_ and in the run records. Figures that rest on
+the SRAM's typical-only view are estimates.
 
 The hand-off set (``make handoff``) holds the LEF with the place of every bit,
 the GDS, the netlists of both levels, Liberty and SPEF at ss, tt and ff, the
-SDC of each mode and a manifest with the mean clock arrival at each corner. It
-was written from T10b's database and reads back against it
-(``check_views: PASS``).
+SDC of each mode and a manifest with the mean clock arrival at each corner.
+The release run wrote it from T14's database and read it back against it
+(``check_views: PASS``, mean arrival 5.698 ns at ss, 3.220 ns at tt and
+2.133 ns at ff). No set has been written from T14b.
 
 Pins
 ----
@@ -681,62 +685,62 @@ in every mode, on a path inside the top.
 Open items
 ----------
 
-The block is not signed off. T10b fails sign-off on the first three items
-below, and the project checks of T10b fail on the last three.
+The block is not signed off. T14b fails sign-off on electrical slew only,
+and the project checks of T14b fail on flat skew only. The release run T14
+fails on setup too.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 56 18
+   :widths: 24 30 30 16
 
    * - item
-     - T10b
+     - T14 (release 1.0)
+     - T14b
      - limit
-   * - setup at ss, ``func``
-     - -0.161 ns on the CRC update, ``u_pix_loader/waiting[0]`` to
-       ``u_cfg_decoder/crc[1]``, 10 of 6,283 endpoints, 0.656 ns in all
-     - 0
-   * - setup at ss, ``bist``
-     - -0.020 ns, ``op_data[36]`` into ``u_op_issue/head_decode[12]``, 2 of
-       5,600 endpoints
+   * - setup at ss, ``func`` and ``bist``
+     - -0.106 and -0.113 ns, ``op_data[36]`` into
+       ``u_op_issue/head_decode[13]``
+     - +0.072 ns
      - 0
    * - electrical slew at ss
-     - 25 pins over, worst 1.418 ns on one long band net (14 pins at tt, 12
-       at ff)
+     - 15 pins over, worst 0.605 ns
+     - 10 pins over, worst 0.636 ns on a band net of about 1 mm, and
+       0.577 ns at an ``a222oi_1`` output in the op link's decode
      - 0.5 ns
    * - flat setup at ss
-     - -0.161 ns in ``func`` (0.651 ns in all), -0.016 ns in ``bist`` on
-       ``ctl_pending`` of partition 0
+     - -0.121 ns in ``func`` and ``bist``
+     - +0.026 ns in ``func`` and ``bist``, +11.601 ns in ``scan``
      - 0
    * - flat skew at ss
-     - 0.541 ns, 5.873 to 6.414 ns over 15,272 clock pins
+     - 0.576 ns
+     - 0.526 ns, 5.892 to 6.418 ns over 15,272 clock pins
      - 0.25 ns
-   * - flat scan setup
-     - +11.687 ns, flagged as 1.644 ns below the levels' own figures
-     - at most 0.05 ns
-       below
 
-The flat scan verdict compares the flat worst slack with each level's own
-figure from the level export. That export gives the top alone +16.393 ns of
-scan setup, where sign-off gives +11.679 ns on the same database and SPEF.
-The flat figure, on ``scan_en`` into ``u_lane_7``, agrees with sign-off's.
-The cause of the export's difference was not found, so the verdict stands as
-a failure with that reason.
+Hold at ff is +0.051 ns in T14 and +0.047 ns in T14b, flat and at sign-off.
+In T14b eleven registers, most of them in the south band, are clocked up to
+0.36 ns late on purpose (useful skew, see the specification's Top clock
+tree), which is part of its flat skew.
 
-Sign-off's run with ``--record`` on T10b, with these items in
-``signoff/pending``, gives ``SIGNOFF OPEN yaupon_cpa (not signed off): 28
-passed; open: slack, electrical``, and its figures are the block's record in
+The flat check of T14 compared the flat figures with level figures that were
+timed without the wire of the SPEF, which was read under a name that the
+timing did not use. It flagged ``scan`` and gave the top alone -0.486 ns of
+setup. The check now reads the SPEF as sign-off does, and on T14b the level
+figures agree with the flat ones within 0.012 ns.
+
+Sign-off's run with ``--record`` on T14b, with these items in
+``signoff/pending``, gives ``SIGNOFF OPEN yaupon_cpa (not signed off): 29
+passed; open: electrical``, and its figures are the block's record in
 ``runs/signoff.csv``.
 
-Every other check of T10b passes: hold in every mode and corner, output
-setup, clock slew, port skew, capacitance, parasitics on all 19,617 loaded
-nets, DRC, LVS, antennas, power and IR drop, equivalence with the synthesized
-netlist and the RTL, the gate-level runs, the bench, coverage and mutants. The
-equivalence checks hold ``scan_en`` at 0 and leave ``scan_out[9:8]`` out, and
-2 of the 8,329 compare points against the RTL rest on random simulation. Of
-the project checks on T10b, the floorplan and supply checks, the tap latency,
-the SRAM paths, the test ports, the scan shift and capture checks, the
-gate-level BIST and the hand-off read-back pass, and the reset check passes
-on the RTL.
+Every other check of T14b passes: hold in every mode and corner, output
+setup, clock slew (132 ps at tt), port skew (0.269 ns), capacitance,
+parasitics, DRC, LVS, antennas, power and IR drop (1.14%), equivalence, the
+gate-level runs, the bench, coverage and mutants. Its project checks pass but
+for the flat skew: floorplan and supply, tap latency, SRAM paths (address
+2.325 ns, write data 2.848 ns, read capture 4.035 ns, control 3.546 ns at the
+least, estimates), test ports (+0.826 ns in ``func``, +0.336 ns in ``bist``,
++11.665 ns in ``scan``), scan shift and capture, the four-state reset and the
+gate-level BIST (``bist_done`` at cycle 11,268).
 
 The hand-off read-back compares each Liberty view with the top's own timing
 session on the same database, not with sign-off's figures. The view is timed

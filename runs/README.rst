@@ -241,6 +241,106 @@ and are estimates.
      -
      -
      - 5,999.78 x 1,200.00 die
+   * - T13a
+     - ``yaupon_cpa``
+     - sign-off timing
+     - -0.100
+     - -0.107
+     - +0.053
+     - 0
+     -
+     -
+     - 5,999.78 x 1,200.00 die
+   * - T13b
+     - ``yaupon_cpa``
+     - routed repair, stopped
+     -
+     -
+     -
+     -
+     -
+     -
+     - 5,999.78 x 1,200.00 die
+   * - T13c
+     - ``yaupon_cpa``
+     - sign-off timing
+     - -0.260
+     - -0.326
+     - +0.046
+     - 0
+     -
+     -
+     - 5,999.78 x 1,200.00 die
+   * - T13d
+     - ``yaupon_cpa``
+     - sign-off timing
+     - -0.113
+     - -0.106
+     - +0.051
+     - 0
+     -
+     -
+     - 5,999.78 x 1,200.00 die
+   * - T13e
+     - ``yaupon_cpa``
+     - sign-off timing
+     - -0.034
+     - -0.025
+     - +0.049
+     - 0
+     -
+     -
+     - 5,999.78 x 1,200.00 die
+   * - T13f
+     - ``yaupon_cpa``
+     - sign-off timing
+     - -0.043
+     - -0.035
+     - +0.046
+     - 0
+     -
+     -
+     - 5,999.78 x 1,200.00 die
+   * - T13g
+     - ``yaupon_cpa``
+     - sign-off timing
+     - +0.072
+     - 0
+     - +0.047
+     - 0
+     -
+     -
+     - 5,999.78 x 1,200.00 die
+   * - P10
+     - ``pe_cluster``
+     - sign-off (release run)
+     - +0.014
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 34,179 placed
+     - 1,456.82 x 337.28 die
+   * - T14
+     - ``yaupon_cpa``
+     - sign-off (release run)
+     - -0.113
+     - -0.106
+     - +0.051
+     - 0
+     - 0
+     - 21,005 placed
+     - 5,999.78 x 1,200.00 die
+   * - T14b
+     - ``yaupon_cpa``
+     - sign-off
+     - +0.072
+     - 0
+     - +0.047
+     - 0
+     - 0
+     - 21,008 placed
+     - 5,999.78 x 1,200.00 die
 
 P1 and P2 compare synthesis settings on one RTL revision (record
 `p1-p2-synthesis.rst`). P3 is the partition at ``RF_ENTRIES`` = 12 with scan
@@ -287,5 +387,13 @@ database and change the global route and the routed repair stage (record "T9
 to T12: repair after the closure run"). T10b reruns only T10's repair stage,
 and it is the best top database and the one the hand-off set is written from
 (record "T10b: the hand-off set"). T11 and T12 stopped in their global route
-stage. TNS is the sign-off total of the failing setup endpoints in
-``func``.
+stage. T13a to T13g rerun only the routed repair stage on T10's routed
+database and stop at sign-off's timing group (record "T13: detours, useful
+skew and wire buffers in the routed repair"). TNS is the sign-off total of the
+failing setup endpoints in ``func``, and from T13a on WNS is the worst over
+the modes.
+
+P10 and T14 are the release run, ``make signoff`` from a clean checkout at
+commit 3525007, release 1.0, and T14b is the routed repair stage of commit
+26ac7ff run again on T14's routed database (record "Release run T14 and P10,
+and T14b"). T14b is the best top database.

@@ -136,11 +136,13 @@ if {$given ne ""} {
         # A name that the netlist lacks is only a warning to the reader, and a
         # net that the SPEF lacks draws none, so either stops the run. Both are
         # listed before it stops.
+        # Parasitics read under a name of their own were not the ones timed: the top's clock nets
+        # carried no wire, and its own setup came out -0.486 ns against +0.034 ns (run T14b).
         sta::redirect_string_begin
-        read_spef -name $corner -corner $corner $file
+        read_spef -corner $corner $file
         set warnings [string trim [sta::redirect_string_end]]
         set missing {}
-        foreach driver [annotation_report -name $corner] {
+        foreach driver [annotation_report] {
             lassign $driver name pin kind
             set loads [driver_loads $pin]
             if {[llength $loads]} {
