@@ -746,22 +746,38 @@ comes nearest to it. It runs in three passes.
    partitions and SRAMs with them. Legalization moves the new cells again, so
    this pass runs three times.
 
-Whole delay cells still leave the partition pins up to 0.14 ns apart. The
-repair stage on the routed database therefore resizes each partition's tap
-buffer on the extracted routes, so that the span of each partition's
-registers is centred on the span of the top's own sinks.
+Placement estimates do not hold on the routes. On run T14's routed database
+the taps' means at ss spread from 5.92 ns (slot 0) to 6.31 ns (slot 4), and
+the partition pins were up to 0.14 ns apart in an earlier run (T8). The repair
+stage on the routed database therefore matches the tree again on the
+extracted routes. It finds the delay cells of the clock stage by their names
+(``clk_GROUP_delay_N_buffer``) and gives each the delay cell or buffer that
+brings its group's mean arrival nearest the target, trying every choice for a
+group of one or two cells and one cell at a time otherwise. A cell that drives
+a register, gate, SRAM or partition pin stays a buffer. A group that remains
+more than 30 ps early gets one cell more where that brings it nearer. The
+target is the top's mean arrival at ss, or the mean of a tap without delay
+cells where that is later (slot 3 on T14's routes), since such a tap can only
+be made later. Each tap is matched first, on its parts that have no cells of
+their own, then each leaf driver within its part (family sizes only, with the
+clock slew at ss kept within 0.19 ns), then each part, and finally each
+partition's tap cells and buffer, so that its registers are centred on the
+target.
 
 The south tap and the band's slots share only the root, so 5% OCV costs about
 0.55 ns on paths between them, and the CRC update and the op link's decode
 missed setup by up to 0.16 ns on the band's launches (run T10b). The repair
 stage therefore applies useful skew, after its electrical repair, to the
-registers whose setup slack is still below 0.15 ns. Those of one leaf net
+registers whose setup slack is still below 0.15 ns. Matching the taps on the
+routes removes most of that loss, so little of it is left to do. Those of one leaf net
 move to a clock buffer of their own (``clkbuf_1`` to ``clkbuf_8``, or a
 ``clkdlybuf4s*`` for a single register), of the smallest delay that brings
 them to 0.15 ns, provided that every path they launch keeps 0.05 ns at ss,
 their hold at ff keeps 0.05 ns, their clock pins stay within 0.19 ns of slew
-at ss, and a register on a port path stays within 0.4 ns of the mean arrival
-of the port registers. The delay is measured with the new net's wire
+at ss, a register on a port path stays within 0.4 ns of the mean arrival
+of the port registers, and no register ends more than 0.22 ns after the
+earliest register of either level, which keeps 30 ps of the flat skew limit
+for the routes of the change. The delay is measured with the new net's wire
 estimated on met3. On run T10's routes this put 11 buffers in front of 1 to
 11 registers each, most of them in the south band, each adding 0.14 to
 0.36 ns at ss and 0.05 to 0.13 ns at ff (run T13g). These registers are

@@ -168,7 +168,7 @@ $(YAUPON_BUILD)/8_route.odb: $(YAUPON_BUILD)/hash/route.sha
 
 # repair on the routed database
 $(YAUPON_BUILD)/hash/eco.sha: yaupon_cpa-inputs $(YAUPON_BUILD)/8_route.odb
-	$(call yaupon_hash,$(YAUPON_FLOW)/eco.tcl $(YAUPON_FLOW)/upsize.tcl $(YAUPON_FLOW)/north_margin.tcl $(YAUPON_FLOW)/latency.tcl $(YAUPON_COMMON) $(YAUPON_SDC) $(YAUPON_ROOT)/scripts/clock_skew.tcl \
+	$(call yaupon_hash,$(addprefix $(YAUPON_FLOW)/,eco.tcl clock_match.tcl upsize.tcl north_margin.tcl latency.tcl) $(YAUPON_COMMON) $(YAUPON_SDC) $(YAUPON_ROOT)/scripts/clock_skew.tcl \
 		$(YAUPON_PARTITION) $(YAUPON_BUILD)/8_route.odb)
 
 $(YAUPON_BUILD)/8_eco.odb: $(YAUPON_BUILD)/hash/eco.sha

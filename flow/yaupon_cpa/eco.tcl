@@ -5,6 +5,7 @@ source $::env(YAUPON_ROOT)/scripts/clock_skew.tcl
 source [file join [file dirname [info script]] latency.tcl]
 source [file join [file dirname [info script]] upsize.tcl]
 source [file join [file dirname [info script]] north_margin.tcl]
+source [file join [file dirname [info script]] clock_match.tcl]
 read_views
 read_db $::env(YAUPON_BUILD)/8_route.odb
 set ::clock_tree_built 1
@@ -53,9 +54,12 @@ extract_corners routed
 report_state "Routed, extracted"
 
 # Cells changed from here on are legalized, and every net whose pins change is routed again.
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [[$inst getMaster] getName]
+proc cell_masters {} {
+    set masters [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    return $masters
 }
 proc net_pins {net} {
     set pins {}
@@ -69,12 +73,75 @@ proc net_pins {net} {
     }
     return [lsort $pins]
 }
-set routed [dict create]
-foreach net [$block getNets] {
-    if {[$net getWire] ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set routed [$net getName] [net_pins $net]
+proc routed_pins {} {
+    set routed [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getWire] ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set routed [$net getName] [net_pins $net]
+        }
     }
+    return $routed
 }
+
+# Changed cells are legalized with the others LOCKED. A wire stays only where its net has the same
+# pins as before, on the same cells at the same places.
+proc route_changes {before routed tag} {
+    global reports
+    set block [ord::get_db_block]
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+            lappend changed $inst
+        }
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $changed} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        set name [$net getName]
+        if {![dict exists $routed $name] || [dict get $routed $name] ne [net_pins $net]} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    set count 0
+    foreach net [$block getNets] {
+        if {[$net getWire] eq "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getTermCount] > 1} {
+            incr count
+        }
+    }
+    puts "ECO $tag: [llength $changed] cells changed, $count nets to route again"
+
+    # A plain global route of the nets without a wire, tried instead on run T7's database, put long
+    # nets on met1 (bist_fail[7] 1,665 um of met1, against 1,071 um of met5 here) and raised their slew.
+    global_route -end_incremental -congestion_report_file $reports/8_eco_${tag}_congestion.rpt
+    set round 0
+    while {1} {
+        detailed_route -output_drc $reports/8_eco_drc.rpt -droute_end_iter 40 -verbose 1
+        if {![check_antennas] || $round == 3} break
+        repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+        incr round
+    }
+    check_antennas -report_file $reports/8_eco_antennas.rpt
+    puts "Antenna repair rounds after ECO $tag: $round"
+    extract_corners $tag
+    report_state "After ECO $tag, extracted"
+}
+
+set eco_masters [cell_masters]
+set eco_routes [routed_pins]
 
 # Every change from here on is seen by the incremental router.
 close_north_margin
@@ -146,47 +213,6 @@ foreach net [$block getNets] {
 }
 puts "Detoured nets routed again: $detours"
 
-# partition taps
-# The clock stage matched the partitions on placement estimates with whole delay cells, and the four
-# partition pins came out up to 0.14 ns apart (run T8). Each partition's registers span the view's
-# insertion delay after its pin, late by the SDC's 5%, so each tap buffer is resized here, on the
-# extracted routes, to centre its partition on the span of the top's own sinks.
-set late_derate 1.05
-set view_latency [expr {$late_derate * [partition_latency slow]}]
-set top_sinks {}
-set partition_pins {}
-foreach pin [clock_sinks] {
-    if {[get_property [get_cells -of_objects $pin] ref_name] eq $partition_master} {
-        lappend partition_pins $pin
-    } else {
-        lappend top_sinks $pin
-    }
-}
-set times [lsort -real [lmap item [clock_arrivals clk slow $top_sinks] {lindex $item 1}]]
-set centre [expr {([lindex $times 0] + [lindex $times end]) / 2}]
-puts [format "Top sinks at ss %.3f to %.3f ns, partitions centred at %.3f ns" [lindex $times 0] [lindex $times end] $centre]
-foreach pin $partition_pins {
-    set partition [get_full_name [get_cells -of_objects $pin]]
-    regexp {u_cluster_(\d+)} $partition -> p
-    set tap [$block findInst clk_partition_${p}_buffer]
-    set best [$tap getMaster]
-    set best_error ""
-    set pin_before [lindex [clock_arrivals clk slow [list $pin]] 0 1]
-    foreach cell {clkbuf_16 clkbuf_8 clkbuf_4 clkbuf_2 buf_16 buf_12 buf_8 buf_6 buf_4} {
-        $tap swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$cell]
-        set error [expr {abs([lindex [clock_arrivals clk slow [list $pin]] 0 1] + $view_latency - $centre)}]
-        if {$best_error eq "" || $error < $best_error} {
-            set best [$tap getMaster]
-            set best_error $error
-        }
-    }
-    $tap swapMaster $best
-    $tap setPlacementStatus PLACED
-    set after [lindex [clock_arrivals clk slow [list $pin]] 0 1]
-    puts [format "%s pin %.3f ns, with %s %.3f ns, registers centred at %.3f ns" $partition $pin_before \
-        [$best getName] $after [expr {$after + $view_latency}]]
-}
-
 # clock leaf drivers
 # A few leaf nets of the builder gather sparse registers over 300 um or more, and sign-off found
 # 204 ps at tt on one of them against 150 ps (run T8). Each leaf driver whose registers see more than
@@ -225,6 +251,141 @@ foreach net [$block getNets] {
         [[$driver getMaster] getName] $worst $after]
 }
 puts "Clock leaf drivers resized: $resized_leaves"
+
+# routed clock matching
+# A tap without delay cells of its own can only be made later, so the target is the later of the
+# mean arrival of the top's own registers and SRAMs at ss and that of the latest such tap. Each tap
+# is matched on the parts below it that have no cells of their own, with a new cell in front of its
+# buffer where it has none. Then the leaf drivers of each part are matched on the part's mean, and
+# each part on the target, where a part without cells that is early gets a new one.
+set match_tolerance 0.03
+set clock_parts [clock_parts]
+set top_parts [lmap part $clock_parts {if {[string match partition_* [lindex $part 2]]} continue; set part}]
+proc part_pins {parts args} {
+    set pins {}
+    foreach part $parts {
+        set match 1
+        foreach {field value} $args {
+            if {[lindex $part $field] ne $value} { set match 0 }
+        }
+        if {$match} { lappend pins [lindex $part 1] }
+    }
+    return $pins
+}
+proc tap_group {tap} {
+    return [expr {[string match sram_* $tap] ? $tap : "${tap}_latest"}]
+}
+proc tap_pins {parts tap} {
+    set pins [part_pins $parts 2 $tap 3 ""]
+    if {![llength $pins]} {
+        set pins [part_pins $parts 2 $tap]
+    }
+    return $pins
+}
+# A group that stays early once its cells are matched gets one cell more and is matched again. The
+# cell stays only where it brings the group nearer the target, since the least that it adds is
+# 0.1 ns or so at ss.
+proc match_part {group cells load pins target {offset 0.0}} {
+    global match_tolerance
+    set after [match_group $cells $pins $target $offset]
+    if {$after < $target - $match_tolerance} {
+        if {[llength $cells]} {
+            set load [group_load $cells]
+        }
+        set masters [lmap inst $cells {$inst getMaster}]
+        set added [add_match_cell $group $load]
+        set trial [match_group [concat $cells [list $added]] $pins $target $offset]
+        if {abs($trial - $target) < abs($after - $target)} {
+            lappend cells $added
+            set after $trial
+        } else {
+            remove_match_cell $added
+            foreach inst $cells master $masters {
+                $inst swapMaster $master
+            }
+        }
+    }
+    return [list [llength $cells] $after]
+}
+set taps [lsort -unique [lmap part $top_parts {lindex $part 2}]]
+set clock_target [mean_late [lmap part $top_parts {lindex $part 1}]]
+foreach tap $taps {
+    if {![llength [group_cells [tap_group $tap]]]} {
+        set clock_target [expr {max($clock_target, [mean_late [tap_pins $top_parts $tap]])}]
+    }
+}
+puts [format "Clock target at ss: %.3f ns for %d register and SRAM pins" $clock_target [llength $top_parts]]
+foreach tap $taps {
+    set pins [tap_pins $top_parts $tap]
+    set before [mean_late $pins]
+    lassign [match_part [tap_group $tap] [group_cells [tap_group $tap]] \
+        [[$block findInst clk_${tap}_buffer] findITerm A] $pins $clock_target] cells after
+    puts [format "tap %-8s %3d pins %.3f ns, %d cells, matched to %.3f ns" $tap [llength $pins] $before $cells $after]
+}
+set part_keys [lsort -unique [lmap part $top_parts {lrange $part 2 4}]]
+set resized 0
+foreach key $part_keys {
+    lassign $key tap group entry
+    set pins [part_pins $top_parts 2 $tap 3 $group 4 $entry]
+    incr resized [match_leaves $pins [mean_late $pins] $leaf_limit]
+}
+puts "Leaf drivers resized to match their parts: $resized"
+set part_serial 0
+foreach key $part_keys {
+    lassign $key tap group entry
+    if {[string match sram_* $tap]} continue
+    if {$group ne ""} {
+        set pins [part_pins $top_parts 3 $group]
+        set cells [group_cells $group]
+    } else {
+        set pins [part_pins $top_parts 2 $tap 3 "" 4 $entry]
+        set cells {}
+        set group part_[incr part_serial]
+    }
+    set before [mean_late $pins]
+    if {abs($before - $clock_target) < $match_tolerance} continue
+    lassign [match_part $group $cells $entry $pins $clock_target] count after
+    puts [format "part %-14s of %-8s %3d pins %.3f ns, %d cells, matched to %.3f ns" $group $tap [llength $pins] \
+        $before $count $after]
+}
+foreach tap $taps {
+    set pins [part_pins $top_parts 2 $tap]
+    set times [lmap item [clock_arrivals clk slow $pins] {lindex $item 1}]
+    puts [format "tap %-8s %3d pins %.3f to %.3f ns, mean %.3f ns" $tap [llength $times] \
+        [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [mean_late $pins]]
+}
+
+# partition taps
+# Each partition's registers span the view's insertion delay after its pin, late by the SDC's 5%, so
+# each tap's delay cells and then its buffer are chosen, on the extracted routes, to centre the
+# partition's registers on the target. The clock stage matched them on placement estimates, and the
+# four partition pins came out up to 0.14 ns apart (run T8).
+set late_derate 1.05
+set view_latency [expr {$late_derate * [partition_latency slow]}]
+set view_earliest [expr {$late_derate * [partition_latency slow min]}]
+foreach part $clock_parts {
+    lassign $part iterm pin tap
+    if {![regexp {^partition_(\d+)$} $tap -> p]} continue
+    set partition [get_full_name [get_cells -of_objects $pin]]
+    set pin_before [lindex [clock_arrivals clk slow [list $pin]] 0 1]
+    set buffer [$block findInst clk_partition_${p}_buffer]
+    match_part $tap [group_cells $tap] [$buffer findITerm A] [list $pin] $clock_target $view_latency
+    set best [$buffer getMaster]
+    set best_error ""
+    foreach cell {clkbuf_16 clkbuf_8 clkbuf_4 clkbuf_2 buf_16 buf_12 buf_8 buf_6 buf_4} {
+        $buffer swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$cell]
+        set error [expr {abs([lindex [clock_arrivals clk slow [list $pin]] 0 1] + $view_latency - $clock_target)}]
+        if {$best_error eq "" || $error < $best_error} {
+            set best [$buffer getMaster]
+            set best_error $error
+        }
+    }
+    $buffer swapMaster $best
+    $buffer setPlacementStatus PLACED
+    set after [lindex [clock_arrivals clk slow [list $pin]] 0 1]
+    puts [format "%s pin %.3f ns, with %s %.3f ns, registers centred at %.3f ns" $partition $pin_before \
+        [$best getName] $after [expr {$after + $view_latency}]]
+}
 
 # repair
 # The antenna diodes and the routes' real lengths leave long nets, such as the op broadcast to the
@@ -321,6 +482,20 @@ foreach net [$block getNets] {
 set port_mean [mean_clock $port_clock_pins slow]
 puts [format "Registers at the ports: %d, mean clock %.3f ns at ss" [llength $port_clock_pins] $port_mean]
 
+# A register made later must also keep the flat skew over both levels within its budget of 0.25 ns,
+# less 30 ps for the routes of the change, so it may end at most 0.22 ns after the earliest register
+# of the top or of a partition.
+set flat_window 0.22
+set flat_earliest [tcl::mathfunc::min {*}[lmap item [clock_arrivals clk slow [lmap part $top_parts {lindex $part 1}]] {lindex $item 1}]]
+foreach part $clock_parts {
+    if {[string match partition_* [lindex $part 2]]} {
+        set earliest [expr {[lindex [clock_arrivals clk slow [list [lindex $part 1]]] 0 1] + $view_earliest}]
+        set flat_earliest [expr {min($flat_earliest, $earliest)}]
+    }
+}
+puts [format "Earliest register of either level at ss: %.3f ns, latest allowed %.3f ns" $flat_earliest \
+    [expr {$flat_earliest + $flat_window}]]
+
 # candidates, by leaf net
 set late_groups [dict create]
 foreach net [$block getNets] {
@@ -394,6 +569,7 @@ foreach group $skew_groups {
     if {[lsearch -exact -index 4 $members 1] >= 0} {
         set room [expr {min($room, $port_mean + $port_window - [dict get $group latest])}]
     }
+    set room [expr {min($room, $flat_earliest + $flat_window - [dict get $group latest])}]
     set fitting {}
     foreach cell $skew_cells {
         $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$cell]
@@ -434,60 +610,113 @@ puts "Useful skew buffers: $skew_buffers"
 # routes. The drawn test-port repeaters also look removable on placement estimates and are not.
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -verbose
 
-# Changed cells are legalized with the others LOCKED.
-set changed {}
-foreach inst [$block getInsts] {
+
+route_changes $eco_masters $eco_routes repaired
+
+# last slew misses
+# A few pins stay over the limit once the changes are routed: band nets of about 1 mm that repair's
+# own wire buffers left on met1, and the outputs of two a222oi_1 cells of the op link's decode, which
+# have no larger size and reach 0.58 ns into 6 fF (run T14b). Each net with a pin over the limit is
+# mended once more on its extracted route. An a222oi_1 becomes three nand2_1 and an and3_2, the same
+# function with a stronger output. Another driver over the limit gets a buffer beside it for all its
+# loads, and a net whose driver meets the limit gets a repeater every 400 um.
+proc split_a222oi {inst} {
+    set block [ord::get_db_block]
     set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-        lappend changed $inst
+    lassign [$inst getLocation] x y
+    foreach pin {A1 A2 B1 B2 C1 C2 Y} {
+        set net($pin) [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set and [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__and3_2] ${name}_and]
+    $and setLocation $x $y
+    $and setPlacementStatus PLACED
+    [$and findITerm X] connect $net(Y)
+    foreach pair {A B C} {
+        set nand [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__nand2_1] ${name}_nand_$pair]
+        $nand setLocation $x $y
+        $nand setPlacementStatus PLACED
+        [$nand findITerm A] connect $net(${pair}1)
+        [$nand findITerm B] connect $net(${pair}2)
+        set product [odb::dbNet_create $block ${name}_$pair]
+        $product setSigType SIGNAL
+        [$nand findITerm Y] connect $product
+        [$and findITerm $pair] connect $product
     }
 }
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $changed} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+proc buffer_loads {net} {
+    set block [ord::get_db_block]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } else {
+            lappend loads $iterm
+        }
     }
-}
-detailed_placement
-foreach inst $locked {
+    set name [$net getName]_buffered
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4] ${name}_buffer]
+    lassign [$driver getAvgXY] found x y
+    $inst setLocation $x $y
     $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# A wire stays only where its net has the same pins as before, on the same cells at the same places.
-foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    set name [$net getName]
-    if {![dict exists $routed $name] || [dict get $routed $name] ne [net_pins $net]} {
-        odb::dbWire_destroy $wire
+    set buffered [odb::dbNet_create $block $name]
+    $buffered setSigType SIGNAL
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $buffered
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $buffered
     }
 }
-set count 0
-foreach net [$block getNets] {
-    if {[$net getWire] eq "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getTermCount] > 1} {
-        incr count
+proc slew_misses {} {
+    global slew_limit
+    set misses {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+        foreach iterm [$net getITerms] {
+            set pin [iterm_pin $iterm]
+            if {$pin ne "NULL" && [get_property $pin slew_max] > $slew_limit} {
+                lappend misses [$net getName]
+                break
+            }
+        }
     }
+    return $misses
 }
-puts "ECO: [llength $changed] cells changed, $count nets to route again"
-
-# routing of the changes
-# A plain global route of the nets without a wire, tried instead on run T7's database, put long
-# nets on met1 (bist_fail[7] 1,665 um of met1, against 1,071 um of met5 here) and raised their slew.
-global_route -end_incremental -congestion_report_file $reports/8_eco_congestion.rpt
-set round 0
-while {1} {
-    detailed_route -output_drc $reports/8_eco_drc.rpt -droute_end_iter 40 -verbose 1
-    if {![check_antennas] || $round == 3} break
-    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
-    incr round
+# A mended net can leave its driver's other loads or a rerouted neighbour over the limit, so the
+# mending repeats on what is left, three rounds at most.
+for {set round 1} {1} {incr round} {
+    set misses [slew_misses]
+    puts "Nets over the slew limit before mending round $round: [llength $misses]"
+    if {![llength $misses] || $round > 3} break
+    set eco_masters [cell_masters]
+    set eco_routes [routed_pins]
+    global_route -start_incremental
+    foreach name $misses {
+        set net [$block findNet $name]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq ""} continue
+        set inst [$driver getInst]
+        set inst_name [$inst getName]
+        set master [[$inst getMaster] getName]
+        set driver_slew [get_property [iterm_pin $driver] slew_max]
+        if {$master eq "sky130_fd_sc_hd__a222oi_1"} {
+            split_a222oi $inst
+            set action "split"
+        } elseif {$driver_slew > $slew_limit} {
+            buffer_loads $net
+            set action "buffered at the driver"
+        } else {
+            rsz::repair_net_cmd [sta::find_net $name] [sta::distance_ui_sta 400] 0 0
+            set action "given repeaters"
+        }
+        puts [format "slew miss %s: driver %s %s at %.3f ns, %s" $name $inst_name $master $driver_slew $action]
+    }
+    route_changes $eco_masters $eco_routes mended_$round
 }
-check_antennas -report_file $reports/8_eco_antennas.rpt
-puts "Antenna repair rounds after the ECO: $round"
-
-extract_corners repaired
-report_state "After the ECO, extracted"
 clock_skew clk slow
 
 write_db $::env(YAUPON_BUILD)/8_eco.odb
