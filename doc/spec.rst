@@ -778,11 +778,10 @@ at ss, a register on a port path stays within 0.4 ns of the mean arrival
 of the port registers, and no register ends more than 0.22 ns after the
 earliest register of either level, which keeps 30 ps of the flat skew limit
 for the routes of the change. The delay is measured with the new net's wire
-estimated on met3. On run T10's routes this put 11 buffers in front of 1 to
-11 registers each, most of them in the south band, each adding 0.14 to
-0.36 ns at ss and 0.05 to 0.13 ns at ff (run T13g). These registers are
-clocked apart on purpose, and they widen the flat skew below by up to that
-much.
+estimated on met3. Before the routed matching, on run T10's routes, this put 11
+buffers in front of 1 to 11 registers each, most of them in the south band,
+each adding 0.14 to 0.36 ns at ss (run T13g). With the tree matched on T14's
+routes, one buffer went in (run T15c).
 
 The partition's own skew is 0.124 ns at ss (run P7). The flat skew is the
 spread of the late rising arrivals at ss, with the 5% derate, over every

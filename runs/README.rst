@@ -341,6 +341,26 @@ and are estimates.
      - 0
      - 21,008 placed
      - 5,999.78 x 1,200.00 die
+   * - T15b
+     - ``yaupon_cpa``
+     - routed repair
+     - -0.063
+     -
+     -
+     - 0
+     -
+     -
+     - 5,999.78 x 1,200.00 die
+   * - T15c
+     - ``yaupon_cpa``
+     - sign-off
+     - +0.021
+     - 0
+     - +0.015
+     - 0
+     - 0
+     - 20,981 placed
+     - 5,999.78 x 1,200.00 die
 
 P1 and P2 compare synthesis settings on one RTL revision (record
 `p1-p2-synthesis.rst`). P3 is the partition at ``RF_ENTRIES`` = 12 with scan
@@ -396,4 +416,12 @@ the modes.
 P10 and T14 are the release run, ``make signoff`` from a clean checkout at
 commit 3525007, release 1.0, and T14b is the routed repair stage of commit
 26ac7ff run again on T14's routed database (record "Release run T14 and P10,
-and T14b"). T14b is the best top database.
+and T14b"). T14b was the best top database before T15c.
+
+T15a to T15c rerun only the routed repair stage of commit 9542aec on T14's
+routed database, with the clock tree matched again on the extracted routes and
+the last slew misses mended on their routes (record "T15: the clock tree
+matched on its routes, and the last slew misses"). T15a was stopped at its
+first legalization. T15b's WNS is from a fresh session on its own extraction,
+with a hold buffer on an input that T15c no longer puts in. T15c ran the whole
+sign-off and the project's timing checks, and it is the best top database.
