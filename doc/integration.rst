@@ -8,27 +8,26 @@ sensor interface lies to the north and the host subsystem to the south. The
 block uses every routing layer up to met5 and carries supply straps on met5
 over its whole area, so the chip routes nothing across it.
 
-The block is not signed off. Release 1.0 is commit 3525007, built whole by
-``make signoff`` from a clean checkout (runs P10 and T14). There the partition
-ends in ``SIGNOFF PASS`` and the top in ``SIGNOFF OPEN`` (not signed off) on
-setup and electrical slew. The next commit changed only the top's routed
-repair stage, and run T14b, that stage on T14's routed database, is the best
-top database: sign-off is open there on electrical slew alone, as listed under
-`Open items`_. P10 repeats the partition of P8 and P9 in every sign-off
-figure.
+Both levels pass sign-off in ``make signoff`` at commit 91d9a37, run from a
+clean checkout (runs P11 and T16), and the block is not signed off, because
+the flat skew over both levels is 0.285 ns against its limit of 0.25 ns (see
+`Open items`_). Release 1.0, commit 3525007 (runs P10 and T14), came before
+it with the top open on setup and slew. P11 repeats the partition of P8 to
+P10 in every sign-off figure.
 
-The sections below were written from run T10b, the top before the release,
-and each figure names its run. T14 and T14b have the same floorplan, pins,
-grid, scan chains, BIST and clock tree above the leaves as T10b, and their own
-figures are under `Open items`_ and in the run records. Figures that rest on
-the SRAM's typical-only view are estimates.
+The sections below were written from run T10b, the top before release 1.0,
+and each figure names its run. T16 has the same floorplan, pins, grid, scan
+chains and BIST as T10b, and the same clock tree above the leaves but for the
+delay cells that its routed repair chose again. Its own figures are under
+`Open items`_ and in the run records. Figures that rest on the SRAM's
+typical-only view are estimates.
 
 The hand-off set (``make handoff``) holds the LEF with the place of every bit,
 the GDS, the netlists of both levels, Liberty and SPEF at ss, tt and ff, the
 SDC of each mode and a manifest with the mean clock arrival at each corner.
-The release run wrote it from T14's database and read it back against it
-(``check_views: PASS``, mean arrival 5.698 ns at ss, 3.220 ns at tt and
-2.133 ns at ff). No set has been written from T14b.
+The closure run wrote it from T16's database and read it back against it
+(``check_views: PASS``, mean arrival 5.778 ns at ss, 3.261 ns at tt and
+2.161 ns at ff).
 
 Pins
 ----
@@ -685,71 +684,70 @@ in every mode, on a path inside the top.
 Open items
 ----------
 
-The block is not signed off. T14b fails sign-off on electrical slew only,
-and the project checks of T14b fail on flat skew only. The release run T14
-fails on setup too.
+Both levels pass sign-off in T16, and of the project's checks only flat
+timing fails, on the flat skew.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 30 30 16
+   :widths: 24 25 25 26
 
    * - item
      - T14 (release 1.0)
-     - T14b
+     - T16
      - limit
+   * - sign-off verdict of the top
+     - open on setup and electrical slew
+     - ``SIGNOFF PASS``, 31 passed
+     - pass
    * - setup at ss, ``func`` and ``bist``
-     - -0.106 and -0.113 ns, ``op_data[36]`` into
-       ``u_op_issue/head_decode[13]``
-     - +0.072 ns
+     - -0.106 and -0.113 ns
+     - +0.021 ns
+     - 0
+   * - hold at ff
+     - +0.051 ns
+     - +0.015 ns, ``op_valid`` into ``u_op_issue/head_valid``
      - 0
    * - electrical slew at ss
-     - 15 pins over, worst 0.605 ns
-     - 10 pins over, worst 0.636 ns on a band net of about 1 mm, and
-       0.577 ns at an ``a222oi_1`` output in the op link's decode
+     - 15 pins over
+     - none over
      - 0.5 ns
-   * - flat setup at ss
-     - -0.121 ns in ``func`` and ``bist``
-     - +0.026 ns in ``func`` and ``bist``, +11.601 ns in ``scan``
+   * - flat setup at ss and hold at ff
+     - -0.121 ns setup in ``func`` and ``bist``
+     - +0.019 ns setup in ``func`` and ``bist``, +0.040 ns hold in ``bist``
      - 0
    * - flat skew at ss
      - 0.576 ns
-     - 0.526 ns, 5.892 to 6.418 ns over 15,272 clock pins
+     - 0.285 ns, 6.119 to 6.405 ns over 15,272 clock pins
      - 0.25 ns
 
-Hold at ff is +0.051 ns in T14 and +0.047 ns in T14b, flat and at sign-off.
-In T14b eleven registers, most of them in the south band, are clocked up to
-0.36 ns late on purpose (useful skew, see the specification's Top clock
-tree), which is part of its flat skew.
+The routed repair of T16 matched the top's clock tree again on its extracted
+routes, so the taps' mean arrivals at ss lie within 0.06 ns of one another
+(0.40 ns in T14), and one register is clocked late on purpose for setup (11
+in T14b). The flat skew that is left comes from the spread of the leaves below
+single clock gates: lane 5's capture registers at 6.405 ns and the op link's
+input registers at 6.119 ns are the ends.
 
-The flat check of T14 compared the flat figures with level figures that were
-timed without the wire of the SPEF, which was read under a name that the
-timing did not use. It flagged ``scan`` and gave the top alone -0.486 ns of
-setup. The check now reads the SPEF as sign-off does, and on T14b the level
-figures agree with the flat ones within 0.012 ns.
+The smallest margins at the ports are the op link's hold at ff (+0.015 ns on
+``op_valid``) and ``bist_start`` in ``bist`` (+0.282 ns of setup at ss, from
+the test-port check of T16). The op link's input registers hang on the same
+clock gate as its decode, whose leaves lie 0.19 ns apart at ss (T15c, whose
+repair stage T16 repeats).
 
-Sign-off's run with ``--record`` on T14b, with these items in
-``signoff/pending``, gives ``SIGNOFF OPEN yaupon_cpa (not signed off): 29
-passed; open: electrical``, and its figures are the block's record in
-``runs/signoff.csv``.
-
-Every other check of T14b passes: hold in every mode and corner, output
-setup, clock slew (132 ps at tt), port skew (0.269 ns), capacitance,
-parasitics, DRC, LVS, antennas, power and IR drop (1.14%), equivalence, the
-gate-level runs, the bench, coverage and mutants. Its project checks pass but
-for the flat skew: floorplan and supply, tap latency, SRAM paths (address
-2.325 ns, write data 2.848 ns, read capture 4.035 ns, control 3.546 ns at the
-least, estimates), test ports (+0.826 ns in ``func``, +0.336 ns in ``bist``,
-+11.665 ns in ``scan``), scan shift and capture, the four-state reset and the
+Every other check of T16 passes: setup and hold in every mode and corner,
+clock slew (130 ps at tt), port skew (0.181 ns), capacitance, parasitics, DRC,
+LVS, antennas, power and IR drop (1.15%), equivalence, the gate-level runs,
+the bench, coverage and mutants. Its project checks pass but for the flat
+skew: floorplan and supply, tap latency, SRAM paths (address 2.580 ns, write
+data 2.904 ns, read capture 4.078 ns, control 3.801 ns at the least,
+estimates), test ports (+0.851 ns in ``func``, +0.282 ns in ``bist``,
++11.731 ns in ``scan``), scan shift and capture, the four-state reset and the
 gate-level BIST (``bist_done`` at cycle 11,268).
 
 The hand-off read-back compares each Liberty view with the top's own timing
 session on the same database, not with sign-off's figures. The view is timed
 from the manifest's mean clock arrival, and the top session reads the SDC
-and then sets its OCV derates aside. For the op link at ss in ``func`` the top
-session gives +0.764 ns and the view +0.755 ns (``op_data[36]``), where
-sign-off gives -0.020 ns on the same port in ``bist``. The views therefore
-match the top within 20 ps in ``func`` and are never more than 20 ps
-optimistic in the test modes, but they do not reproduce sign-off's port
-slacks. Sign-off counts the port delays from its own mean arrival, about
-0.14 ns later at ss (see `Clock`_), and times them with the 5% derate. That
-cause is read from the two reports and was not proved.
+and then sets its OCV derates aside. The views therefore match the top within
+20 ps, but they do not reproduce sign-off's port slacks, which count the port
+delays from sign-off's own mean arrival and carry the 5% derate. In T10b the op
+link read +0.764 ns at ss in the read-back and -0.020 ns in sign-off. That cause is read from the
+two reports and was not proved.

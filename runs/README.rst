@@ -361,6 +361,26 @@ and are estimates.
      - 0
      - 20,981 placed
      - 5,999.78 x 1,200.00 die
+   * - P11
+     - ``pe_cluster``
+     - sign-off
+     - +0.014
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 34,179 placed
+     - 1,456.82 x 337.28 die
+   * - T16
+     - ``yaupon_cpa``
+     - sign-off
+     - +0.021
+     - 0
+     - +0.015
+     - 0
+     - 0
+     - 20,981 placed
+     - 5,999.78 x 1,200.00 die
 
 P1 and P2 compare synthesis settings on one RTL revision (record
 `p1-p2-synthesis.rst`). P3 is the partition at ``RF_ENTRIES`` = 12 with scan
@@ -424,4 +444,9 @@ the last slew misses mended on their routes (record "T15: the clock tree
 matched on its routes, and the last slew misses"). T15a was stopped at its
 first legalization. T15b's WNS is from a fresh session on its own extraction,
 with a hold buffer on an input that T15c no longer puts in. T15c ran the whole
-sign-off and the project's timing checks, and it is the best top database.
+sign-off and the project's timing checks.
+
+P11 and T16 are the closure run, ``make signoff`` from a clean checkout at
+commit 91d9a37 (record "Closure run T16 and P11"). Both levels give
+``SIGNOFF PASS``, and T16 repeats T15c's sign-off figures. T16 is the best top
+database and the one the hand-off set is written from.

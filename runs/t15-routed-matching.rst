@@ -224,5 +224,6 @@ ff, and hold at ff fell from +0.047 to +0.015 ns at sign-off. A group's cells ar
 tried one or two at a time from a fixed list, so the finest step is about
 0.03 ns, and the leaf drivers found no size that both kept the clock slew
 within 0.19 ns and moved their registers nearer. The spread below one clock
-gate, up to 0.2 ns on the builder's own tree, is left as it is, and with the
-partition's own 0.13 ns it leaves little of the 0.25 ns for the taps.
+gate, up to 0.2 ns, is left as it is, and with the partition's own 0.13 ns it
+leaves little of the 0.25 ns for the taps. Its cause is read in the record
+"Closure run T16 and P11".
