@@ -36,7 +36,11 @@ each planted fault setting its own bit). The hand-off set was written from
 T16 and read back (``check_views: PASS``, mean clock arrival 5.778 ns at ss,
 3.261 ns at tt and 2.161 ns at ff).
 
-The make target exited with status 2, from that check alone.
+The make target exited with status 2, from that check alone. Sign-off was then
+run again on each level with ``--record`` on the same build (``SIGNOFF PASS
+pe_cluster: 28 passed`` and ``SIGNOFF PASS yaupon_cpa: 30 passed``, the
+record check being the one not applicable), and its figures are the block's
+record in ``runs/signoff.csv``.
 
 Repeats
 -------
