@@ -15,41 +15,63 @@ HANDOFF_SPEF ?=
 
 handoff_corners = ss tt ff
 handoff_modes = func scan bist
-handoff_check = openroad -python -no_splash scripts/check_views.py --odb $(HANDOFF_ODB) \
-	--partition-views $(HANDOFF_PARTITION_VIEWS) --kit $(HANDOFF_KIT) --tolerance $(HANDOFF_TOLERANCE) --jobs $(THREADS)
+handoff_pvts = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+handoff_partition_views = slow:ss_100C_1v60 typ:tt_025C_1v80 fast:ff_n40C_1v95
+handoff_check = openroad -python -no_splash scripts/check_views.py --odb $(HANDOFF_ODB) --slacks $(HANDOFF_WORK) \
+	--tolerance $(HANDOFF_TOLERANCE) --jobs $(THREADS)
+handoff_session = timeout $(HANDOFF_TIMEOUT) openroad -no_init -no_splash -threads 1 -exit
 
 .PHONY: handoff handoff-check handoff-faults
 
 # The set is written afresh on every run, since the variables may name other databases than the last run's.
-# The manifest lists each file with its corner or mode, and a set that fails its read-back loses its
-# manifest, so that it is not taken for a whole one.
+# Sign-off's port slacks come first, timed as sign-off times them on the set's own SPEF; the hand-off SDC
+# takes its clock reference from them, and the Liberty views their OCV. The manifest lists each file with
+# its corner or mode, and a set that fails its read-back loses its manifest, so that it is not taken for a
+# whole one. Sessions run side by side, up to THREADS at a time.
 handoff:
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
-	for corner in $(handoff_corners); do \
-		for step in parasitics model; do \
-			echo "handoff $$step at $$corner ..."; \
-			env YAUPON_ROOT=$(CURDIR) HANDOFF_CORNER=$$corner HANDOFF_STEP=$$step HANDOFF_DIR=$(HANDOFF_DIR) \
-				HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_SPEF=$(HANDOFF_SPEF) KIT_DIR=$(HANDOFF_KIT) \
-				PE_CLUSTER_VIEWS=$(HANDOFF_PARTITION_VIEWS) timeout $(HANDOFF_TIMEOUT) \
-				openroad -no_init -no_splash -threads $(THREADS) -exit flow/yaupon_cpa/views.tcl \
-				> $(HANDOFF_WORK)/$${step}_$$corner.log 2>&1 || { tail -5 $(HANDOFF_WORK)/$${step}_$$corner.log; exit 1; }; \
-		done; \
+	printf "%s\n" $(handoff_corners) | xargs -P $(THREADS) -L 1 sh -c 'env YAUPON_ROOT=$(CURDIR) \
+		HANDOFF_CORNER=$$0 HANDOFF_STEP=parasitics HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) \
+		HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_SPEF=$(HANDOFF_SPEF) KIT_DIR=$(HANDOFF_KIT) \
+		PE_CLUSTER_VIEWS=$(HANDOFF_PARTITION_VIEWS) $(handoff_session) flow/yaupon_cpa/views.tcl \
+		> $(HANDOFF_WORK)/parasitics_$$0.log 2>&1 || { tail -5 $(HANDOFF_WORK)/parasitics_$$0.log; exit 255; }'
+	for mode in $(handoff_modes); do for corner in $(handoff_corners); do echo $$mode $$corner; done; done | \
+		xargs -P $(THREADS) -L 1 sh -c 'env PORT_ODB=$(HANDOFF_ODB) PORT_MODE=$$0 PORT_CORNER=$$1 \
+		PORT_SPEF=$(HANDOFF_DIR)/yaupon_cpa_%PVT%.spef PORT_OUT=$(HANDOFF_WORK)/slack_$$0_$$1.txt KIT_DIR=$(HANDOFF_KIT) \
+		PE_CLUSTER_VIEWS=$(HANDOFF_PARTITION_VIEWS) YAUPON_ROOT=$(CURDIR) $(handoff_session) scripts/port_slack.tcl \
+		> $(HANDOFF_WORK)/slack_$$0_$$1.log 2>&1 || { tail -5 $(HANDOFF_WORK)/slack_$$0_$$1.log; exit 255; }'
+	for mode in $(handoff_modes); do for corner in $(handoff_corners); do echo $$mode $$corner; done; done | \
+		xargs -P $(THREADS) -L 1 sh -c 'env YAUPON_ROOT=$(CURDIR) HANDOFF_MODE=$$0 HANDOFF_CORNER=$$1 HANDOFF_STEP=model \
+		HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_ODB=$(HANDOFF_ODB) KIT_DIR=$(HANDOFF_KIT) \
+		PE_CLUSTER_VIEWS=$(HANDOFF_PARTITION_VIEWS) $(handoff_session) flow/yaupon_cpa/views.tcl \
+		> $(HANDOFF_WORK)/model_$$0_$$1.log 2>&1 || { tail -5 $(HANDOFF_WORK)/model_$$0_$$1.log; exit 255; }'
+	python3 scripts/view_offsets.py --raw $(HANDOFF_WORK)/raw --slacks $(HANDOFF_WORK) --out $(HANDOFF_DIR) \
+		--work $(HANDOFF_WORK)/offsets --jobs $(THREADS)
+	for mode in $(handoff_modes); do \
+		python3 scripts/handoff_sdc.py $$mode --sdc constraints/yaupon_cpa_$$mode.sdc \
+			--slacks $(HANDOFF_WORK)/slack_$${mode}_ss.txt $(HANDOFF_WORK)/slack_$${mode}_ff.txt \
+			--out $(HANDOFF_DIR)/yaupon_cpa_$$mode.sdc || exit 1; \
 	done
 	cp $(HANDOFF_GDS) $(HANDOFF_DIR)/yaupon_cpa.gds
 	cp $(HANDOFF_PARTITION_VIEWS)/pe_cluster.v $(HANDOFF_DIR)/pe_cluster.v
-	for mode in $(handoff_modes); do cp constraints/yaupon_cpa_$$mode.sdc $(HANDOFF_DIR)/; done
+	for entry in $(handoff_partition_views); do \
+		cp $(HANDOFF_PARTITION_VIEWS)/pe_cluster_$${entry%%:*}.lib $(HANDOFF_DIR)/pe_cluster_$${entry##*:}.lib; \
+	done
 	{ \
 		echo "# yaupon_cpa hand-off set from $(HANDOFF_ODB) and $(HANDOFF_GDS)"; \
 		echo "# parasitics: $(if $(HANDOFF_SPEF),copied from $(HANDOFF_SPEF),extracted with the kit's rules for each corner)"; \
-		printf "%-32s %-12s %s\n" file view corner_or_mode \
+		printf "%-36s %-12s %s\n" file view corner_or_mode \
 			yaupon_cpa.gds layout all yaupon_cpa.lef abstract all yaupon_cpa.v netlist all pe_cluster.v netlist all; \
-		for pvt in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
-			printf "%-32s %-12s %s\n" yaupon_cpa_$$pvt.lib timing $$pvt yaupon_cpa_$$pvt.spef parasitics $$pvt; \
+		for pvt in $(handoff_pvts); do \
+			for mode in $(handoff_modes); do printf "%-36s %-12s %s\n" yaupon_cpa_$${mode}_$$pvt.lib timing $$mode/$$pvt; done; \
+			printf "%-36s %-12s %s\n" yaupon_cpa_$$pvt.spef parasitics $$pvt pe_cluster_$$pvt.lib timing $$pvt; \
 		done; \
-		for mode in $(handoff_modes); do printf "%-32s %-12s %s\n" yaupon_cpa_$$mode.sdc constraints $$mode; done; \
-		echo "# Port budgets count from the mean clock arrival at the registers, in ns after the edge at clk."; \
-		for pvt in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do cat $(HANDOFF_WORK)/mean_$$pvt.txt; done; \
+		for mode in $(handoff_modes); do printf "%-36s %-12s %s\n" yaupon_cpa_$$mode.sdc constraints $$mode; done; \
+		echo "# The port budgets count from the edge at clk plus the insertion delay, in ns, which sign-off"; \
+		echo "# measures as the registers' mean clock arrival with the budget's clkbuf_8 at clk."; \
+		for corner in $(handoff_corners); do grep -h "^insertion func" $(HANDOFF_WORK)/slack_func_$$corner.txt; done | \
+			awk '{ print "insertion_delay", $$3, $$4 }'; \
 	} > $(HANDOFF_DIR)/manifest.txt
 	$(MAKE) --no-print-directory handoff-check || { mv $(HANDOFF_DIR)/manifest.txt $(HANDOFF_WORK)/manifest.failed.txt; exit 1; }
 
@@ -57,10 +79,11 @@ handoff-check:
 	$(handoff_check) all --views $(HANDOFF_DIR) --work $(HANDOFF_WORK)/check 2>&1 | tee $(HANDOFF_WORK)/check.log; test $${PIPESTATUS[0]} -eq 0
 
 # The read-back must fail on a set with one fault each: a LEF pin moved, a GDS pin moved, a netlist
-# port renamed, a file left out of the manifest and one Liberty arc scaled. Each fault is a copy of the
-# built set, and the part of the read-back that covers it must end with exit status 1.
+# port renamed, a file left out of the manifest, the op link's setup arcs 50 ps optimistic in one view
+# and one port delay of a hand-off SDC 10 ps smaller. Each fault is a copy of the built set, and the
+# part of the read-back that covers it must end with exit status 1.
 handoff_fault_dir = $(HANDOFF_WORK)/faults
-handoff_faults = lef:geometry gds:geometry netlist:netlist manifest:manifest lib:timing
+handoff_faults = lef:geometry gds:geometry netlist:netlist manifest:manifest lib:timing sdc:constraints
 
 handoff-faults:
 	@test -f $(HANDOFF_DIR)/manifest.txt || { echo "handoff-faults: no whole set in $(HANDOFF_DIR)"; exit 1; }

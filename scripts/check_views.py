@@ -1,27 +1,24 @@
-"""Read-back of the top's hand-off views against its final database."""
+"""Read-back of the top's hand-off set against its final database and sign-off's port slacks."""
 
 import argparse
 import concurrent.futures
-import fnmatch
 import os
 import re
-import subprocess
 import sys
 import tomllib
 
 import klayout.db as kdb
 import odb
 
-TOP = "yaupon_cpa"
-PVTS = {"ss": "ss_100C_1v60", "tt": "tt_025C_1v80", "ff": "ff_n40C_1v95"}
-PARTITION_CORNERS = {"ss": "slow", "tt": "typ", "ff": "fast"}
-SRAM = "sky130_sram_2kbyte_1rw1r_32x512_8"
-MODES = ("func", "scan", "bist")
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from handoff_timing import (CannotRun, MODES, PVTS, SESSION_COMMON, SRAM, TOP, budgets, case_analysis,  # noqa: E402
+                            cell_lib, existing, liberty_ports, port_bits, read_slacks, run_session, slack_file,
+                            wrapper_constraints, wrapper_script, write_wrapper)
+
 GDS_LAYERS = {"met1": 68, "met2": 69, "met3": 70, "met4": 71, "met5": 72}
 GDS_PIN, GDS_LABEL, GDS_BOUNDARY = 16, 5, (235, 4)
 DEVICE_LAYERS = ((65, 20), (66, 20))
 OBSTRUCTED_LAYERS = ("li1", "met1", "met2", "met3", "met4", "met5")
-UNTIMED = 1e29
 
 
 class Check:
@@ -33,20 +30,6 @@ class Check:
             self.failures.append(message)
             print(f"FAIL: {message}")
         return condition
-
-
-class CannotRun(Exception):
-    pass
-
-
-def existing(path):
-    if not os.path.isfile(path):
-        raise CannotRun(f"missing file {path}")
-    return path
-
-
-def base_name(name):
-    return re.sub(r"\[\d+\]$", "", name)
 
 
 # pins of the final database
@@ -291,363 +274,219 @@ def check_geometry(check, args, database):
 # manifest
 def read_manifest(views):
     path = existing(os.path.join(views, "manifest.txt"))
-    files, means = {}, {}
+    files, insertion = {}, {}
     for number, line in enumerate(open(path), 1):
         words = line.split()
         if not words or words[0].startswith("#"):
             continue
-        if words[0] == "mean_clock_arrival" and len(words) == 3:
-            means[words[1]] = float(words[2])
+        if words[0] == "insertion_delay" and len(words) == 3:
+            insertion[words[1]] = float(words[2])
         elif len(words) == 3 and words[0] != "file":
             files[words[0]] = (words[1], words[2])
         elif words != ["file", "view", "corner_or_mode"]:
             raise CannotRun(f"{path}:{number}: not understood: {line.strip()}")
-    return files, means
+    return files, insertion
 
 
 def check_manifest(check, args):
-    files, means = read_manifest(args.views)
+    files, insertion = read_manifest(args.views)
     present = set(os.listdir(args.views)) - {"manifest.txt"}
     check.expect(set(files) == present, f"manifest and folder differ: {sorted(set(files) ^ present)}")
     for corner, pvt in PVTS.items():
-        for suffix in ("lib", "spef"):
-            name = f"{TOP}_{pvt}.{suffix}"
-            check.expect(files.get(name, (None, None))[1] == pvt, f"manifest: {name} not listed at {pvt}")
-        check.expect(pvt in means, f"manifest: no mean clock arrival at {pvt}")
+        name = f"{TOP}_{pvt}.spef"
+        check.expect(files.get(name, (None, None))[1] == pvt, f"manifest: {name} not listed at {pvt}")
+        name = f"pe_cluster_{pvt}.lib"
+        check.expect(files.get(name, (None, None))[1] == pvt, f"manifest: {name} not listed at {pvt}")
+        for mode in MODES:
+            name = f"{TOP}_{mode}_{pvt}.lib"
+            check.expect(files.get(name, (None, None))[1] == f"{mode}/{pvt}", f"manifest: {name} not listed at {mode}/{pvt}")
+        check.expect(pvt in insertion, f"manifest: no insertion delay at {pvt}")
     for mode in MODES:
         check.expect(files.get(f"{TOP}_{mode}.sdc", (None, None))[1] == mode, f"manifest: no SDC for mode {mode}")
-    print(f"manifest: {len(files)} files, mean clock arrival " + ", ".join(f"{pvt} {mean:.3f} ns" for pvt, mean in means.items()))
-
-
-# Liberty ports, for the wrapper
-def liberty_ports(path):
-    text = open(existing(path)).read()
-    cells = re.findall(r"^\s*cell\s*\(\s*\"?([^\")]+)\"?\s*\)", text, re.M)
-    if cells != [TOP]:
-        raise CannotRun(f"{path}: cells {cells}, wanted {TOP} alone")
-    types = {name: (int(high), int(low)) for name, high, low in re.findall(
-        r"type\s*\(\s*\"?(\w+)\"?\s*\)\s*\{[^}]*?bit_from\s*:\s*(\d+)\s*;[^}]*?bit_to\s*:\s*(\d+)\s*;", text)}
-    ports = {}
-    for name, bus_type, direction in re.findall(
-            r"bus\(\s*\"(\w+)\"\s*\)\s*\{\s*bus_type\s*:\s*(\w+)\s*;\s*direction\s*:\s*(\w+)\s*;", text):
-        if bus_type not in types:
-            raise CannotRun(f"{path}: bus {name} of unknown type {bus_type}")
-        ports[name] = (direction, types[bus_type])
-    for name, direction in re.findall(r"pin\(\s*\"(\w+)\"\s*\)\s*\{\s*direction\s*:\s*(\w+)\s*;", text):
-        ports[name] = (direction, None)
-    return ports
-
-
-def port_bits(ports):
-    bits = {}
-    for name, (direction, span) in ports.items():
-        if span is None:
-            bits[name] = direction
-        else:
-            for index in range(min(span), max(span) + 1):
-                bits[f"{name}[{index}]"] = direction
-    return bits
-
-
-def write_wrapper(ports, path):
-    lines = [f"module {TOP}_wrapper ({', '.join(sorted(ports))});"]
-    for name, (direction, span) in sorted(ports.items()):
-        lines.append(f"  {direction} {f'[{span[0]}:{span[1]}] ' if span else ''}{name};")
-    connections = ", ".join(f".{name}({name})" for name in sorted(ports))
-    lines += [f"  {TOP} u_block ({connections});", "endmodule", ""]
-    with open(path, "w") as handle:
-        handle.write("\n".join(lines))
-
-
-# port budgets from the locked limits
-def first_entry(entries, port, mode, keys):
-    for entry in entries:
-        names = entry.get("name")
-        names = [names] if isinstance(names, str) else names
-        if "modes" in entry and mode not in entry["modes"]:
-            continue
-        if not any(fnmatch.fnmatchcase(base_name(port), pattern) or fnmatch.fnmatchcase(port, pattern)
-                   for pattern in names):
-            continue
-        for key in keys:
-            if key in entry:
-                return entry, key
-    return None, None
-
-
-def budgets(limits, mode, bits):
-    timing = limits.get("timing", {})
-    clocks = [entry for entry in timing.get("clock", []) if entry.get("name") == "clk"
-              and ("modes" not in entry or mode in entry["modes"])]
-    if not clocks:
-        raise CannotRun(f"limits: no clock clk in mode {mode}")
-    period = clocks[0]["period_ns"]
-    hold, setup = clocks[0]["uncertainty_ns"]
-    entries = timing.get("port", [])
-    ports = {}
-    for port, direction in sorted(bits.items()):
-        side = "input" if direction == "input" else "output"
-        entry, key = first_entry(entries, port, mode, (f"{side}_ns", f"{side}_pct"))
-        driver_entry, _ = first_entry(entries, port, mode, ("driver",))
-        load_entry, _ = first_entry(entries, port, mode, ("load_ff",))
-        delays = None
-        if entry is not None:
-            low, high = entry[key]
-            delays = (low, high) if key.endswith("_ns") else (low * period / 100, high * period / 100)
-        names = entry["name"] if entry else ["no budget"]
-        ports[port] = {"direction": side, "delays": delays,
-                       "group": ", ".join([names] if isinstance(names, str) else names),
-                       "driver": driver_entry["driver"] if driver_entry else None,
-                       "load": load_entry["load_ff"] / 1000 if load_entry and side == "output" else None}
-    return period, setup, hold, ports
-
-
-def case_analysis(sdc):
-    held = {}
-    for number, line in enumerate(open(existing(sdc)), 1):
-        if not line.strip().startswith("set_case_analysis"):
-            continue
-        match = re.fullmatch(r"\s*set_case_analysis\s+([01])\s+\[get_ports\s+\{?([^\]}]+)\}?\]\s*", line)
-        if match is None:
-            raise CannotRun(f"{sdc}:{number}: not understood: {line.strip()}")
-        for port in match.group(2).split():
-            held[port] = match.group(1)
-    return held
+    print(f"manifest: {len(files)} files, insertion delay " + ", ".join(f"{pvt} {value:.3f} ns" for pvt, value in insertion.items()))
 
 
 # timing sessions
-SESSION_COMMON = r"""
-proc report_ports {} {
-    foreach port [get_ports *] {
-        puts "port [get_full_name $port] [get_property $port direction] [get_property $port slack_max] [get_property $port slack_min]"
-    }
-}
-
-# A warning while a view or the parasitics are read stops the session.
-proc quiet_read {command args} {
-    sta::redirect_string_begin
-    set failed [catch {$command {*}$args} message]
-    set text [sta::redirect_string_end]
-    set kept {}
-    foreach line [split $text "\n"] {
-        # Nets named after a source line (file.v:155) keep a colon that the SPEF reader takes as a pin
-        # delimiter. They stay without parasitics on both sides.
-        if {[regexp {STA-1650\] .* net (\S+) not found} $line -> net] && [string first : $net] >= 0} continue
-        if {[string trim $line] ne ""} { lappend kept $line }
-    }
-    if {$failed || [llength $kept]} {
-        puts "session: $command [lindex $args end]: [join [lrange [concat [list $message] $kept] 0 4] {; }]"
-        exit 1
-    }
-}
-"""
-
-TOP_SESSION = r"""
+CONSTRAINTS_SESSION = r"""
 quiet_read read_liberty {cell_lib}
 quiet_read read_liberty {sram_lib}
 quiet_read read_liberty {partition_lib}
-read_db {odb}
+read_verilog {netlist}
+link_design {top}
 quiet_read read_spef {spef}
-set ::clock_tree_built 1
 read_sdc {sdc}
-
-# OCV derates aside, as in the view; the SRAM's own derates stay.
-foreach side {{early late}} {{
-    foreach kind {{cell_delay net_delay}} {{
-        set_timing_derate -$side -$kind 1.0
-    }}
-}}
-report_ports
-puts "session: done"
-"""
-
-WRAPPER_SESSION = r"""
-quiet_read read_liberty {cell_lib}
-quiet_read read_liberty {view_lib}
-quiet_read read_verilog {wrapper}
-link_design {top}_wrapper
-create_clock -name clk -period {period} [get_ports clk]
-set_propagated_clock [get_clocks clk]
-set_clock_uncertainty -setup {setup} [get_clocks clk]
-set_clock_uncertainty -hold {hold} [get_clocks clk]
-{constraints}
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
 report_ports
 puts "session: done"
 """
 
 
-def run_session(tool, script, log):
-    with open(log, "w") as handle:
-        try:
-            result = subprocess.run([tool, "-no_init", "-no_splash", "-threads", "1", "-exit", script],
-                                    stdout=handle, stderr=subprocess.STDOUT, timeout=1800)
-        except subprocess.TimeoutExpired:
-            raise CannotRun(f"{script}: time-out, see {log}")
-    text = open(log).read()
-    if result.returncode != 0 or "session: done" not in text:
-        tail = [line for line in text.splitlines() if line.startswith(("session:", "Error"))][-3:]
-        raise CannotRun(f"{script}: status {result.returncode}, {'; '.join(tail) or 'see ' + log}")
-    slacks = {}
-    for line in text.splitlines():
-        if line.startswith("port "):
-            words = line.split()
-            if len(words) != 5:
-                raise CannotRun(f"{log}: not understood: {line}")
-            values = [float("inf") if value == "INF" else float(value) for value in words[3:5]]
-            slacks[words[1]] = {"direction": words[2], "max": values[0], "min": values[1]}
-    if not slacks:
-        raise CannotRun(f"{log}: no port slacks")
-    return slacks
+def port_group(port, budget, held, pins):
+    if pins.get(port, {}).get("use") in ("POWER", "GROUND"):
+        return "supply"
+    if port in held:
+        return "held by case analysis"
+    return f"{budget[port]['group']} {budget[port]['direction']}"
 
 
-def wrapper_constraints(ports, held, mean):
-    lines = []
-    for port, value in sorted(held.items()):
-        lines.append(f"set_case_analysis {value} [get_ports {{{port}}}]")
-    reference = "-clock clk -reference_pin [get_pins u_block/clk]"
-    for port, budget in sorted(ports.items()):
-        selection = f"[get_ports {{{port}}}]"
-        if budget["driver"]:
-            lines.append(f"set_driving_cell -lib_cell {budget['driver']} -pin X {selection}")
-        if budget["load"] is not None:
-            lines.append(f"set_load {budget['load']:.4f} {selection}")
-        if budget["delays"] is None or port == "clk":
-            continue
-        # The budgets count from the mean clock arrival, which the manifest gives after the edge at the block's
-        # clk pin. An input delay adds it, and an output delay, which the required time subtracts, takes it off.
-        low, high = budget["delays"]
-        if budget["direction"] == "input":
-            lines.append(f"set_input_delay {reference} -max {mean + high:.4f} {selection}")
-            lines.append(f"set_input_delay {reference} -min {mean + low:.4f} {selection}")
-        else:
-            lines.append(f"set_output_delay {reference} -max {high - mean:.4f} {selection}")
-            lines.append(f"set_output_delay {reference} -min {low - mean:.4f} {selection}")
-    return "\n".join(lines)
+def sessions(args, jobs):
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        futures = {key: pool.submit(run_session, "sta", script, script[:-4] + ".log") for key, script in jobs.items()}
+        return {key: future.result() for key, future in futures.items()}
 
 
+# The view in a one-instance wrapper, with the budgets counted from the edge at clk plus the manifest's
+# insertion delay, against sign-off's slack of each port: setup at ss and hold at ff, in every mode.
 def check_timing(check, args, database):
-    _, means = read_manifest(args.views)
-    missing = [pvt for pvt in (PVTS["ss"], PVTS["ff"]) if pvt not in means]
-    if missing:
-        raise CannotRun(f"manifest: no mean clock arrival at {', '.join(missing)}")
+    _, insertion = read_manifest(args.views)
     limits = tomllib.load(open(existing(args.limits), "rb"))
-    cells = os.path.join(os.environ["PDK_ROOT"], "sky130A", "libs.ref", "sky130_fd_sc_hd", "lib")
     os.makedirs(args.work, exist_ok=True)
-
-    ports = liberty_ports(os.path.join(args.views, f"{TOP}_{PVTS['ss']}.lib"))
-    bits = port_bits(ports)
-    check.expect(set(bits) == set(database["pins"]),
-                 f"Liberty and database ports differ: {sorted(set(bits) ^ set(database['pins']))[:8]}")
-    for corner in ("tt", "ff"):
-        other = port_bits(liberty_ports(os.path.join(args.views, f"{TOP}_{PVTS[corner]}.lib")))
-        check.expect(other == bits, f"the {corner} Liberty's ports differ from the ss one's")
-    wrapper = os.path.join(args.work, f"{TOP}_wrapper.v")
-    write_wrapper(ports, wrapper)
-
-    # one session for each side, mode and corner
-    jobs = []
+    plans, scripts = {}, {}
     for mode in args.modes:
-        sdc = os.path.join(args.constraints, f"{TOP}_{mode}.sdc")
-        held = case_analysis(sdc)
+        held = case_analysis(os.path.join(args.constraints, f"{TOP}_{mode}.sdc"))
         for corner, side in (("ss", "max"), ("ff", "min")):
             pvt = PVTS[corner]
-            cell_lib = existing(os.path.join(cells, f"sky130_fd_sc_hd__{pvt}.lib"))
+            if pvt not in insertion:
+                raise CannotRun(f"manifest: no insertion delay at {pvt}")
+            view = os.path.join(args.views, f"{TOP}_{mode}_{pvt}.lib")
+            ports = liberty_ports(view)
+            bits = port_bits(ports)
+            check.expect(set(bits) == set(database["pins"]),
+                         f"{mode} {pvt} Liberty and database ports differ: {sorted(set(bits) ^ set(database['pins']))[:8]}")
+            wrapper = os.path.join(args.work, f"{TOP}_wrapper.v")
+            write_wrapper(ports, wrapper)
             period, setup, hold, budget = budgets(limits, mode, bits)
-            top_script = os.path.join(args.work, f"top_{mode}_{corner}.tcl")
-            with open(top_script, "w") as handle:
-                handle.write(SESSION_COMMON + TOP_SESSION.format(
-                    cell_lib=cell_lib, sram_lib=existing(os.path.join(args.kit, f"{SRAM}_TT_1p8V_25C.lib")),
-                    partition_lib=existing(os.path.join(args.partition_views, f"pe_cluster_{PARTITION_CORNERS[corner]}.lib")),
-                    odb=existing(args.odb), spef=existing(os.path.join(args.views, f"{TOP}_{pvt}.spef")),
-                    sdc=existing(sdc)))
-            view_script = os.path.join(args.work, f"view_{mode}_{corner}.tcl")
-            with open(view_script, "w") as handle:
-                handle.write(SESSION_COMMON + WRAPPER_SESSION.format(
-                    cell_lib=cell_lib, view_lib=existing(os.path.join(args.views, f"{TOP}_{pvt}.lib")),
-                    wrapper=wrapper, top=TOP, period=period, setup=setup, hold=hold,
-                    constraints=wrapper_constraints(budget, held, means[pvt])))
-            jobs.append((mode, corner, side, held, budget, top_script, view_script))
+            scripts[(mode, corner)] = wrapper_script(os.path.join(args.work, f"view_{mode}_{corner}.tcl"), corner, view,
+                                                     wrapper, period, setup, hold,
+                                                     wrapper_constraints(budget, held, insertion[pvt]))
+            plans[(mode, corner)] = (side, held, budget, read_slacks(slack_file(args.slacks, mode, corner)))
+    results = sessions(args, scripts)
 
-    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        futures = {}
-        for mode, corner, side, held, budget, top_script, view_script in jobs:
-            for kind, tool, script in (("top", "openroad", top_script), ("view", "sta", view_script)):
-                futures[(mode, corner, kind)] = pool.submit(run_session, tool, script, script[:-4] + ".log")
-        results = {key: future.result() for key, future in futures.items()}
-
-    # comparison, port by port
     rows = []
-    for mode, corner, side, held, budget, _, _ in jobs:
-        ours = results[(mode, corner, "top")]
-        theirs = results[(mode, corner, "view")]
-        check.expect(set(ours) == set(theirs), f"{mode} {corner}: port sets differ {sorted(set(ours) ^ set(theirs))[:6]}")
+    for (mode, corner), (side, held, budget, signoff) in plans.items():
+        ours = results[(mode, corner)]
+        kind = "setup" if side == "max" else "hold"
         groups = {}
-        for port in sorted(set(ours) & set(theirs)):
+        for port in sorted(ours):
             if port == "clk":
                 continue
-            if database["pins"].get(port, {}).get("use") in ("POWER", "GROUND"):
-                group = "supply"
-            elif port in held:
-                group = "held by case analysis"
-            else:
-                group = f"{budget[port]['group']} {budget[port]['direction']}"
-            row = groups.setdefault(group, {"ports": 0, "top": float("inf"), "view": float("inf"), "worst": 0.0,
+            group = port_group(port, budget, held, database["pins"])
+            row = groups.setdefault(group, {"ports": 0, "signoff": float("inf"), "view": float("inf"), "worst": 0.0,
                                             "untimed": 0, "extra": 0, "port": ""})
             row["ports"] += 1
-            if port in held:
+            if group in ("supply", "held by case analysis"):
                 continue
-            top, view = ours[port][side], theirs[port][side]
-            # A check that the view keeps and the mode turns off is pessimistic; a check that the view lost is not.
-            timed = (abs(top) < UNTIMED, abs(view) < UNTIMED)
-            if not check.expect(timed[1] or not timed[0], f"{mode} {corner} {port}: timed at the top, untimed through the view"):
+            if not check.expect(port in signoff["ports"], f"{mode} {corner} {port}: not in sign-off's port slacks"):
+                continue
+            theirs, _ = signoff["ports"][port][kind]
+            view = ours[port][side]
+            timed = (theirs not in ("held", "untimed"), abs(view) < 1e29)
+            if not check.expect(timed[1] or not timed[0], f"{mode} {corner} {port}: timed in sign-off, untimed through the view"):
                 continue
             if not timed[0]:
                 row["untimed" if not timed[1] else "extra"] += 1
                 continue
-            # The view keeps the arcs of every mode, so in a test mode it may be pessimistic, never optimistic.
-            difference = view - top
-            allowed = abs(difference) if mode in args.exact_modes else difference
-            check.expect(allowed <= args.tolerance,
-                         f"{mode} {corner} {port}: view {view:.3f} ns, top {top:.3f} ns, "
+            difference = view - theirs
+            check.expect(abs(difference) <= args.tolerance,
+                         f"{mode} {corner} {kind} {port}: view {view:.3f} ns, sign-off {theirs:.3f} ns, "
                          f"{1000 * difference:+.0f} ps beyond {1000 * args.tolerance:.0f}")
-            row["top"] = min(row["top"], top)
+            row["signoff"] = min(row["signoff"], theirs)
             row["view"] = min(row["view"], view)
             if abs(difference) >= abs(row["worst"]):
                 row["worst"], row["port"] = difference, port
         for group, row in sorted(groups.items()):
-            rows.append((mode, f"{corner} {'setup' if side == 'max' else 'hold'}", group, row))
+            if row["signoff"] < float("inf"):
+                group_difference = row["view"] - row["signoff"]
+                check.expect(abs(group_difference) <= args.tolerance,
+                             f"{mode} {corner} {kind} {group}: view {row['view']:.3f} ns, sign-off {row['signoff']:.3f} ns")
+            rows.append((mode, f"{corner} {kind}", group, row))
 
-    print(f"\nView against top, {1000 * args.tolerance:.0f} ps either way in {', '.join(args.exact_modes)}, "
-          f"at most {1000 * args.tolerance:.0f} ps optimistic in the other modes")
-    print(f"{'mode':<5} {'check':<9} {'port group':<30} {'ports':>5} {'top ns':>8} {'view ns':>8} "
+    print(f"\nView in a wrapper against sign-off, within {1000 * args.tolerance:.0f} ps either way")
+    print(f"{'mode':<5} {'check':<9} {'port group':<30} {'ports':>5} {'sign-off':>9} {'view ns':>8} "
           f"{'worst ps':>8}  worst port")
     for mode, kind, group, row in rows:
-        if group == "held by case analysis":
-            print(f"{mode:<5} {kind:<9} {group:<30} {row['ports']:>5} {'':>8} {'':>8} {'':>8}")
+        if group in ("held by case analysis", "supply"):
+            print(f"{mode:<5} {kind:<9} {group:<30} {row['ports']:>5}")
             continue
         notes = "".join(f", {row[key]} {text}" for key, text in (("untimed", "untimed"), ("extra", "timed in the view only"))
                         if row[key])
-        if row["top"] == float("inf"):
-            print(f"{mode:<5} {kind:<9} {group:<30} {row['ports']:>5} {'untimed':>8} {'untimed':>8} {'':>8}  {notes[2:]}")
+        if row["signoff"] == float("inf"):
+            print(f"{mode:<5} {kind:<9} {group:<30} {row['ports']:>5} {'untimed':>9} {'':>8} {'':>8}  {notes[2:]}")
             continue
-        print(f"{mode:<5} {kind:<9} {group:<30} {row['ports']:>5} {row['top']:>8.3f} {row['view']:>8.3f} "
+        print(f"{mode:<5} {kind:<9} {group:<30} {row['ports']:>5} {row['signoff']:>9.3f} {row['view']:>8.3f} "
               f"{1000 * row['worst']:>+8.1f}  {row['port']}{notes}")
+
+
+# The hand-off SDC of each mode in a fresh session with the hand-off set and the kit's Liberty alone,
+# against sign-off's slack of each port.
+def check_constraints(check, args, database):
+    sram_lib = existing(os.path.join(os.environ["PDK_ROOT"], "sky130A", "libs.ref", "sky130_sram_macros", "lib",
+                                     f"{SRAM}_TT_1p8V_25C.lib"))
+    os.makedirs(args.work, exist_ok=True)
+    scripts, plans = {}, {}
+    for mode in args.modes:
+        sdc = existing(os.path.join(args.views, f"{TOP}_{mode}.sdc"))
+        text = open(sdc).read()
+        check.expect("source " not in text and "at_mean_arrival" not in text, f"{sdc} sources a file or asks for an arrival")
+        for corner, side in (("ss", "max"), ("ff", "min")):
+            pvt = PVTS[corner]
+            script = os.path.join(args.work, f"sdc_{mode}_{corner}.tcl")
+            with open(script, "w") as handle:
+                handle.write(SESSION_COMMON + CONSTRAINTS_SESSION.format(
+                    cell_lib=cell_lib(corner), sram_lib=sram_lib,
+                    partition_lib=existing(os.path.join(args.views, f"pe_cluster_{pvt}.lib")),
+                    netlist=existing(os.path.join(args.views, f"{TOP}.v")), top=TOP,
+                    spef=existing(os.path.join(args.views, f"{TOP}_{pvt}.spef")), sdc=sdc))
+            scripts[(mode, corner)] = script
+            plans[(mode, corner)] = (side, read_slacks(slack_file(args.slacks, mode, corner)))
+    results = sessions(args, scripts)
+
+    print(f"\nHand-off SDC against sign-off, port by port, within {1000 * args.sdc_tolerance:.1f} ps")
+    print(f"{'mode':<5} {'check':<9} {'ports':>5} {'no path':>7} {'worst ns':>9} {'largest ps':>10}  port")
+    for (mode, corner), (side, signoff) in plans.items():
+        ours = results[(mode, corner)]
+        kind = "setup" if side == "max" else "hold"
+        handoff_held = case_analysis(os.path.join(args.views, f"{TOP}_{mode}.sdc"))
+        compared, held, largest, worst, where = 0, 0, 0.0, float("inf"), ""
+        for port, entry in sorted(signoff["ports"].items()):
+            theirs, _ = entry[kind]
+            if not check.expect(port in ours, f"{mode} {corner} {port}: not in the hand-off session"):
+                continue
+            value = ours[port][side]
+            # The timer gives a port held at a constant a slack of its own, so the SDC must hold it too.
+            if theirs == "held":
+                check.expect(port in handoff_held, f"{mode} {kind} {port}: held in sign-off, not by the hand-off SDC")
+                held += 1
+                continue
+            if theirs == "untimed":
+                check.expect(abs(value) >= 1e29, f"{mode} {corner} {kind} {port}: untimed in sign-off, "
+                                                 f"{value:.4f} ns with the hand-off SDC")
+                held += 1
+                continue
+            difference = value - theirs
+            check.expect(abs(difference) <= args.sdc_tolerance,
+                         f"{mode} {corner} {kind} {port}: hand-off SDC {value:.4f} ns, sign-off {theirs:.4f} ns")
+            compared += 1
+            worst = min(worst, value)
+            if abs(difference) >= abs(largest):
+                largest, where = difference, port
+        print(f"{mode:<5} {corner + ' ' + kind:<9} {compared:>5} {held:>7} {worst:>9.3f} {1000 * largest:>+10.2f}  {where}")
+
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("part", choices=["geometry", "netlist", "manifest", "timing", "all"])
+    parser.add_argument("part", choices=["geometry", "netlist", "manifest", "timing", "constraints", "all"])
     parser.add_argument("--views", required=True, help="the hand-off folder")
     parser.add_argument("--odb", required=True, help="the top's final database")
-    parser.add_argument("--partition-views", required=True, help="folder of the partition's Liberty views")
-    parser.add_argument("--kit", required=True, help="folder of the SRAM's Liberty copy")
+    parser.add_argument("--slacks", required=True, help="folder of sign-off's port slacks (scripts/port_slack.tcl)")
     parser.add_argument("--limits", default="signoff/yaupon_cpa.limits.toml")
     parser.add_argument("--constraints", default="constraints")
     parser.add_argument("--work", required=True, help="folder for the sessions' scripts and logs")
     parser.add_argument("--modes", nargs="+", default=list(MODES), choices=MODES)
-    parser.add_argument("--tolerance", type=float, default=0.020, help="ns")
-    parser.add_argument("--exact-modes", nargs="+", default=["func"], choices=MODES,
-                        help="modes in which the view must match the top either way")
+    parser.add_argument("--tolerance", type=float, default=0.020, help="view against sign-off, ns")
+    parser.add_argument("--sdc-tolerance", type=float, default=0.001, help="hand-off SDC against sign-off, ns")
     parser.add_argument("--jobs", type=int, default=2)
     args = parser.parse_args()
 
@@ -662,6 +501,8 @@ def main():
         check_manifest(check, args)
     if args.part in ("timing", "all"):
         check_timing(check, args, database)
+    if args.part in ("constraints", "all"):
+        check_constraints(check, args, database)
     if check.failures:
         print(f"check_views: FAIL, {len(check.failures)} findings")
     else:

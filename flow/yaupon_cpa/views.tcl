@@ -1,4 +1,4 @@
-# yaupon_cpa hand-off views at one corner, in two sessions: parasitics, LEF and netlist, then the Liberty view
+# yaupon_cpa hand-off views at one corner: parasitics, LEF and netlist, then a Liberty view for each mode, each in a session of its own
 
 source [file join [file dirname [info script]] common.tcl]
 set corner $::env(HANDOFF_CORNER)
@@ -56,17 +56,21 @@ if {$step eq "parasitics"} {
 }
 
 # constraints for the view
-# As for the partition's views, the view is written without the ports' drivers, derates or
-# uncertainty, which the chip adds. The test controls stay free, so that the view keeps the
-# arcs of every mode, and each mode's case analysis applies at the chip.
+# As for the partition's views, the view is written without the ports' drivers, since
+# write_timing_model would count the clock port's driver into every arc. It sets the port
+# delays, loads and derates aside itself, and the output tables below are measured without
+# derates too. Each mode has a view of its own, with its case
+# analysis, so that no arc of another mode stays in it. The OCV that sign-off puts on the
+# clock reference and on the paths is added to each port's arcs afterwards, by
+# scripts/view_offsets.py.
+set mode $::env(HANDOFF_MODE)
 set ::clock_tree_built 1
 rename set_driving_cell sdc_set_driving_cell
 proc set_driving_cell {args} {}
-read_sdc $::env(YAUPON_ROOT)/constraints/yaupon_cpa_func.sdc
+read_sdc $::env(YAUPON_ROOT)/constraints/yaupon_cpa_$mode.sdc
 rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
 source $transitions
-unset_case_analysis [get_ports {scan_en test_mode bist_en}]
 unset_timing_derate
 set_clock_uncertainty 0 [get_clocks clk]
 
@@ -80,16 +84,16 @@ foreach port [get_ports * -filter "direction==output"] {
 set_load 0 [all_outputs]
 read_spef $spef
 
-# The port budgets count from the mean clock arrival at the registers, which the view cannot hold,
-# so it is written beside the view for the manifest.
+# The tree's own insertion delay from an ideal edge at clk, for the record beside sign-off's
 set mean [mean_clock_arrival clk]
-set file [open $work/mean_$pvt.txt w]
-puts $file [format "mean_clock_arrival %s %.4f" $pvt $mean]
+set file [open $work/view_mean_${mode}_$pvt.txt w]
+puts $file [format "view_clock_arrival %s %s %.4f" $mode $pvt $mean]
 close $file
-puts [format "Mean clock arrival at %s: %.4f ns" $pvt $mean]
+puts [format "Clock arrival from an ideal edge at clk, %s at %s: %.4f ns" $mode $pvt $mean]
 
-set lib $out/yaupon_cpa_$pvt.lib
-write_timing_model -library_name yaupon_cpa_$pvt -cell_name yaupon_cpa $lib
+set lib $work/raw/yaupon_cpa_${mode}_$pvt.lib
+file mkdir $work/raw
+write_timing_model -library_name yaupon_cpa_${mode}_$pvt -cell_name yaupon_cpa $lib
 
 # output tables at the budget's load
 # The tables take their slope from the driver alone, which leaves out the resistance of a long port

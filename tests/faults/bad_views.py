@@ -8,12 +8,14 @@ import sys
 
 LEF_PIN = "res_valid"
 GDS_PIN = "op_valid"
-LIB_PIN = "pix_ready"
-LIB = "yaupon_cpa_ss_100C_1v60.lib"
+LIB_GROUP = re.compile(r"op_(valid|data\[\d+\])$")
+LIB = "yaupon_cpa_func_ss_100C_1v60.lib"
+SDC = "yaupon_cpa_func.sdc"
 NETLIST_PORT = "res_ready"
 MANIFEST_FILE = "yaupon_cpa_tt_025C_1v80.spef"
 SHIFT_UM = 10.0
-SCALE = 0.99
+OPTIMISM_NS = 0.050
+SDC_SHIFT_NS = 0.010
 
 
 def move_lef_pin(source, target):
@@ -56,23 +58,47 @@ def move_gds_pin(source, target):
     return f"{GDS_PIN}: {moved} shapes and labels moved by {SHIFT_UM} um along x"
 
 
-def scale_lib_arc(source, target):
+def optimistic_lib_group(source, target):
     text = open(source).read()
-    start = text.find(f'pin("{LIB_PIN}")')
-    end = text.find("pin(", start + 1)
-    if start < 0:
-        raise ValueError(f"{source}: no pin {LIB_PIN}")
-    block = text[start:end]
+    starts = [(match.group(1), match.start()) for match in re.finditer(r'(?:pin|bus)\("([^"]+)"\)\s*\{', text)]
+    moved = 0
 
-    def scale(match):
-        values = ",".join(f"{float(value) * SCALE:.5f}" for value in match.group(2).split(","))
-        return f'{match.group(1)}values("{values}")'
+    def lowered(match):
+        return f'{match.group(1)}values("{float(match.group(2)) - OPTIMISM_NS:.5f}")'
 
-    block, count = re.subn(r'(cell_(?:rise|fall)\(\w+\) \{\s*index_1\("[^"]+"\);\s*)values\("([^"]+)"\)', scale, block)
-    if count != 2:
-        raise ValueError(f"{source}: {count} delay tables on {LIB_PIN}, wanted 2")
-    open(target, "w").write(text[:start] + block + text[end:])
-    return f"{LIB_PIN}: clock-to-output delays scaled by {SCALE}"
+    pieces, last = [], 0
+    for index, (name, start) in enumerate(starts):
+        if not LIB_GROUP.match(name):
+            continue
+        end = starts[index + 1][1] if index + 1 < len(starts) else len(text)
+        block = text[start:end]
+        setup = re.search(r"timing_type : setup_rising;.*?\n      \}", block, re.S)
+        if setup is None:
+            raise ValueError(f"{source}: pin {name} has no setup arc")
+        arc, count = re.subn(r'((?:rise|fall)_constraint\(scalar\) \{\s*)values\("([^"]+)"\)', lowered, setup.group(0))
+        if count != 2:
+            raise ValueError(f"{source}: pin {name} has {count} setup constraints, wanted 2")
+        pieces += [text[last:start], block[:setup.start()] + arc + block[setup.end():]]
+        last = end
+        moved += 1
+    if moved < 41:
+        raise ValueError(f"{source}: {moved} op link inputs, wanted 41")
+    pieces.append(text[last:])
+    open(target, "w").write("".join(pieces))
+    return f"op link inputs: {moved} setup arcs made {1000 * OPTIMISM_NS:.0f} ps optimistic"
+
+
+def optimistic_sdc_delay(source, target):
+    lines = open(source).read().splitlines(keepends=True)
+    for index, line in enumerate(lines):
+        if line.startswith("set ports [get_ports {op_valid op_data[*] rst_n}]"):
+            for offset in range(1, 5):
+                match = re.match(r"(set_input_delay -clock clk -max )([-0-9.]+)( \$ports)", lines[index + offset])
+                if match:
+                    lines[index + offset] = f"{match.group(1)}{float(match.group(2)) - SDC_SHIFT_NS:.4f}{match.group(3)}\n"
+                    open(target, "w").writelines(lines)
+                    return f"op link input delay {1000 * SDC_SHIFT_NS:.0f} ps smaller"
+    raise ValueError(f"{source}: no op link input delay")
 
 
 def rename_netlist_port(source, target):
@@ -93,7 +119,7 @@ def drop_manifest_line(source, target):
     return f"{MANIFEST_FILE} left out"
 
 
-FAULTS = {"lef": ("yaupon_cpa.lef", move_lef_pin), "gds": ("yaupon_cpa.gds", move_gds_pin), "lib": (LIB, scale_lib_arc),
+FAULTS = {"lef": ("yaupon_cpa.lef", move_lef_pin), "gds": ("yaupon_cpa.gds", move_gds_pin), "lib": (LIB, optimistic_lib_group), "sdc": (SDC, optimistic_sdc_delay),
           "netlist": ("yaupon_cpa.v", rename_netlist_port), "manifest": ("manifest.txt", drop_manifest_line)}
 
 
