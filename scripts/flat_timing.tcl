@@ -47,6 +47,23 @@ proc driver_loads {pin} {
     return $loads
 }
 
+# The leaf pins on a net of the instance that holds it
+proc net_leaves {net} {
+    set leaves {}
+    if {$net eq "NULL"} {
+        return $leaves
+    }
+    set pins [$net pin_iterator]
+    while {[$pins has_next]} {
+        set pin [$pins next]
+        if {[$pin is_leaf]} {
+            lappend leaves $pin
+        }
+    }
+    $pins finish
+    return $leaves
+}
+
 # Drivers from report_parasitic_annotation as {name pin kind}, kind being
 # unannotated or partially unannotated. Each count must match the names that
 # follow it, and a line of any other form fails, so that the report cannot
@@ -118,6 +135,62 @@ foreach name $instances {
     set cell [get_cells -quiet $name]
     if {$cell eq "" || [get_property $cell ref_name] ne $partition} {
         error "$name is not an instance of $partition"
+    }
+}
+
+# boundary groups
+# Keys of the partition's interfaces, grouped as in its own SDC:
+#   op_in      op link and reset in
+#   ctl_in     array control in
+#   ctl_out    array control out
+#   part_id    partition number, tied at the top
+#   mem_out    line memory requests out
+#   mem_rdata  line memory load data in
+#   rx_out     receive buffer heads out
+#   rx_pop     receive buffer pops in
+#   lane_in    message lanes in, east and west
+#   lane_out   message lanes out, east and west
+#   scan_in    scan and test controls in
+#   scan_out   scan chains out
+set boundary_groups {
+    op_in     {op_valid op_data[*] rst_n}
+    ctl_in    {ctl_stall ctl_gor}
+    ctl_out   {ctl_stall_req ctl_pending ctl_send_busy ctl_msg_error}
+    part_id   {part_id[*]}
+    mem_out   {mem?_cs mem?_we mem?_addr[*] mem?_wmask[*] mem?_wdata[*]}
+    mem_rdata {mem?_rdata[*]}
+    rx_out    {rx?_valid[*] rx?_slot[*] rx?_data[*]}
+    rx_pop    {rx?_pop[*]}
+    lane_in   {eb_in_* wb_in_*}
+    lane_out  {eb_out_* wb_out_*}
+    scan_in   {scan_en scan_in[*] test_mode}
+    scan_out  {scan_out[*]}
+}
+
+# Every pattern must match on every copy, so that a renamed port fails here
+# rather than leaving its group short. Paths hold leaf pins only, so each
+# instance pin is known by the leaf pins of its net inside the partition.
+set boundary [input FLAT_BOUNDARY {}]
+if {$boundary ne ""} {
+    file delete -force $boundary $boundary.new
+    set group_pins {}
+    set inside {}
+    foreach {key patterns} $boundary_groups {
+        dict set group_pins $key {}
+        foreach name $instances {
+            foreach pattern $patterns {
+                set pins [get_pins -quiet $name/$pattern]
+                if {![llength $pins]} {
+                    error "boundary group $key: $name/$pattern matches no pin"
+                }
+                foreach pin $pins {
+                    dict lappend group_pins $key $pin
+                    foreach leaf [net_leaves [[$pin term] net]] {
+                        dict set inside $key [get_full_name $leaf] [list $name [get_full_name $pin] [$leaf is_driver]]
+                    }
+                }
+            }
+        }
     }
 }
 
@@ -224,17 +297,14 @@ set to [get_full_name [get_property $path endpoint]]
 set total [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
 set gap [expr {$worst - min([lindex $levels 0], [lindex $levels 1])}]
 
-set verdict "ok"
-if {$worst < $limit} {
-    set verdict "below the limit of $limit ns"
-} elseif {$gap < -$tolerance} {
-    set verdict "more than $tolerance ns below the levels' own"
-}
+# Each verdict is {item value bound failed relation}.
+set verdicts [list [list $check $worst $limit [expr {$worst < $limit}] under]]
+lappend verdicts [list gap $gap -$tolerance [expr {$gap < -$tolerance}] under]
 
 puts [format "\nFlat %s, mode %s, corner %s, partition in mode %s, parasitics %s" $check $mode $corner $partition_mode $parasitics]
-puts [format "%-10s %10s %10s %12s %12s %10s  %s" mode/check "flat wns" "flat tns" $partition $top "flat-own" verdict]
-puts [format "%-10s %10.3f %10.3f %12.3f %12.3f %10.3f  %s" $mode/$check $worst $total \
-    [lindex $levels 0] [lindex $levels 1] $gap $verdict]
+puts [format "%-10s %10s %10s %12s %12s %10s" mode/check "flat wns" "flat tns" $partition $top "flat-own"]
+puts [format "%-10s %10.3f %10.3f %12.3f %12.3f %10.3f" $mode/$check $worst $total \
+    [lindex $levels 0] [lindex $levels 1] $gap]
 puts "worst path $from to $to"
 
 # paths
@@ -252,14 +322,78 @@ if {$report ne ""} {
 set skew_limit [input FLAT_SKEW_LIMIT none]
 if {$skew_limit ne "none" && $corner eq "slow" && $propagated} {
     source [file join [file dirname [info script]] clock_skew.tcl]
-    if {[catch {clock_skew clk [lindex [sta::scenes] 0] $skew_limit} message]} {
-        puts $message
-        set verdict "skew over $skew_limit ns"
-    }
+    set skew [lindex [clock_skew clk [lindex [sta::scenes] 0]] 3]
+    lappend verdicts [list skew $skew $skew_limit [expr {$skew > $skew_limit}] over]
 }
 
-if {$verdict ne "ok"} {
-    puts "FLAT FAIL: $mode $check"
+# boundary table
+# For each group, the worst path of this check through any of its pins on
+# any copy, with the pin it crosses. A group that no path crosses is held
+# where case analysis or ties leave every pin at a constant, else untimed.
+if {$boundary ne ""} {
+    file mkdir [file dirname $boundary]
+    set out [open $boundary.new w]
+    set written 0
+    dict for {key pins} $group_pins {
+        set paths [find_timing_paths -through $pins -path_delay $side -group_path_count 1 -sort_by_slack]
+        if {![llength $paths]} {
+            set held 1
+            foreach pin $pins {
+                set values {}
+                foreach net [list [[$pin term] net] [$pin net]] {
+                    foreach leaf [net_leaves $net] {
+                        lappend values [sta::pin_sim_logic_value $leaf]
+                    }
+                }
+                if {[lsort -unique $values] ni {0 1}} {
+                    set held 0
+                    break
+                }
+            }
+            puts $out "boundary $mode $corner $check $key [expr {$held ? "held" : "untimed"}]"
+            incr written
+            continue
+        }
+
+        # The crossing is the step between a leaf inside a copy and one outside it.
+        set path [lindex $paths 0]
+        set names {}
+        foreach point [get_property $path points] {
+            lappend names [get_full_name [get_property $point pin]]
+        }
+        set crossed ""
+        for {set index 0} {$index < [llength $names] && $crossed eq ""} {incr index} {
+            set name [lindex $names $index]
+            if {![dict exists $inside $key $name]} continue
+            lassign [dict get $inside $key $name] instance pin driver
+            set step [expr {$driver ? $index + 1 : $index - 1}]
+            if {![string match $instance/* [lindex $names $step]]} {
+                set crossed $pin
+            }
+        }
+        if {$crossed eq ""} {
+            error "boundary group $key: the worst path from [get_full_name [get_property $path startpoint]] crosses none of its pins"
+        }
+        puts $out [format "boundary %s %s %s %s %.3f %s" $mode $corner $check $key [get_property $path slack] $crossed]
+        incr written
+    }
+    puts $out "end $written"
+    close $out
+    file rename -force $boundary.new $boundary
+    puts "boundary groups in $boundary"
+}
+
+# verdicts
+set failed {}
+foreach verdict $verdicts {
+    lassign $verdict item value bound fails relation
+    puts [format "verdict %s %.3f ns, limit %s ns: %s" $item $value $bound [expr {$fails ? "FAIL" : "pass"}]]
+    if {$fails} {
+        lappend failed [format "%s %.3f ns %s %s ns" $item $value $relation $bound]
+    }
+}
+if {[llength $failed]} {
+    puts "FLAT FAIL: $mode [join $failed {, }]"
     exit 1
 }
 puts "FLAT PASS: $mode $check"
