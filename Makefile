@@ -54,18 +54,35 @@ ci-faults:
 # full sign-off
 # Both levels are built to GDS with their views, each is judged whole by signoff,
 # the partition first because the top's levels check reads its verdict, then the
-# project's own checks run on the final databases and the hand-off set is written
-# and read back. Every step runs even when an earlier one fails, and the target
-# fails if any did. The thread count is pinned, since the flow's results depend on it.
+# project's own checks run one at a time on the final databases and the hand-off
+# set is written and read back. Every step runs even when an earlier one fails,
+# and writes its exit status to STEP.status in a folder that is emptied first.
+# The summary then prints the sign-off verdicts, every sign-off check that did not
+# pass and each project step, with a failure on the pending list shown as open.
+# The target fails if any row does not pass, open rows included. The thread count
+# is pinned, since the flow's results depend on it.
 SIGNOFF_THREADS ?= 8
 
 signoff:
+	rm -rf $(CHECKS_BUILD)/status
+	mkdir -p $(CHECKS_BUILD)/status
 	$(MAKE) -j1 THREADS=$(SIGNOFF_THREADS) pe_cluster-gds pe_cluster-abstract yaupon_cpa-final yaupon_cpa-power
 	status=0; \
-	signoff run signoff/pe_cluster.toml -j $(SIGNOFF_THREADS) || status=1; \
-	signoff run signoff/yaupon_cpa.toml -j $(SIGNOFF_THREADS) || status=1; \
-	$(MAKE) -k THREADS=$(SIGNOFF_THREADS) signoff-checks || status=1; \
-	$(MAKE) THREADS=$(SIGNOFF_THREADS) HANDOFF_SPEF=build/signoff/yaupon_cpa/parasitics/%PVT%.spef handoff || status=1; \
+	for level in pe_cluster yaupon_cpa; do \
+		result=0; signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) || result=$$?; \
+		echo $$result > $(CHECKS_BUILD)/status/signoff-$$level.status; \
+		[ $$result -eq 0 ] || status=1; \
+	done; \
+	for check in pe_cluster-skew check-layouts check-flat-timing check-sram-paths check-test-ports \
+			check-tap-latency check-scan check-scan-capture check-reset-x check-bist-gates; do \
+		result=0; $(MAKE) -k THREADS=$(SIGNOFF_THREADS) $$check || result=$$?; \
+		echo $$result > $(CHECKS_BUILD)/status/$$check.status; \
+		[ $$result -eq 0 ] || status=1; \
+	done; \
+	result=0; $(MAKE) THREADS=$(SIGNOFF_THREADS) HANDOFF_SPEF=build/signoff/yaupon_cpa/parasitics/%PVT%.spef handoff || result=$$?; \
+	echo $$result > $(CHECKS_BUILD)/status/handoff.status; \
+	[ $$result -eq 0 ] || status=1; \
+	python3 scripts/signoff_summary.py --reports build/signoff --status $(CHECKS_BUILD)/status || status=1; \
 	exit $$status
 
 signoff-checks: pe_cluster-skew check-layouts check-flat-timing check-sram-paths check-test-ports check-tap-latency check-scan check-scan-capture check-reset-x check-bist-gates
