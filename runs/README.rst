@@ -450,3 +450,7 @@ P11 and T16 are the closure run, ``make signoff`` from a clean checkout at
 commit 91d9a37 (record "Closure run T16 and P11"). Both levels give
 ``SIGNOFF PASS``, and T16 repeats T15c's sign-off figures. T16 is the best top
 database and the one the hand-off set is written from.
+
+The hand-off set of T16 was written again with the views and SDC held to
+sign-off's own port timing (record "T16 hand-off: the views and SDC held to
+sign-off"). That record changes no database.
