@@ -834,6 +834,15 @@ modes are ``func`` (12.5 ns), ``scan`` (shift at 20 MHz, 50 ns) and ``bist``
 Inputs are driven by ``sky130_fd_sc_hd__buf_2`` (the clock by ``clkbuf_8``)
 and outputs see 20 fF.
 
+Every port delay counts from the mean clock arrival at the top's registers.
+The SDC names the register nearest that mean as the delays' reference pin, and
+the timer takes its late arrival for a ``-max`` delay and its early arrival for
+a ``-min`` one, so the 5% OCV of the reference's own clock path falls on the
+port paths too. At ss that register's arrival spreads by about 0.6 ns between
+early and late. The hand-off views and SDC carry the same reference, counted
+from the edge at ``clk`` plus the insertion delay of each corner (integration
+notes, section Views and constraints).
+
 SRAM timing
 ~~~~~~~~~~~
 

@@ -111,8 +111,9 @@ the top's synthesis, and `signoff run --early` on both levels.
 |---|---|
 | `make pe_cluster-gds pe_cluster-abstract` | the partition to GDS (with its clock skew ECO) and its hand-off views: LEF, netlist, and Liberty and SPEF at slow, typical and fast, each corner written in a session of its own, in `build/pe_cluster/` |
 | `make yaupon_cpa-final` | the top through its repair on the routed database to `final.odb`, `final.def`, `final.v`, `final.spef` and the merged `final.gds` in `build/yaupon_cpa/` |
-| `make signoff` | both levels from the checkout to GDS with eight threads, `signoff run` on each, the project's own checks below and the hand-off set; it took 2 h 50 min in the closure run and runs outside CI |
-| `make handoff` | the top's hand-off set in `build/handoff/`: GDS, LEF, Liberty and SPEF at ss, tt and ff, the netlists of both levels, the SDC of each mode and a manifest, read back against the layout and the top's timing |
+| `make signoff` | both levels from the checkout to GDS with eight threads, `signoff run` on each, the project's own checks below and the hand-off set, ending with a table of every verdict and check (PASS, FAIL, or open with its `signoff/pending` key); it runs outside CI |
+| `make handoff` | the top's hand-off set in `build/handoff/`: GDS, LEF, a Liberty view for each mode at ss, tt and ff, SPEF at each corner, the netlists of both levels, the partition's Liberty views, the SDC of each mode with its port delays as numbers, and a manifest with the insertion delay; read back against the layout and against each port's slack as sign-off times it (views within 20 ps, SDC within 1 ps); `make handoff-faults` shows the read-back failing on six wrong sets |
+| `python3 scripts/integration_tables.py` | the tables of the integration notes (`doc/generated/`) from one run's build |
 | `make check-test-ports`, `make check-tap-latency` | every west test pin's slack in each mode, and the arrival of each clock tap group at ss, tt and ff |
 | `make check-layouts` | utilization, channels, pin sides, macro orientation, chain lengths and supply connection on the final layouts |
 | `make check-flat-timing` | flat timing of both levels in `sta` with each level's final netlist and sign-off SPEF, every mode, setup at ss and hold at ff, and the flat clock skew against 0.25 ns |
