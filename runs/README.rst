@@ -381,6 +381,26 @@ and are estimates.
      - 0
      - 20,981 placed
      - 5,999.78 x 1,200.00 die
+   * - P12
+     - ``pe_cluster``
+     - sign-off
+     - +0.014
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 34,179 placed
+     - 1,456.82 x 337.28 die
+   * - T17
+     - ``yaupon_cpa``
+     - sign-off
+     - +0.021
+     - 0
+     - +0.015
+     - 0
+     - 0
+     - 20,981 placed
+     - 5,999.78 x 1,200.00 die
 
 P1 and P2 compare synthesis settings on one RTL revision (record
 `p1-p2-synthesis.rst`). P3 is the partition at ``RF_ENTRIES`` = 12 with scan
@@ -454,3 +474,9 @@ database and the one the hand-off set is written from.
 The hand-off set of T16 was written again with the views and SDC held to
 sign-off's own port timing (record "T16 hand-off: the views and SDC held to
 sign-off"). That record changes no database.
+
+P12 and T17 are the release run of release 1.1, ``make signoff`` from a clean
+checkout at commit 0713149 (record "Release run T17 and P12"). Both levels
+give ``SIGNOFF PASS``, every sign-off figure and both final DEFs equal those
+of P11 and T16, and the hand-off set and the integration notes' tables are
+written from T17.

@@ -8,20 +8,35 @@ strip of 6.0 by 1.2 mm. The top level `yaupon_cpa` holds the SRAMs, the
 instruction, pixel and result links, configuration and memory BIST, and places
 the hardened partition `pe_cluster` (eight PEs) four times.
 
-![yaupon_cpa routed, run T16: SRAM row at the north, the SRAM band, the four partitions, the south band](doc/img/yaupon_cpa_routed.png)
+![yaupon_cpa routed, run T17: SRAM row at the north, the SRAM band, the four partitions, the south band](doc/img/yaupon_cpa_routed.png)
 
-The picture is the flow's own (`flow/yaupon_cpa/image_route.tcl`, `final.png`) of run T16, scaled to 1,600 pixels wide.
+The picture is the flow's own (`flow/yaupon_cpa/image_route.tcl`, `final.png`) of run T17, scaled to 1,600 pixels wide.
 
-Both levels pass sign-off, and the design is **not signed off** because one
-of the project's own checks fails. `make signoff` ran at commit 91d9a37 from a
-clean checkout in one piece (runs P11 and T16, record "Closure run T16 and
-P11"). Its verdicts are `SIGNOFF PASS pe_cluster: 29 passed` and `SIGNOFF
-PASS yaupon_cpa: 31 passed`. Flat timing over both levels meets setup and hold
-in every mode, and the flat skew is 0.285 ns against 0.25 ns, which fails the
-flat timing check. That item stands in `signoff/pending` with its figure and
-cause after three attempts. Every other project check passes. Release 1.0
-(commit 3525007, runs P10 and T14) came before, with the top open on setup
-and slew.
+Release 1.1 is commit 0713149. Both levels pass sign-off there, and the
+design is **not signed off** because one of the project's own checks fails.
+`make signoff` ran at that commit from a clean checkout in one piece, with
+eight threads, from 12:04 to 14:59 UTC (runs P12 and T17, record "Release run
+T17 and P12"). Its verdicts are `SIGNOFF PASS pe_cluster: 29 passed` and
+`SIGNOFF PASS yaupon_cpa: 31 passed`. Flat timing over both levels meets setup
+and hold in every mode, and the flat skew is 0.285 ns against 0.25 ns, which
+fails the flat timing check. That item stands in `signoff/pending` with its
+figure and cause after three attempts, and the target's closing table shows it
+as the one open row. Every other project check passes, and the hand-off set
+written from T17 reads back against sign-off's port slacks. Release 1.0
+(commit 3525007, runs P10 and T14) came before it, with the top open on setup
+and slew. The commits after 0713149 change only documents, generated tables
+and run records.
+
+What release 1.1 closes and leaves open:
+
+| item | state |
+|---|---|
+| sign-off of both levels | `SIGNOFF PASS` at both (P12, T17) |
+| hand-off views against sign-off | each port group within 1.0 ps in every mode, setup at ss and hold at ff (the old views were up to 1.39 ns optimistic); record "T16 hand-off: the views and SDC held to sign-off" |
+| hand-off SDC | port delays as numbers, each port's sign-off slack within 0.09 ps in a fresh session with the hand-off set alone |
+| budgets | every top port group and west pin, and every partition boundary group in flat timing, with its worst slack and port ([integration notes](doc/integration.rst)) |
+| flat skew over both levels | **open**: 0.285 ns against 0.25 ns; the leaves below single clock gates that the clock stage gave a delay cell come 0.03 to 0.16 ns after the rest of their gate's tree on the routes (measured on T16, whose final DEF T17 repeats byte for byte) |
+| thin margins | top hold at ff +0.015 ns (`op_valid` into `u_op_issue/head_valid`), partition setup at ss +0.014 ns; both pass, and the notes say what a chip's own clock uncertainty at `clk` does to them |
 
 ## RTL freeze and outline
 
@@ -45,37 +60,40 @@ synthesis, runs P8 and P9 are two rows lower, 1,456.82 x 337.28 um.
 
 ## Targets and results
 
-The figures are those of runs P11 (partition) and T16 (top) of the closure
-run (records in [runs/](runs/README.rst)).
+The figures are those of runs P12 (partition) and T17 (top) of the release
+run, which repeat the closure run's P11 and T16 in every figure (records in
+[runs/](runs/README.rst)).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock at ss 1.60 V 100 C, OCV 5%, 375 ps | 12.5 ns, slack >= 0 | partition +0.014 ns; top +0.021 ns in func and bist, +11.731 ns in scan | P11, T16 |
-| hold at ff (and every corner) | slack >= 0 | partition +0.051 ns; top +0.015 ns | P11, T16 |
-| flat timing over both levels | slack >= 0 | setup at ss +0.019 ns in func and bist, +11.714 ns in scan; hold at ff +0.040 ns in bist, +0.047 ns in func and scan | P11, T16 |
-| SRAM address, write-data, read-capture setup slack | >= 1.0 ns | address 2.580 ns, write data 2.904 ns, read capture 4.078 ns, control 3.801 ns at the least (estimate, typical-only SRAM view, derated) | T16 |
-| test pins, 40% of the period | slack >= 0 | func +0.851 ns, bist +0.282 ns, scan +11.731 ns | T16 |
+| clock at ss 1.60 V 100 C, OCV 5%, 375 ps | 12.5 ns, slack >= 0 | partition +0.014 ns; top +0.021 ns in func and bist, +11.731 ns in scan | P12, T17 |
+| hold at ff (and every corner) | slack >= 0 | partition +0.051 ns; top +0.015 ns | P12, T17 |
+| flat timing over both levels | slack >= 0 | setup at ss +0.019 ns in func and bist, +11.715 ns in scan; hold at ff +0.040 ns in bist, +0.047 ns in func and scan | P12, T17 |
+| SRAM address, write-data, read-capture setup slack | >= 1.0 ns | address 2.580 ns, write data 2.904 ns, read capture 4.078 ns, control 3.801 ns at the least (estimate, typical-only SRAM view, derated) | T17 |
+| test pins, 40% of the period | slack >= 0 | func +0.851 ns, bist +0.282 ns, scan +11.731 ns | T17 |
 | sustained pixel rate | 160 cycles a line | 160 (`bench_line_cycles`) | bench, RTL |
 | load latency | 5 cycles | 5 (bench results and the interlock assertion) | bench, RTL |
 | stall and pending reach every PE | within 6 cycles | 2 cycles (assertion in `pe_cluster`) | bench, RTL |
 | sustained SEND rate, shift by one column | | one SEND every 5 cycles (`bench_send_cycles`) | bench, RTL |
-| partition utilization | 50% | 49.5% of the core (synthesized cells with scan); 53.3% placed | P11 |
-| channels between partitions | at most 30 um | 29.90 um, pitch 1,486.72 um on the met4 grid | T16 |
-| scan chains | 10, at most 2,000 flops each | 8 partition chains of 1,611, chains 8 and 9 of 1,188; shift and capture simulation of the final netlists pass | T16 |
-| routing layers | partition met1 to met4, top to met5 | as specified | P11, T16 |
-| static IR drop | 3% per rail (2% top, 1% partition) | top 1.15%, partition 0.008% | P11, T16 |
-| cells | about 81,000 placed plus 8 SRAMs (estimate) | partition 34,179 placed; top's own 20,981 placed | P11, T16 |
-| electrical, ss | slew 0.5 ns | no pin over the limit | P11, T16 |
-| clock skew, ss | 0.15 ns in a partition, 0.25 ns flat | partition 0.127 ns; top port skew 0.181 ns against 0.5; flat 0.285 ns (6.119 to 6.405 ns over 15,272 clock pins), **missed** | P11, T16 |
-| clock transition at tt | 150 ps | partition 136 ps; top 130 ps | P11, T16 |
-| DRC, LVS, antennas | clean | clean at both levels | P11, T16 |
-| gate-level BIST, March C- and byte mask on each SRAM | passes | passes on the final netlists in 11,268 cycles, and each planted fault sets its own `bist_fail` bit | T16 |
+| partition utilization | 50% | 49.5% of the core (synthesized cells with scan); 53.3% placed | P12 |
+| channels between partitions | at most 30 um | 29.90 um, pitch 1,486.72 um on the met4 grid | T17 |
+| scan chains | 10, at most 2,000 flops each | 8 partition chains of 1,611, chains 8 and 9 of 1,188; shift and capture simulation of the final netlists pass | T17 |
+| routing layers | partition met1 to met4, top to met5 | as specified | P12, T17 |
+| static IR drop | 3% per rail (2% top, 1% partition) | top 1.15%, partition 0.008% | P12, T17 |
+| cells | about 81,000 placed plus 8 SRAMs (estimate) | partition 34,179 placed; top's own 20,981 placed | P12, T17 |
+| electrical, ss | slew 0.5 ns | no pin over the limit | P12, T17 |
+| clock skew, ss | 0.15 ns in a partition, 0.25 ns flat | partition 0.127 ns; top port skew 0.181 ns against 0.5; flat 0.285 ns (6.119 to 6.405 ns over 15,272 clock pins), **missed** | P12, T17 |
+| clock transition at tt | 150 ps | partition 136 ps; top 130 ps | P12, T17 |
+| DRC, LVS, antennas | clean | clean at both levels | P12, T17 |
+| gate-level BIST, March C- and byte mask on each SRAM | passes | passes on the final netlists in 11,268 cycles, and each planted fault sets its own `bist_fail` bit | T17 |
 
 Every figure comes from a run in [runs/](runs/README.rst). Figures that rest on
 the SRAM's typical-only view are estimates, and so is the top's power
-(158.4 mW on the workload, SRAMs at 5 mW each on top of their Liberty, T16).
-The hand-off set (`build/handoff/`) was written from T16 and reads back
-(`check_views: PASS`).
+(158.4 mW on the workload, SRAMs at 5 mW each on top of their Liberty, T17).
+The hand-off set (`build/handoff/`) was written from T17 and reads back
+(`check_views: PASS`). The [integration notes](doc/integration.rst) take
+every figure from T17 and P12 through tables that `scripts/integration_tables.py`
+writes from the run's build.
 
 ## Layout of the repository
 
@@ -128,9 +146,9 @@ and `make ci-faults`). The SDC sets no clock-path slew limit
 (`set_max_transition -clock_path`), so no clock-pin slew report of our own is
 needed; sign-off's own clock slew check at tt applies.
 `make signoff` ran through from a clean checkout in one piece at commit
-91d9a37 in 2 h 50 min (runs P11 and T16), and before that at commit 3525007,
-release 1.0, in 2 h 26 min (runs P10 and T14). The commits after 91d9a37
-change only documents and run records.
+0713149, release 1.1, in 2 h 54 min (runs P12 and T17), before that at commit
+91d9a37 in 2 h 50 min (runs P11 and T16), and at commit 3525007, release 1.0,
+in 2 h 26 min (runs P10 and T14).
 
 `build/` is a scratch folder; point it at a cache with a symbolic link if
 you like. Every stage is redone when the content of its inputs changes.
