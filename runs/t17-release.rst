@@ -94,14 +94,20 @@ SDC delay 10 ps smaller 42).
 The integration notes' tables (``doc/generated/``) were written from this
 build by ``scripts/integration_tables.py --run "T17 and P12" --commit
 0713149``. Against the tables written earlier from the closure build, only
-the heads and the top's count of passed checks changed (the closure build's
-report was from its ``--record`` run).
+the heads, the open-items row's run and the top's count of passed checks
+changed (the closure build's report was from its ``--record`` run).
 
 Record
 ------
 
 Sign-off was then run once more on each level of this build with
-``--record``, which wrote ``runs/signoff.csv``.
+``--record`` (``SIGNOFF PASS pe_cluster: 28 passed`` and ``SIGNOFF PASS
+yaupon_cpa: 30 passed``, the record check being the one not applicable). It
+wrote ``runs/signoff.csv``, whose 28 figures equal the closure run's record
+byte for byte, so the committed file stands as it was. The notes' tables were
+written from the reports of the ``make signoff`` run, kept aside before these
+runs rewrote the build's sign-off folders, and written once more after the
+open-items row named T17 as its run.
 
 Still open
 ----------
