@@ -134,7 +134,7 @@ $(YAUPON_BUILD)/5_bands.odb: $(YAUPON_BUILD)/hash/bands.sha
 # clock tree and repair
 # The partition's timing views set the tree's taps, so a new view rebuilds the tree.
 $(YAUPON_BUILD)/hash/cts.sha: yaupon_cpa-inputs $(YAUPON_BUILD)/5_bands.odb
-	$(call yaupon_hash,$(addprefix $(YAUPON_FLOW)/,cts.tcl latency.tcl) $(YAUPON_COMMON) $(YAUPON_SDC) \
+	$(call yaupon_hash,$(addprefix $(YAUPON_FLOW)/,cts.tcl latency.tcl rebuffer_chains.tcl) $(YAUPON_COMMON) $(YAUPON_SDC) \
 		$(YAUPON_ROOT)/scripts/clock_skew.tcl \
 		$(YAUPON_PARTITION) $(YAUPON_BUILD)/5_bands.odb)
 
@@ -163,7 +163,7 @@ $(YAUPON_PARTITION_LEF): $(YAUPON_BUILD)/hash/partition_lef.sha
 	$(call yaupon_run,partition_lef,python3 scripts/partition_lef.py $(PE_CLUSTER_VIEWS)/pe_cluster.lef --pins $(YAUPON_PARTITION_PINS) --out $@)
 
 $(YAUPON_BUILD)/hash/grt.sha: yaupon_cpa-inputs $(YAUPON_BUILD)/6_cts.odb $(YAUPON_PARTITION_LEF)
-	$(call yaupon_hash,$(YAUPON_FLOW)/grt.tcl $(YAUPON_FLOW)/upsize.tcl $(YAUPON_FLOW)/north_margin.tcl $(YAUPON_COMMON) $(YAUPON_SDC) $(YAUPON_ROOT)/scripts/clock_skew.tcl \
+	$(call yaupon_hash,$(YAUPON_FLOW)/grt.tcl $(YAUPON_FLOW)/rebuffer_chains.tcl $(YAUPON_FLOW)/upsize.tcl $(YAUPON_FLOW)/north_margin.tcl $(YAUPON_COMMON) $(YAUPON_SDC) $(YAUPON_ROOT)/scripts/clock_skew.tcl \
 		$(YAUPON_PARTITION_LEF) $(YAUPON_BUILD)/6_cts.odb)
 
 $(YAUPON_BUILD)/7_grt.odb: $(YAUPON_BUILD)/hash/grt.sha

@@ -6,7 +6,8 @@
 # clk_GROUP_delay_N_buffer, so each group's cells are found by name and given, one cell at a time,
 # the delay cell or buffer that brings the group's mean arrival nearest the target.
 
-set match_cells {clkdlybuf4s50_1 clkdlybuf4s25_1 clkdlybuf4s18_1 clkdlybuf4s15_1 clkbuf_1 clkbuf_2 clkbuf_4 buf_1 buf_2}
+# clkdlybuf4s50_1 is left out, as in the clock stage, since it is slow at ff against the tree.
+set match_cells {clkdlybuf4s25_1 clkdlybuf4s18_1 clkdlybuf4s15_1 clkbuf_1 clkbuf_2 clkbuf_4 buf_1 buf_2}
 # A delay cell's slow edge on a clock pin broke the clock slew limit at tt (run T8), so a cell that
 # drives a register, gate, SRAM or partition pin stays a buffer.
 set match_buffers {clkbuf_1 clkbuf_2 clkbuf_4 buf_1 buf_2}

@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source $::env(YAUPON_ROOT)/scripts/clock_skew.tcl
 source [file join [file dirname [info script]] latency.tcl]
+source [file join [file dirname [info script]] rebuffer_chains.tcl]
 read_views
 read_db $::env(YAUPON_BUILD)/5_bands.odb
 read_sdc $::env(YAUPON_ROOT)/constraints/yaupon_cpa_flow.sdc
@@ -219,7 +220,10 @@ proc estimate_nets {args} {
 # tolerance of the target. Each step adds the longest cell that does not overshoot. The smallest cell
 # adds about 0.15 ns, so the last gap is closed by taking the last cell out again and putting in the
 # pair of cells whose delays, measured one at a time at that pin, add up nearest to it.
-set delay_cells {clkdlybuf4s50_1 clkdlybuf4s25_1 clkdlybuf4s18_1 clkdlybuf4s15_1 clkbuf_1 clkbuf_2 clkbuf_4 buf_1 buf_2}
+# clkdlybuf4s50_1 is left out. Its delay falls less from ss to ff than the tree's buffers do (2.5
+# times against 2.7 to 2.9), so each one left its group about 30 ps late at ff, and the south tap's
+# three cost the op link's inputs their hold margin there (run T18b).
+set delay_cells {clkdlybuf4s25_1 clkdlybuf4s18_1 clkdlybuf4s15_1 clkbuf_1 clkbuf_2 clkbuf_4 buf_1 buf_2}
 set all_delay_cells $delay_cells
 set tolerance 0.02
 set delay_serial 0
@@ -426,8 +430,10 @@ foreach inst $srams {
 
 # legal places, and a second match
 # The delay cells went in on top of other cells, and legalization moves them by up to tens of
-# microns. A chain of them, such as the south tap's 3.7 ns, then comes out 0.2 ns later than matched,
-# so every part, partition and SRAM is matched again, to the latest of them, and legalized again.
+# microns. A chain of them, such as the south tap's 3.2 ns, then comes out up to 0.4 ns later than
+# matched. Raising every group to the latest one made the whole tree that much later and cost about
+# 220 delay cells (run T18b), so a group that ends above the first match loses cells from its own
+# chain instead, the tap's shared chain first, and only then is every group matched again.
 proc legalize_clock {} {
     global block
     global_connect
@@ -438,14 +444,56 @@ proc legalize_clock {} {
     estimate_parasitics -placement
 }
 
+# Takes out the delay cell of this stage that drives the group's load pin, if there is one.
+proc strip_delay {name} {
+    global group_load
+    set net [$group_load($name) getNet]
+    set driver [[net_driver_iterm $net] getInst]
+    if {[llength [$net getITerms]] != 2 || ![regexp {^(clk_.*_delay_\d+)_buffer$} [$driver getName] -> label]} {
+        return 0
+    }
+    remove_delay $name $label
+    return 1
+}
+
+proc latest_part {tap} {
+    global parts
+    set latest 0.0
+    foreach part $parts($tap) {
+        set latest [expr {max($latest, [arrival $part])}]
+    }
+    return $latest
+}
+
 legalize_clock
+set first_common $common
 set final_groups [concat $names [lmap inst $srams {regexp -inline {sram_\d+} [string map {u_mem_ sram_} [$inst getName]]}]]
 foreach tap $taps { lappend final_groups {*}$parts($tap) }
 set common 0.0
 foreach name $final_groups {
     set common [expr {max($common, [arrival $name])}]
 }
-puts [format "Common arrival after legalization: %.3f ns" $common]
+puts [format "Latest arrival after legalization: %.3f ns" $common]
+
+set stripped 0
+foreach tap $taps {
+    if {[latest_part $tap] <= $first_common + $tolerance} continue
+    while {[latest_part $tap] > $first_common + $tolerance && [strip_delay ${tap}_latest]} { incr stripped }
+    # The shared chain is refilled with smaller cells, so that its parts do not each need the cell it lost.
+    set shift [expr {$first_common - [latest_part $tap]}]
+    if {$shift > $tolerance} {
+        delay_group ${tap}_latest [expr {[arrival ${tap}_latest] + $shift}]
+    }
+    puts [format "%-12s latest part after the shared chain was trimmed: %.3f ns" $tap [latest_part $tap]]
+}
+foreach name $final_groups {
+    while {[arrival $name] > $first_common + $tolerance && [strip_delay $name]} { incr stripped }
+}
+set common $first_common
+foreach name $final_groups {
+    set common [expr {max($common, [arrival $name])}]
+}
+puts [format "Common arrival after legalization, with %d delay cells taken out: %.3f ns" $stripped $common]
 foreach name $final_groups {
     set before [arrival $name]
     set after [delay_group $name $common]
@@ -581,6 +629,10 @@ report_tns -digits 3
 # repair at both corners
 repair_design
 repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.05 -repair_tns 100
+if {[remove_rebuffer_chains]} {
+    estimate_parasitics -placement
+    repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.05 -repair_tns 100 -skip_buffering
+}
 detailed_placement
 check_placement -verbose
 

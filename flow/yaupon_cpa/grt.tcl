@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] common.tcl]
 source $::env(YAUPON_ROOT)/scripts/clock_skew.tcl
 source [file join [file dirname [info script]] upsize.tcl]
 source [file join [file dirname [info script]] north_margin.tcl]
+source [file join [file dirname [info script]] rebuffer_chains.tcl]
 read_views
 read_db $::env(YAUPON_BUILD)/6_cts.odb
 set ::clock_tree_built 1
@@ -84,6 +85,10 @@ estimate_parasitics -global_routing
 # The repair's last phase legalizes after every move and ran for over an hour without converging
 # (run T4). Without it, setup repair takes seconds here and leaves a few scan input paths.
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_last_gasp -max_passes 20
+if {[remove_rebuffer_chains]} {
+    estimate_parasitics -global_routing
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_last_gasp -max_passes 20 -skip_buffering
+}
 repair_timing -hold -hold_margin 0.05
 global_route -start_incremental
 detailed_placement -max_displacement {700 200}
@@ -105,6 +110,10 @@ upsize_slow_drivers 0.45
 # Setup repair follows, because the electrical repair's buffers on the op link's decode and the CRC
 # update took the worst slack from -0.277 to -0.344 ns with nothing after them to win it back (run T8).
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_last_gasp -max_passes 20
+if {[remove_rebuffer_chains]} {
+    estimate_parasitics -global_routing
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_last_gasp -max_passes 20 -skip_buffering
+}
 repair_timing -hold -hold_margin 0.05
 detailed_placement -max_displacement {700 200}
 global_route -congestion_report_file $reports/7_congestion_final.rpt -congestion_iterations 100 {*}$critical -verbose
