@@ -618,8 +618,9 @@ route_changes $eco_masters $eco_routes repaired
 # own wire buffers left on met1, and the outputs of two a222oi_1 cells of the op link's decode, which
 # have no larger size and reach 0.58 ns into 6 fF (run T14b). Each net with a pin over the limit is
 # mended once more on its extracted route. An a222oi_1 becomes three nand2_1 and an and3_2, the same
-# function with a stronger output. Another driver over the limit gets a buffer beside it for all its
-# loads, and a net whose driver meets the limit gets a repeater every 400 um.
+# function with a stronger output. Another logic cell over the limit gets a buffer beside it for all
+# its loads, a smaller buffer over the limit becomes a buf_16, and any other net gets a repeater
+# every 400 um.
 proc split_a222oi {inst} {
     set block [ord::get_db_block]
     set name [$inst getName]
@@ -706,9 +707,14 @@ for {set round 1} {1} {incr round} {
         if {$master eq "sky130_fd_sc_hd__a222oi_1"} {
             split_a222oi $inst
             set action "split"
-        } elseif {$driver_slew > $slew_limit} {
+        } elseif {$driver_slew > $slew_limit && ![regexp {__(clk)?buf_\d+$} $master]} {
             buffer_loads $net
             set action "buffered at the driver"
+        } elseif {[regexp {__(clk)?buf_(\d+)$} $master -> clock size] && $size < 16} {
+            # A buf_4 beside a buffer that is over the limit on its route only made it worse, from
+            # 0.68 to 1.11 ns over two rounds (run T19).
+            $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__buf_16]
+            set action "sized up to buf_16"
         } else {
             rsz::repair_net_cmd [sta::find_net $name] [sta::distance_ui_sta 400] 0 0
             set action "given repeaters"
