@@ -43,3 +43,35 @@ proc set_layers {} {
     # route, and the fit takes that in as well.
     set_wire_rc -signal -resistance 1.294e-3 -capacitance 2.233e-4
 }
+
+# a222oi_1 comes in no larger size. Its function is rebuilt as three nand2_1 and an and3_2, whose
+# output is stronger, in place, and placed where the cell was if it was placed.
+proc split_a222oi {inst} {
+    set block [ord::get_db_block]
+    set name [$inst getName]
+    set placed [expr {[$inst getPlacementStatus] ne "NONE"}]
+    lassign [$inst getLocation] x y
+    foreach pin {A1 A2 B1 B2 C1 C2 Y} {
+        set net($pin) [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set cells [list [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__and3_2] ${name}_and]]
+    set and [lindex $cells 0]
+    [$and findITerm X] connect $net(Y)
+    foreach pair {A B C} {
+        set nand [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__nand2_1] ${name}_nand_$pair]
+        lappend cells $nand
+        [$nand findITerm A] connect $net(${pair}1)
+        [$nand findITerm B] connect $net(${pair}2)
+        set product [odb::dbNet_create $block ${name}_$pair]
+        $product setSigType SIGNAL
+        [$nand findITerm Y] connect $product
+        [$and findITerm $pair] connect $product
+    }
+    if {$placed} {
+        foreach cell $cells {
+            $cell setLocation $x $y
+            $cell setPlacementStatus PLACED
+        }
+    }
+}

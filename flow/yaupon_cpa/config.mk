@@ -27,11 +27,6 @@ export SYNTH_KEEP_MODULES = sram_512x32
 export SYNTH_CANONICALIZE_TCL = $(YAUPON_ROOT)/flow/yaupon_cpa/synth_names.tcl
 export ABC_CLOCK_PERIOD_IN_PS = 12500
 export ABC_AREA ?= 0
-# a222oi_1 comes in no larger size, and its output reaches 0.5 ns of slew at ss into 4 fF. On the op
-# link's decode, repair then strung three small buffers behind each of the three, 0.8 ns on the
-# path into u_op_issue/head_decode that missed setup by 0.34 ns (run T19), so synthesis maps
-# those functions to other cells.
-export DONT_USE_CELLS += sky130_fd_sc_hd__a222oi_1
 
 # corners
 # The SRAM has a typical view only, so both corners read it; the SDC derates it.

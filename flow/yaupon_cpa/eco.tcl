@@ -621,30 +621,6 @@ route_changes $eco_masters $eco_routes repaired
 # function with a stronger output. Another logic cell over the limit gets a buffer beside it for all
 # its loads, a smaller buffer over the limit becomes a buf_16, and any other net gets a repeater
 # every 400 um.
-proc split_a222oi {inst} {
-    set block [ord::get_db_block]
-    set name [$inst getName]
-    lassign [$inst getLocation] x y
-    foreach pin {A1 A2 B1 B2 C1 C2 Y} {
-        set net($pin) [[$inst findITerm $pin] getNet]
-    }
-    odb::dbInst_destroy $inst
-    set and [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__and3_2] ${name}_and]
-    $and setLocation $x $y
-    $and setPlacementStatus PLACED
-    [$and findITerm X] connect $net(Y)
-    foreach pair {A B C} {
-        set nand [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__nand2_1] ${name}_nand_$pair]
-        $nand setLocation $x $y
-        $nand setPlacementStatus PLACED
-        [$nand findITerm A] connect $net(${pair}1)
-        [$nand findITerm B] connect $net(${pair}2)
-        set product [odb::dbNet_create $block ${name}_$pair]
-        $product setSigType SIGNAL
-        [$nand findITerm Y] connect $product
-        [$and findITerm $pair] connect $product
-    }
-}
 proc buffer_loads {net} {
     set block [ord::get_db_block]
     set loads {}

@@ -12,6 +12,21 @@ foreach inst [$block getInsts] {
 }
 puts "Own cells after synthesis: $own"
 
+# a222oi_1
+# Its output reaches 0.5 ns of slew at ss into 4 fF, and on the op link's decode repair put three
+# small buffers behind each of the three, 0.8 ns on the path into u_op_issue/head_decode that missed
+# setup by 0.34 ns (run T19). Each one is rebuilt from stronger cells before placement. Leaving the
+# cell out of synthesis instead changed the mapping of the whole top, and the CRC update then missed
+# setup by 0.48 ns (run T20).
+set split 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__a222oi_1"} {
+        split_a222oi $inst
+        incr split
+    }
+}
+puts "a222oi_1 cells rebuilt: $split"
+
 # die and core
 # The SRAM row sets the width: eight slots of 743.36 um, each a 60.26 um channel and a 683.10 um SRAM,
 # 5,946.88 um in all. Partition p sits at x0 + 1,486.72 p, where x0 is SRAM 0's channel start plus
