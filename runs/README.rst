@@ -421,6 +421,36 @@ and are estimates.
      - 0
      - 15,236 placed
      - 5,999.78 x 1,200.00 die
+   * - T19
+     - ``yaupon_cpa``
+     - sign-off
+     - -0.344
+     - -0.814
+     - -0.008
+     - 0
+     - 0
+     - 15,000 placed
+     - 5,999.78 x 1,200.00 die
+   * - T20
+     - ``yaupon_cpa``
+     - routed repair (stopped)
+     - -0.651
+     - -5.645
+     - +0.032
+     - 0
+     - 4,350
+     -
+     - 5,999.78 x 1,200.00 die
+   * - T21
+     - ``yaupon_cpa``
+     - sign-off
+     - -0.472
+     - -4.373
+     - +0.025
+     - 0
+     - 0
+     - 14,978 placed
+     - 5,999.78 x 1,200.00 die
 
 P1 and P2 compare synthesis settings on one RTL revision (record
 `p1-p2-synthesis.rst`). P3 is the partition at ``RF_ENTRIES`` = 12 with scan
@@ -509,3 +539,16 @@ repeaters and diodes at their cause"). T18b is the flow as committed: its
 repeaters fall from 8,227 to 4,216 and its diodes from 2,968 to 1,026, and it
 misses setup and hold on the op link's inputs, so the top is not signed off at
 that commit. T17 stays the best top database.
+
+T19 to T21 rebuild the top on P12's partition to close its timing after the
+repeater recovery (record "T19 to T21: the top's timing after the repeater
+recovery"). The clock stage's trim of late delay chains and the removal of
+rebuffer chains (T19) brought the tree's common arrival back to that of T17,
+and the rebuilt ``a222oi_1`` cells and the inputs' hold margin (T21) closed
+the op link. T20, with ``a222oi_1`` left out of synthesis, was stopped in its
+routed repair's reroute. T21 misses setup on the configuration decoder's CRC
+update and the slew of one band net, so the top is not signed off at that
+commit either. Two ``make signoff`` runs, at 5542fea and 7a9b2d9, were
+stopped in their top's flow, since each would have repeated a run that
+missed. T17 stays the best top database.
+

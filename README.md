@@ -24,8 +24,9 @@ figure and cause after three attempts, and the target's closing table shows it
 as the one open row. Every other project check passes, and the hand-off set
 written from T17 reads back against sign-off's port slacks. Release 1.0
 (commit 3525007, runs P10 and T14) came before it, with the top open on setup
-and slew. The commits after 0713149 change only documents, generated tables
-and run records.
+and slew. The commits after 0713149 change the top's flow, as the next
+section describes, and `make signoff` at the head of `main` does not rebuild
+release 1.1's top.
 
 What release 1.1 closes and leaves open:
 
@@ -41,30 +42,39 @@ What release 1.1 closes and leaves open:
 ## After release 1.1
 
 The flow at the head of `main` rebuilds the top to recover its repeaters and
-antenna diodes at their cause, and it does not sign off yet. Run T18b built
-the top with it on the partition of P12 (record "T18: the top's repeaters and
-diodes at their cause"): sign-off of `yaupon_cpa` fails on setup and hold of
-the op link's inputs, the flat check fails with it, and every other sign-off
-group passes. Release 1.2 is not made, and release 1.1 stays the signed-off
-design. The open items are in `signoff/pending`.
+antenna diodes at their cause, and it does not sign off yet. Its last run,
+T21, built the top on the partition of P12 (records "T18: the top's repeaters
+and diodes at their cause" and "T19 to T21: the top's timing after the
+repeater recovery"). Sign-off of `yaupon_cpa` fails on setup of the
+configuration decoder's CRC update, on the slew of one band net and on one
+clock pin 0.77 ps over the clock slew limit, and every other sign-off group
+passes. The op link's setup and hold misses of T18b and T19 are closed.
+Release 1.2 is not made: `make signoff` was started twice from a clean
+checkout and stopped both times, once a run of the same flow had shown that
+its top misses. Release 1.1 stays the signed-off design. The open items are in
+`signoff/pending`.
 
-| figure | release 1.1 (T17) | head of `main` (T18b) |
-|---|---|---|
-| repeaters of repair at the top | 8,227 | 4,216 (target 4,000, **missed**) |
-| antenna diodes at the top | 2,968 | 1,026 (target 1,500) |
-| clock tree cells at the top | 902 | 1,123 |
-| the top's placed cells | 20,981 | 15,236 |
-| the top's own power at tt on the workload (estimate) | 16.21 mW: repeaters 5.34, clock 6.16, registers 3.71, other logic 0.88 | 16.67 mW: repeaters 5.24, clock 6.69, registers 3.63, other logic 1.03 (**higher**) |
-| top setup at ss, worst mode | +0.021 ns | -0.213 ns (**missed**) |
-| top hold at ff, worst mode | +0.015 ns | -0.042 ns (**missed**) |
-| flat setup and hold | +0.019 ns, +0.040 ns | -0.353 ns, -0.006 ns (**missed**) |
-| flat skew | 0.285 ns | 0.356 ns |
-| IR drop at the top | 1.145% | 1.148% |
-| routed wire at the top | 2.138 m | 2.132 m |
+| figure | release 1.1 (T17) | T18b | head of `main` (T21) |
+|---|---|---|---|
+| repeaters of repair at the top | 8,227 | 4,216 | 4,131 (target 4,000, **missed**) |
+| antenna diodes at the top | 2,968 | 1,026 | 1,014 (target 1,500) |
+| clock tree cells at the top | 902 | 1,123 | 937 |
+| the top's placed cells | 20,981 | 15,236 | 14,978 |
+| the top's own power at tt on the workload (estimate) | 16.21 mW: repeaters 5.34, clock 6.16, registers 3.71, other logic 0.88 | 16.67 mW: repeaters 5.24, clock 6.69, registers 3.63, other logic 1.03 | 16.07 mW: repeaters 5.24, clock 6.09, registers 3.63, other logic 1.03 |
+| top setup at ss, worst mode | +0.021 ns | -0.213 ns | -0.472 ns (**missed**) |
+| top hold at ff, worst mode | +0.015 ns | -0.042 ns | +0.025 ns |
+| flat setup and hold | +0.019 ns, +0.040 ns | -0.353 ns, -0.006 ns | -0.472 ns (**missed**), +0.025 ns |
+| flat skew | 0.285 ns | 0.356 ns | 0.330 ns |
+| IR drop at the top | 1.145% | 1.148% | 1.144% |
+| routed wire at the top | 2.138 m | 2.132 m | 2.112 m |
 
-Both timing misses come from a clock tree that arrives about 0.3 ns later
-than T17's, because its delay cells are legalized in rows that the new source
-buffers crowd, and that later tree also takes the extra clock power.
+The clock stage now trims a tap's delay chain that legalization left late
+instead of raising every group to it, which took the tree's common arrival
+from 5.837 ns (T18b) back to 5.468 ns, and it no longer uses
+`clkdlybuf4s50_1`, which is slow at ff against the tree. The CRC update's
+path runs 11.5 ns at ss, about 3 ns of it in repair buffers strung in series
+on short nets, and its margin has moved between +0.062 ns (T17) and
+-0.472 ns (T21) with the placement and repair.
 
 ## RTL freeze and outline
 
