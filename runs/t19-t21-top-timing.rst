@@ -223,6 +223,29 @@ from" gives the classes):
      - 15,000
      - 14,978
 
-Not run on T21: the scan shift and capture simulations, the reset and BIST
-gate-level simulations, the SRAM path and test port checks, and the hand-off.
-T21 is not a release run.
+The project's checks on T21's build, each run once with ``make -k
+THREADS=8``, pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``check-sram-paths``
+     - address 5.082 ns, write data 2.945 ns, read capture 4.048 ns, control 3.432 ns at the least (estimates, typical-only SRAM view, derated)
+   * - ``check-test-ports``
+     - every west pin met in every mode, the least ``bist_start`` at +0.157 ns
+   * - ``check-tap-latency``
+     - all sinks at ff 2.145 to 2.345 ns
+   * - ``check-scan``
+     - 10 chains shifted, 128 bits each
+   * - ``check-reset-x``
+     - 66 cycles checked from the first reset edge
+   * - ``check-bist-gates``
+     - ``bist_done`` at cycle 11,268, ``bist_fail`` clear, and each planted fault sets its own bit
+   * - ``check-layouts``
+     - floorplan, pin sides, chains and supplies of both layouts
+
+``check-flat-timing`` fails, as above (setup -0.472 ns, skew 0.330 ns). Not
+run on T21: the scan capture simulation and the hand-off. T21 is not a
+release run.
