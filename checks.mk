@@ -91,6 +91,8 @@ $(check_flat)/yaupon_cpa.done: check-force
 # line for each interface group of the partition with the worst slack of the
 # session's check through the group's pins on any copy and the pin that path
 # crosses (held or untimed where none crosses), and it ends with a count.
+# A slow session also writes each clock pin's arrival with its clock cells to
+# a .arrivals file, which scripts/clock_groups.py sums up by group.
 # The partition has no BIST mode, and BIST holds scan_en and test_mode low, so there it is in its functional mode.
 $(check_flat)/%.log: $(check_flat)/pe_cluster.done $(check_flat)/yaupon_cpa.done $(CHECK_PARTITION_NETLIST) $(CHECK_TOP_NETLIST)
 	-env FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) \
@@ -100,7 +102,8 @@ $(check_flat)/%.log: $(check_flat)/pe_cluster.done $(check_flat)/yaupon_cpa.done
 		FLAT_PARTITION_SPEF=$(check_partition_spef) FLAT_TOP_SPEF=$(check_top_spef) FLAT_PROPAGATED=$(CHECK_PROPAGATED) \
 		FLAT_FIGURES="$(check_figures)" FLAT_SETUP_LIMIT=$(CHECK_SETUP_LIMIT) FLAT_HOLD_LIMIT=$(CHECK_HOLD_LIMIT) \
 		FLAT_TOLERANCE=$(CHECK_FLAT_TOLERANCE) FLAT_SKEW_LIMIT=$(CHECK_FLAT_SKEW_LIMIT) FLAT_REPORT=$(check_flat)/$*.rpt \
-		FLAT_BOUNDARY=$(check_flat)/$*.boundary $(check_sta) scripts/flat_timing.tcl > $@ 2>&1
+		FLAT_BOUNDARY=$(check_flat)/$*.boundary FLAT_ARRIVALS=$(check_flat)/$*.arrivals \
+		$(check_sta) scripts/flat_timing.tcl > $@ 2>&1
 
 check-flat-timing: $(check_flat_runs)
 	@status=0; \

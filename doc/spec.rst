@@ -764,6 +764,25 @@ clock slew at ss kept within 0.19 ns), then each part, and finally each
 partition's tap cells and buffer, so that its registers are centred on the
 target.
 
+The match changes the nets at the cells that it adds, and a net whose pins
+change loses its extracted parasitics in the session. Each such net is timed
+with a load until the next extraction, and that load stays in the session
+afterwards. In run T27 the load on the spine net of slots 2 and 3, left by a
+cell that was tried and taken out again, was the box estimate, 0.06 pF above
+the extracted wire, and the match read both slots 0.08 ns later than sign-off
+did. Slot 4's tap cell also overshot the target, from 6.007 to 6.169 ns
+against 6.101 ns, which its parts could not undo. The repair stage now runs
+in two sessions. The first keeps a changed net's extracted wire capacitance as
+its load, lets no tap end more than 30 ps above the target, and writes the
+matched database once the match is routed and extracted. The second reads it
+afresh, times both levels flat with the partition's netlist and parasitics,
+and matches each part and partition tap again by swapping its cells, with the
+difference between flat timing and its own figure as an offset. The
+partition's view gives its latency for a clock pin driven at a slew of 0, and
+flat timing put the four copies' registers 0.05 to 0.08 ns after that figure
+on the first session's routes, so the second round sizes a partition's tap
+buffer only up.
+
 The south tap and the band's slots share only the root, so 5% OCV costs about
 0.55 ns on paths between them, and the CRC update and the op link's decode
 missed setup by up to 0.16 ns on the band's launches (run T10b). The repair
@@ -788,8 +807,21 @@ spread of the late rising arrivals at ss, with the 5% derate, over every
 register and macro clock pin of both levels, and its limit is 0.25 ns. The
 top's sinks must then lie within about 0.1 ns of the partitions' mean. OCV
 between branches that share only the root is part of setup and hold, not of
-the skew. The port registers of the top see the same mean, and the SDC counts
-port delays from it, so the port budgets are unchanged.
+the skew.
+
+The SDC counts the port delays from the register nearest the mean arrival of
+the top's own registers, in the session that reads it. On the routes that mean
+and the mean over both levels are close but not equal. In run T27 the top's
+2,384 register and SRAM clock pins had a mean late arrival of 6.129 ns at ss,
+the four partitions' registers 6.119 to 6.194 ns, and all 15,272 pins
+together 6.164 ns. Sign-off reads the parasitics before the SDC, so its
+reference was ``u_pix_loader/word[12]`` at 6.129 ns. The flat check reads the
+same SDC before the parasitics, over both levels, and there it picked
+``u_lane_0/capture[0]``, which arrives at 6.281 ns on the routes. Its input
+paths were therefore 0.152 ns tighter than at sign-off and its output paths
+0.152 ns looser. The flat check is kept as it stands, and the routed repair
+gives the op link and ``rst_n`` inputs 0.15 ns of setup margin over the top's
+mean for it (section Timing).
 
 The partition grid is met1 rails and met4 straps, which are its supply pins.
 The top adds met5 straps over the whole strip, joined to the partitions' met4
@@ -842,6 +874,14 @@ port paths too. At ss that register's arrival spreads by about 0.6 ns between
 early and late. The hand-off views and SDC carry the same reference, counted
 from the edge at ``clk`` plus the insertion delay of each corner (integration
 notes, section Views and constraints).
+
+The flat check picks its reference before it reads the parasitics (section Top
+clock tree), in T27 0.152 ns after sign-off's. The routed repair therefore
+times the op link and ``rst_n`` inputs, which share the tightest input budget,
+with 0.15 ns more input delay over the top's mean arrival than the budget, and
+sets the budget back after its timing repair. The reset's port buffer drives
+the south band's loads itself, and a ``buf_16`` beside it drives the net up
+the centre channel to the SRAM band's buffer alone.
 
 SRAM timing
 ~~~~~~~~~~~

@@ -178,12 +178,15 @@ $(YAUPON_BUILD)/8_route.odb: $(YAUPON_BUILD)/hash/route.sha
 
 # repair on the routed database
 $(YAUPON_BUILD)/hash/eco.sha: yaupon_cpa-inputs $(YAUPON_BUILD)/8_route.odb
-	$(call yaupon_hash,$(addprefix $(YAUPON_FLOW)/,eco.tcl clock_match.tcl upsize.tcl north_margin.tcl latency.tcl) $(YAUPON_COMMON) $(YAUPON_SDC) $(YAUPON_ROOT)/scripts/clock_skew.tcl \
-		$(YAUPON_PARTITION) $(YAUPON_BUILD)/8_route.odb)
+	$(call yaupon_hash,$(addprefix $(YAUPON_FLOW)/,eco.tcl clock_match.tcl flat_arrivals.tcl upsize.tcl north_margin.tcl latency.tcl) \
+		$(YAUPON_COMMON) $(YAUPON_SDC) $(YAUPON_ROOT)/scripts/clock_skew.tcl $(YAUPON_PARTITION) \
+		$(addprefix $(PE_CLUSTER_VIEWS)/,pe_cluster.v pe_cluster_slow.spef) $(YAUPON_BUILD)/8_route.odb)
 
+# The clock match and the repair after it run in sessions of their own (see eco.tcl).
 $(YAUPON_BUILD)/8_eco.odb: $(YAUPON_BUILD)/hash/eco.sha
 	$(call yaupon_run,8_eco,$(YAUPON_OPENROAD) $(YAUPON_FLOW)/eco.tcl)
-	@grep -h "^ECO:\|^worst slack\|^tns\|^Antenna" $(YAUPON_LOGS)/8_eco.log | tail -12
+	$(call yaupon_run,8_eco_repair,env ECO_PHASE=2 $(YAUPON_OPENROAD) $(YAUPON_FLOW)/eco.tcl)
+	@grep -h "^ECO \|^worst slack\|^tns\|^Antenna" $(YAUPON_LOGS)/8_eco_repair.log | tail -12
 
 # final database, layout and picture
 # The partition's GDS is the routed one from its own flow, the SRAM's the kit's.

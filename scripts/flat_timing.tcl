@@ -326,6 +326,66 @@ if {$skew_limit ne "none" && $corner eq "slow" && $propagated} {
     lappend verdicts [list skew $skew $skew_limit [expr {$skew > $skew_limit}] over]
 }
 
+# clock arrivals
+# Each sink's late arrival at ss, with the clock cells from the sink up to the port, nearest first,
+# for scripts/clock_groups.py. A net is known by its leaf pins, so the walk crosses partition pins.
+proc clock_driver {pin} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+        return ""
+    }
+    set found ""
+    foreach leaf [get_pins -quiet -of_objects $net] {
+        if {[$leaf is_leaf] && [get_property $leaf direction] eq "output"} {
+            set found $leaf
+        }
+    }
+    return $found
+}
+
+# The SDC picked its reference register when it was read, before the parasitics.
+if {$propagated} {
+    source [file join [file dirname [info script]] clock_skew.tcl]
+    set scene [lindex [sta::scenes] 0]
+    foreach key [array names ::clock_arrival::chosen] {
+        set pin $::clock_arrival::chosen($key)
+        set late [lindex [clock_arrivals clk $scene [list $pin]] 0 1]
+        set all [lmap item [clock_arrivals clk $scene [clock_sinks]] {lindex $item 1}]
+        puts [format "port reference %s: late arrival %.3f ns, mean of all sinks %.3f ns" [lindex [split $key ,] 1] \
+            $late [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]]
+    }
+}
+
+set arrivals_file [input FLAT_ARRIVALS {}]
+if {$arrivals_file ne "" && $corner eq "slow" && $propagated} {
+    source [file join [file dirname [info script]] clock_skew.tcl]
+    set out [open $arrivals_file.new w]
+    set chains {}
+    foreach item [clock_arrivals clk [lindex [sta::scenes] 0] [clock_sinks]] {
+        lassign $item pin arrival
+        set cells {}
+        set at $pin
+        while {[llength $cells] < 64} {
+            set driver [clock_driver $at]
+            if {$driver eq ""} break
+            set cell [get_cells -of_objects $driver]
+            lappend cells [get_full_name $cell]
+            set input ""
+            foreach name {A CLK} {
+                set input [get_pins -quiet [get_full_name $cell]/$name]
+                if {$input ne ""} break
+            }
+            if {$input eq ""} break
+            set at $input
+        }
+        puts $out [format "%s %.4f %s" [get_full_name $pin] $arrival [join $cells ","]]
+    }
+    puts $out "end"
+    close $out
+    file rename -force $arrivals_file.new $arrivals_file
+    puts "clock arrivals in $arrivals_file"
+}
+
 # boundary table
 # For each group, the worst path of this check through any of its pins on
 # any copy, with the pin it crosses. A group that no path crosses is held

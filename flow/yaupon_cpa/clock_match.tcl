@@ -78,10 +78,38 @@ proc clock_parts {} {
     return $parts
 }
 
-# A new cell in front of a clock input, for a group that has none or too few. Its net and the one
-# that it leaves have no extracted wire in this session, so each gets the capacitance of met3 over
-# 1.5 times its pins' box, the clock layer of the kit's RC settings.
+# A new cell in front of a clock input, for a group that has none or too few. A net whose pins change
+# loses its extracted parasitics in this session, so the net that the cell joins keeps its extracted
+# wire capacitance as a load, and the new net gets the capacitance of met3 over 1.5 times its pins'
+# box, the clock layer of the kit's RC settings. In run T27 the box estimate on the spine net of
+# slots 2 and 3, set by a cell that was tried and taken out again, made the match read both slots
+# 0.08 ns later than sign-off did on the same routes. The loads stay for the rest of the session, so
+# the match is checked again in a session of its own once it is routed.
 set match_serial 90000
+set extracted_wire [dict create]
+proc extracted_wire_load {net} {
+    global extracted_wire
+    set name [$net getName]
+    if {![dict exists $extracted_wire $name]} {
+        dict set extracted_wire $name [sta::Net_wire_capacitance [sta::find_net $name] [lindex [sta::scenes] 0] max]
+    }
+    return [dict get $extracted_wire $name]
+}
+
+proc set_box_load {net} {
+    set block [ord::get_db_block]
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set box [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] \
+        - [tcl::mathfunc::min {*}$ys]) / double([$block getDbUnitsPerMicron])}]
+    set_load [expr {1.5 * $box * 0.000215}] [get_nets [$net getName]]
+}
+
 proc add_match_cell {group load} {
     global match_serial
     set block [ord::get_db_block]
@@ -91,24 +119,19 @@ proc add_match_cell {group load} {
     $inst setLocation $x [expr {max($y - 3 * [$block getDbUnitsPerMicron], 0)}]
     $inst setPlacementStatus PLACED
     set previous [$load getNet]
+    set wire [extracted_wire_load $previous]
     set net [odb::dbNet_create $block $label]
     $net setSigType CLOCK
     [$inst findITerm A] connect $previous
     $load disconnect
     $load connect $net
     [$inst findITerm X] connect $net
-    foreach changed [list $previous $net] {
-        set xs {}
-        set ys {}
-        foreach iterm [$changed getITerms] {
-            lassign [$iterm getAvgXY] found x y
-            lappend xs $x
-            lappend ys $y
-        }
-        set box [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] \
-            - [tcl::mathfunc::min {*}$ys]) / double([$block getDbUnitsPerMicron])}]
-        set_load [expr {1.5 * $box * 0.000215}] [get_nets [$changed getName]]
+    if {$wire > 0} {
+        set_load [expr {$wire * 1e12}] [get_nets [$previous getName]]
+    } else {
+        set_box_load $previous
     }
+    set_box_load $net
     return $inst
 }
 
@@ -123,6 +146,12 @@ proc remove_match_cell {inst} {
         $iterm connect $input
     }
     odb::dbNet_destroy $net
+    set wire [extracted_wire_load $input]
+    if {$wire > 0} {
+        set_load [expr {$wire * 1e12}] [get_nets [$input getName]]
+    } else {
+        set_box_load $input
+    }
 }
 
 proc group_cells {group} {
@@ -169,8 +198,19 @@ proc cell_options {inst} {
     return [expr {[drives_clock_sink $inst] ? $match_buffers : $match_cells}]
 }
 
+# A tap's parts can only be made later, so a tap may not end above a ceiling: a choice past it
+# counts as no nearer. In run T27 slot 4's tap cell went from 6.007 to 6.169 ns against a target of
+# 6.101 ns, and its 416 pins came out at 6.196 ns on the mean.
+set match_ceiling ""
+proc match_error {value target} {
+    if {$::match_ceiling ne "" && $value > $::match_ceiling} {
+        return 1e9
+    }
+    return [expr {abs($value - $target)}]
+}
+
 proc match_group {cells pins target {offset 0.0}} {
-    set error [expr {abs([mean_late $pins] + $offset - $target)}]
+    set error [match_error [expr {[mean_late $pins] + $offset}] $target]
     if {$error < 0.01 || ![llength $cells]} {
         return [expr {[mean_late $pins] + $offset}]
     }
@@ -190,7 +230,7 @@ proc match_group {cells pins target {offset 0.0}} {
             foreach inst $cells cell $choice {
                 $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$cell]
             }
-            set trial [expr {abs([mean_late $pins] + $offset - $target)}]
+            set trial [match_error [expr {[mean_late $pins] + $offset}] $target]
             if {$trial < $error - 0.001} {
                 set best [lmap inst $cells {$inst getMaster}]
                 set error $trial
@@ -205,7 +245,7 @@ proc match_group {cells pins target {offset 0.0}} {
                 set kept [$inst getMaster]
                 foreach cell [cell_options $inst] {
                     $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$cell]
-                    set trial [expr {abs([mean_late $pins] + $offset - $target)}]
+                    set trial [match_error [expr {[mean_late $pins] + $offset}] $target]
                     if {$trial < $error - 0.001} {
                         set kept [$inst getMaster]
                         set error $trial

@@ -7,7 +7,11 @@ source [file join [file dirname [info script]] upsize.tcl]
 source [file join [file dirname [info script]] north_margin.tcl]
 source [file join [file dirname [info script]] clock_match.tcl]
 read_views
-read_db $::env(YAUPON_BUILD)/8_route.odb
+# Loads set on the nets that the clock match changes stay over later extractions in a session, so
+# the repair runs in two. The first matches the clock on the routes and writes the matched database,
+# and the second, in a session of its own, checks the match against flat timing and repairs.
+set phase [expr {[info exists ::env(ECO_PHASE)] ? $::env(ECO_PHASE) : 1}]
+read_db $::env(YAUPON_BUILD)/[expr {$phase == 1 ? "8_route.odb" : "8_eco_matched.odb"}]
 set ::clock_tree_built 1
 read_sdc $::env(YAUPON_ROOT)/constraints/yaupon_cpa_flow.sdc
 set_layers
@@ -40,6 +44,15 @@ proc extract_corners {tag} {
     foreach corner {slow fast} {
         read_spef -corner $corner $reports/8_eco_${tag}_$corner.spef
     }
+    set ::latest_extraction $tag
+}
+
+# The latest extraction, read again over whatever the session holds
+proc read_extraction {} {
+    global reports
+    foreach corner {slow fast} {
+        read_spef -corner $corner $reports/8_eco_${::latest_extraction}_$corner.spef
+    }
 }
 
 proc report_state {label} {
@@ -61,8 +74,14 @@ proc iterm_pin {iterm} {
     return [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
 }
 
-extract_corners routed
-report_state "Routed, extracted"
+if {$phase == 1} {
+    extract_corners routed
+    report_state "Routed, extracted"
+} else {
+    set ::latest_extraction matched
+    read_extraction
+    report_state "Matched, extracted"
+}
 
 # Cells changed from here on are legalized, and every net whose pins change is routed again.
 proc cell_masters {} {
@@ -229,27 +248,29 @@ proc load_pins {net} {
 }
 set slew_limit 0.5
 set unit [$block getDbUnitsPerMicron]
-set detours 0
-set long_nets {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL" || [llength [$net getBTerms]]} continue
-    set loads [load_pins $net]
-    set box [pin_box $net]
-    if {!$box || ![llength $loads]} continue
-    set worst [tcl::mathfunc::max {*}[lmap pin $loads {get_property $pin slew_max}]]
-    if {$worst <= $slew_limit} continue
-    set length [routed_length $net]
-    if {![is_detour $net]} {
-        lappend long_nets [$net getName]
-        continue
+if {$phase == 1} {
+    set detours 0
+    set long_nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL" || [llength [$net getBTerms]]} continue
+        set loads [load_pins $net]
+        set box [pin_box $net]
+        if {!$box || ![llength $loads]} continue
+        set worst [tcl::mathfunc::max {*}[lmap pin $loads {get_property $pin slew_max}]]
+        if {$worst <= $slew_limit} continue
+        set length [routed_length $net]
+        if {![is_detour $net]} {
+            lappend long_nets [$net getName]
+            continue
+        }
+        set name [$net getName]
+        reroute_net $net
+        incr detours
+        puts [format "detour %s: %.0f um routed for %.0f um between pins, slew %.3f ns" $name \
+            [expr {double($length) / $unit}] [expr {double($box) / $unit}] $worst]
     }
-    set name [$net getName]
-    reroute_net $net
-    incr detours
-    puts [format "detour %s: %.0f um routed for %.0f um between pins, slew %.3f ns" $name \
-        [expr {double($length) / $unit}] [expr {double($box) / $unit}] $worst]
+    puts "Detoured nets routed again: $detours"
 }
-puts "Detoured nets routed again: $detours"
 
 # clock leaf drivers
 # A few leaf nets of the builder gather sparse registers over 300 um or more, and sign-off found
@@ -259,39 +280,41 @@ puts "Detoured nets routed again: $detours"
 # leaves some leaves on buf_* cells, and one of them stood at 157.5 ps at tt (run T10).
 set leaf_limit 0.19
 set leaf_families {clkbuf {clkbuf_4 clkbuf_8 clkbuf_16} buf {buf_4 buf_6 buf_8 buf_12 buf_16}}
-set resized_leaves 0
-set split_leaves {}
-set split_count 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver ""
-    set clock_pins {}
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isOutputSignal]} {
-            set driver $inst
-        } elseif {![$inst isBlock] && [[$inst getMaster] isSequential]} {
-            lappend clock_pins [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+if {$phase == 1} {
+    set resized_leaves 0
+    set split_leaves {}
+    set split_count 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver ""
+        set clock_pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal]} {
+                set driver $inst
+            } elseif {![$inst isBlock] && [[$inst getMaster] isSequential]} {
+                lappend clock_pins [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+            }
         }
+        if {$driver eq "" || ![llength $clock_pins] || [$driver getPlacementStatus] eq "FIRM"} continue
+        set master [[$driver getMaster] getName]
+        if {![regexp {__(clkbuf|buf)_(\d+)$} $master -> family size]} continue
+        set leaf_sizes [dict get $leaf_families $family]
+        set worst [tcl::mathfunc::max {*}[lmap pin $clock_pins {get_property $pin slew_max}]]
+        if {$worst <= $leaf_limit} continue
+        set after $worst
+        foreach cell [lrange $leaf_sizes [expr {[lsearch $leaf_sizes ${family}_$size] + 1}] end] {
+            $driver swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$cell]
+            set after [tcl::mathfunc::max {*}[lmap pin $clock_pins {get_property $pin slew_max}]]
+            if {$after <= $leaf_limit} break
+        }
+        if {[[$driver getMaster] getName] ne $master} { incr resized_leaves }
+        puts [format "clock leaf %s: %s to %s, register clock slew at ss %.3f to %.3f ns" [$net getName] $master \
+            [[$driver getMaster] getName] $worst $after]
+        if {$after > $leaf_limit} { lappend split_leaves $net }
     }
-    if {$driver eq "" || ![llength $clock_pins] || [$driver getPlacementStatus] eq "FIRM"} continue
-    set master [[$driver getMaster] getName]
-    if {![regexp {__(clkbuf|buf)_(\d+)$} $master -> family size]} continue
-    set leaf_sizes [dict get $leaf_families $family]
-    set worst [tcl::mathfunc::max {*}[lmap pin $clock_pins {get_property $pin slew_max}]]
-    if {$worst <= $leaf_limit} continue
-    set after $worst
-    foreach cell [lrange $leaf_sizes [expr {[lsearch $leaf_sizes ${family}_$size] + 1}] end] {
-        $driver swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$cell]
-        set after [tcl::mathfunc::max {*}[lmap pin $clock_pins {get_property $pin slew_max}]]
-        if {$after <= $leaf_limit} break
-    }
-    if {[[$driver getMaster] getName] ne $master} { incr resized_leaves }
-    puts [format "clock leaf %s: %s to %s, register clock slew at ss %.3f to %.3f ns" [$net getName] $master \
-        [[$driver getMaster] getName] $worst $after]
-    if {$after > $leaf_limit} { lappend split_leaves $net }
+    puts "Clock leaf drivers resized: $resized_leaves"
 }
-puts "Clock leaf drivers resized: $resized_leaves"
 
 # A leaf still well over the limit at its largest size has a register far from the rest, such as
 # u_lane_7/read_last of slot 6, 465 um from its clkbuf_16 next to SRAM 7 at 0.239 ns at ss
@@ -305,68 +328,70 @@ proc net_box_load {net} {
     set_load [expr {1.5 * [pin_box $net] / double([[ord::get_db_block] getDbUnitsPerMicron]) * 0.000215}] \
         [get_nets [$net getName]]
 }
-foreach net $split_leaves {
-    set sinks {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-            lassign [$iterm getAvgXY] found driver_x driver_y
-        } else {
-            lappend sinks $iterm
+if {$phase == 1} {
+    foreach net $split_leaves {
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+                lassign [$iterm getAvgXY] found driver_x driver_y
+            } else {
+                lappend sinks $iterm
+            }
         }
-    }
-    set pins [lmap iterm $sinks {iterm_pin $iterm}]
-    set worst [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
-    if {$worst <= $split_limit || [llength $sinks] < 2} continue
-    set by_distance {}
-    foreach iterm $sinks {
-        lassign [$iterm getAvgXY] found x y
-        lappend by_distance [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm $x $y]
-    }
-    set by_distance [lsort -real -index 0 $by_distance]
-    set cut 1
-    set widest 0
-    for {set index 1} {$index < [llength $by_distance]} {incr index} {
-        set gap [expr {[lindex $by_distance $index 0] - [lindex $by_distance [expr {$index - 1}] 0]}]
-        if {$gap > $widest} {
-            set widest $gap
-            set cut $index
+        set pins [lmap iterm $sinks {iterm_pin $iterm}]
+        set worst [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
+        if {$worst <= $split_limit || [llength $sinks] < 2} continue
+        set by_distance {}
+        foreach iterm $sinks {
+            lassign [$iterm getAvgXY] found x y
+            lappend by_distance [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm $x $y]
         }
+        set by_distance [lsort -real -index 0 $by_distance]
+        set cut 1
+        set widest 0
+        for {set index 1} {$index < [llength $by_distance]} {incr index} {
+            set gap [expr {[lindex $by_distance $index 0] - [lindex $by_distance [expr {$index - 1}] 0]}]
+            if {$gap > $widest} {
+                set widest $gap
+                set cut $index
+            }
+        }
+        set far [lrange $by_distance $cut end]
+        set input [[$driver findITerm A] getNet]
+        foreach iterm [$input getITerms] {
+            if {[$iterm isOutputSignal]} { lassign [$iterm getAvgXY] found input_x input_y }
+        }
+        set x [expr {([average [lmap item $far {lindex $item 2}]] + $input_x) / 2.0}]
+        set y [expr {([average [lmap item $far {lindex $item 3}]] + $input_y) / 2.0}]
+        set copy [odb::dbInst_create $block [$driver getMaster] [$driver getName]_far]
+        $copy setLocation [microns [expr {0.46 * round($x / $unit / 0.46)}]] [microns [expr {2.72 * round($y / $unit / 2.72)}]]
+        $copy setPlacementStatus PLACED
+        set far_net [odb::dbNet_create $block [$net getName]_far]
+        $far_net setSigType CLOCK
+        [$copy findITerm A] connect $input
+        [$copy findITerm X] connect $far_net
+        foreach item $far {
+            set iterm [lindex $item 1]
+            $iterm disconnect
+            $iterm connect $far_net
+        }
+        net_box_load $far_net
+        incr split_count
+        puts [format "clock leaf %s split: %d of %d sinks, %.0f um and more from the driver, to %s" [$net getName] \
+            [llength $far] [llength $sinks] [expr {[lindex $far 0 0] / $unit}] [$copy getName]]
     }
-    set far [lrange $by_distance $cut end]
-    set input [[$driver findITerm A] getNet]
-    foreach iterm [$input getITerms] {
-        if {[$iterm isOutputSignal]} { lassign [$iterm getAvgXY] found input_x input_y }
-    }
-    set x [expr {([average [lmap item $far {lindex $item 2}]] + $input_x) / 2.0}]
-    set y [expr {([average [lmap item $far {lindex $item 3}]] + $input_y) / 2.0}]
-    set copy [odb::dbInst_create $block [$driver getMaster] [$driver getName]_far]
-    $copy setLocation [microns [expr {0.46 * round($x / $unit / 0.46)}]] [microns [expr {2.72 * round($y / $unit / 2.72)}]]
-    $copy setPlacementStatus PLACED
-    set far_net [odb::dbNet_create $block [$net getName]_far]
-    $far_net setSigType CLOCK
-    [$copy findITerm A] connect $input
-    [$copy findITerm X] connect $far_net
-    foreach item $far {
-        set iterm [lindex $item 1]
-        $iterm disconnect
-        $iterm connect $far_net
-    }
-    net_box_load $far_net
-    incr split_count
-    puts [format "clock leaf %s split: %d of %d sinks, %.0f um and more from the driver, to %s" [$net getName] \
-        [llength $far] [llength $sinks] [expr {[lindex $far 0 0] / $unit}] [$copy getName]]
-}
-puts "Clock leaves split: $split_count"
+    puts "Clock leaves split: $split_count"
 
-# A split lengthens the input net of the leaf's driver, which the match below cannot see on the
-# routes extracted before it. In T23 it left the other leaves of slot 6 0.07 ns late, and the flat
-# skew went from 0.330 to 0.402 ns. The split is routed and extracted first.
-if {$split_count} {
-    route_changes $eco_masters $eco_routes split
-    set eco_masters [cell_masters]
-    set eco_routes [routed_pins]
-    global_route -start_incremental
+    # A split lengthens the input net of the leaf's driver, which the match below cannot see on the
+    # routes extracted before it. In T23 it left the other leaves of slot 6 0.07 ns late, and the flat
+    # skew went from 0.330 to 0.402 ns. The split is routed and extracted first.
+    if {$split_count} {
+        route_changes $eco_masters $eco_routes split
+        set eco_masters [cell_masters]
+        set eco_routes [routed_pins]
+        global_route -start_incremental
+    }
 }
 
 # routed clock matching
@@ -376,6 +401,7 @@ if {$split_count} {
 # buffer where it has none. Then the leaf drivers of each part are matched on the part's mean, and
 # each part on the target, where a part without cells that is early gets a new one.
 set match_tolerance 0.03
+set match_adds [expr {$phase == 1}]
 set clock_parts [clock_parts]
 set top_parts [lmap part $clock_parts {if {[string match partition_* [lindex $part 2]]} continue; set part}]
 proc part_pins {parts args} {
@@ -405,14 +431,14 @@ proc tap_pins {parts tap} {
 proc match_part {group cells load pins target {offset 0.0}} {
     global match_tolerance
     set after [match_group $cells $pins $target $offset]
-    if {$after < $target - $match_tolerance} {
+    if {$after < $target - $match_tolerance && $::match_adds} {
         if {[llength $cells]} {
             set load [group_load $cells]
         }
         set masters [lmap inst $cells {$inst getMaster}]
         set added [add_match_cell $group $load]
         set trial [match_group [concat $cells [list $added]] $pins $target $offset]
-        if {abs($trial - $target) < abs($after - $target)} {
+        if {[match_error $trial $target] < [match_error $after $target]} {
             lappend cells $added
             set after $trial
         } else {
@@ -424,29 +450,35 @@ proc match_part {group cells load pins target {offset 0.0}} {
     }
     return [list [llength $cells] $after]
 }
-set taps [lsort -unique [lmap part $top_parts {lindex $part 2}]]
-set clock_target [mean_late [lmap part $top_parts {lindex $part 1}]]
-foreach tap $taps {
-    if {![llength [group_cells [tap_group $tap]]]} {
-        set clock_target [expr {max($clock_target, [mean_late [tap_pins $top_parts $tap]])}]
+if {$phase == 1} {
+    set taps [lsort -unique [lmap part $top_parts {lindex $part 2}]]
+    set clock_target [mean_late [lmap part $top_parts {lindex $part 1}]]
+    foreach tap $taps {
+        if {![llength [group_cells [tap_group $tap]]]} {
+            set clock_target [expr {max($clock_target, [mean_late [tap_pins $top_parts $tap]])}]
+        }
     }
-}
-puts [format "Clock target at ss: %.3f ns for %d register and SRAM pins" $clock_target [llength $top_parts]]
-foreach tap $taps {
-    set pins [tap_pins $top_parts $tap]
-    set before [mean_late $pins]
-    lassign [match_part [tap_group $tap] [group_cells [tap_group $tap]] \
-        [[$block findInst clk_${tap}_buffer] findITerm A] $pins $clock_target] cells after
-    puts [format "tap %-8s %3d pins %.3f ns, %d cells, matched to %.3f ns" $tap [llength $pins] $before $cells $after]
+    puts [format "Clock target at ss: %.3f ns for %d register and SRAM pins" $clock_target [llength $top_parts]]
+    set match_ceiling [expr {$clock_target + $match_tolerance}]
+    foreach tap $taps {
+        set pins [tap_pins $top_parts $tap]
+        set before [mean_late $pins]
+        lassign [match_part [tap_group $tap] [group_cells [tap_group $tap]] \
+            [[$block findInst clk_${tap}_buffer] findITerm A] $pins $clock_target] cells after
+        puts [format "tap %-8s %3d pins %.3f ns, %d cells, matched to %.3f ns" $tap [llength $pins] $before $cells $after]
+    }
+    set match_ceiling ""
 }
 set part_keys [lsort -unique [lmap part $top_parts {lrange $part 2 4}]]
-set resized 0
-foreach key $part_keys {
-    lassign $key tap group entry
-    set pins [part_pins $top_parts 2 $tap 3 $group 4 $entry]
-    incr resized [match_leaves $pins [mean_late $pins] $leaf_limit]
+if {$phase == 1} {
+    set resized 0
+    foreach key $part_keys {
+        lassign $key tap group entry
+        set pins [part_pins $top_parts 2 $tap 3 $group 4 $entry]
+        incr resized [match_leaves $pins [mean_late $pins] $leaf_limit]
+    }
+    puts "Leaf drivers resized to match their parts: $resized"
 }
-puts "Leaf drivers resized to match their parts: $resized"
 # A part is not made earlier than its registers' setup slack allows, less a guard, nor later than
 # the slack of the paths that they launch allows. On run T21 the match took the CRC registers'
 # leaf from 6.159 to 6.048 ns against a target of 6.102, with their setup already at -0.342 ns.
@@ -468,76 +500,185 @@ proc register_slacks {pins} {
     }
     return [list $capture $launch]
 }
+# Each part is matched on its mean plus its offset, the amount by which flat timing read it later
+# than this session in the round before.
 set part_serial 0
-foreach key $part_keys {
-    lassign $key tap group entry
-    if {[string match sram_* $tap]} continue
-    if {$group ne ""} {
-        set pins [part_pins $top_parts 3 $group]
-        set cells [group_cells $group]
-    } else {
-        set pins [part_pins $top_parts 2 $tap 3 "" 4 $entry]
-        set cells {}
-        set group part_[incr part_serial]
-    }
-    set before [mean_late $pins]
-    if {abs($before - $clock_target) < $match_tolerance} continue
-    lassign [register_slacks $pins] capture launch
-    set masters [lmap inst $cells {$inst getMaster}]
-    lassign [match_part $group $cells $entry $pins $clock_target] count after
-    set earlier [expr {$before - $after}]
-    if {($earlier > 0 && $capture - $earlier < $setup_guard) || ($earlier < 0 && $launch + $earlier < $setup_guard)} {
-        foreach inst [group_cells $group] {
-            if {$inst ni $cells} { remove_match_cell $inst }
+proc match_parts {top_parts part_keys offsets} {
+    global clock_target match_tolerance setup_guard part_serial
+    foreach key $part_keys {
+        lassign $key tap group entry
+        if {[string match sram_* $tap]} continue
+        if {$group ne ""} {
+            set pins [part_pins $top_parts 3 $group]
+            set cells [group_cells $group]
+        } else {
+            set pins [part_pins $top_parts 2 $tap 3 "" 4 $entry]
+            set cells {}
+            set group part_[incr part_serial]
         }
-        foreach inst $cells master $masters {
-            $inst swapMaster $master
+        set offset [expr {[dict exists $offsets $key] ? [dict get $offsets $key] : 0.0}]
+        set before [expr {[mean_late $pins] + $offset}]
+        if {abs($before - $clock_target) < $match_tolerance} continue
+        lassign [register_slacks $pins] capture launch
+        set masters [lmap inst $cells {$inst getMaster}]
+        lassign [match_part $group $cells $entry $pins $clock_target $offset] count after
+        set earlier [expr {$before - $after}]
+        if {($earlier > 0 && $capture - $earlier < $setup_guard) || ($earlier < 0 && $launch + $earlier < $setup_guard)} {
+            foreach inst [group_cells $group] {
+                if {$inst ni $cells} { remove_match_cell $inst }
+            }
+            foreach inst $cells master $masters {
+                $inst swapMaster $master
+            }
+            puts [format "part %-14s of %-8s %3d pins %.3f ns, left as it was (setup %.3f, launch %.3f ns)" $group $tap \
+                [llength $pins] $before $capture $launch]
+            continue
         }
-        puts [format "part %-14s of %-8s %3d pins %.3f ns, left as it was (setup %.3f, launch %.3f ns)" $group $tap \
-            [llength $pins] $before $capture $launch]
-        continue
+        puts [format "part %-14s of %-8s %3d pins %.3f ns, %d cells, matched to %.3f ns" $group $tap [llength $pins] \
+            $before $count $after]
     }
-    puts [format "part %-14s of %-8s %3d pins %.3f ns, %d cells, matched to %.3f ns" $group $tap [llength $pins] \
-        $before $count $after]
 }
-foreach tap $taps {
-    set pins [part_pins $top_parts 2 $tap]
-    set times [lmap item [clock_arrivals clk slow $pins] {lindex $item 1}]
-    puts [format "tap %-8s %3d pins %.3f to %.3f ns, mean %.3f ns" $tap [llength $times] \
-        [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [mean_late $pins]]
+
+proc report_taps {top_parts} {
+    foreach tap [lsort -unique [lmap part $top_parts {lindex $part 2}]] {
+        set pins [part_pins $top_parts 2 $tap]
+        set times [lmap item [clock_arrivals clk slow $pins] {lindex $item 1}]
+        puts [format "tap %-8s %3d pins %.3f to %.3f ns, mean %.3f ns" $tap [llength $times] \
+            [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [mean_late $pins]]
+    }
+}
+if {$phase == 1} {
+    match_parts $top_parts $part_keys {}
+    report_taps $top_parts
 }
 
 # partition taps
 # Each partition's registers span the view's insertion delay after its pin, late by the SDC's 5%, so
 # each tap's delay cells and then its buffer are chosen, on the extracted routes, to centre the
 # partition's registers on the target. The clock stage matched them on placement estimates, and the
-# four partition pins came out up to 0.14 ns apart (run T8).
+# four partition pins came out up to 0.14 ns apart (run T8). The view's latency holds for a clock pin
+# driven at a slew of 0, so flat timing read the four copies' registers 0.02 to 0.09 ns later than
+# this match in run T27, and each partition carries that offset in the second round.
 set late_derate 1.05
 set view_latency [expr {$late_derate * [partition_latency slow]}]
 set view_earliest [expr {$late_derate * [partition_latency slow min]}]
-foreach part $clock_parts {
-    lassign $part iterm pin tap
-    if {![regexp {^partition_(\d+)$} $tap -> p]} continue
-    set partition [get_full_name [get_cells -of_objects $pin]]
-    set pin_before [lindex [clock_arrivals clk slow [list $pin]] 0 1]
-    set buffer [$block findInst clk_partition_${p}_buffer]
-    match_part $tap [group_cells $tap] [$buffer findITerm A] [list $pin] $clock_target $view_latency
-    set best [$buffer getMaster]
-    set best_error ""
-    foreach cell {clkbuf_16 clkbuf_8 clkbuf_4 clkbuf_2 buf_16 buf_12 buf_8 buf_6 buf_4} {
-        $buffer swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$cell]
-        set error [expr {abs([lindex [clock_arrivals clk slow [list $pin]] 0 1] + $view_latency - $clock_target)}]
-        if {$best_error eq "" || $error < $best_error} {
-            set best [$buffer getMaster]
-            set best_error $error
+# The offset holds for the pin's present driver, and a weaker one would slow the partition's clock
+# root as well, so the second round sizes the tap buffer only up.
+set tap_sizes {clkbuf_2 clkbuf_4 buf_4 buf_6 clkbuf_8 buf_8 buf_12 clkbuf_16 buf_16}
+proc match_partitions {clock_parts offsets {sizes_up 0}} {
+    global block clock_target view_latency tap_sizes
+    foreach part $clock_parts {
+        lassign $part iterm pin tap
+        if {![regexp {^partition_(\d+)$} $tap -> p]} continue
+        set partition [get_full_name [get_cells -of_objects $pin]]
+        set offset [expr {$view_latency + ([dict exists $offsets $partition] ? [dict get $offsets $partition] : 0.0)}]
+        set pin_before [lindex [clock_arrivals clk slow [list $pin]] 0 1]
+        set buffer [$block findInst clk_partition_${p}_buffer]
+        match_part $tap [group_cells $tap] [$buffer findITerm A] [list $pin] $clock_target $offset
+        set best [$buffer getMaster]
+        set best_error ""
+        set sizes $tap_sizes
+        if {$sizes_up} {
+            set sizes [lrange $tap_sizes [lsearch $tap_sizes [string map {sky130_fd_sc_hd__ ""} [$best getName]]] end]
+        }
+        foreach cell $sizes {
+            $buffer swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$cell]
+            set error [expr {abs([lindex [clock_arrivals clk slow [list $pin]] 0 1] + $offset - $clock_target)}]
+            if {$best_error eq "" || $error < $best_error} {
+                set best [$buffer getMaster]
+                set best_error $error
+            }
+        }
+        $buffer swapMaster $best
+        $buffer setPlacementStatus PLACED
+        set after [lindex [clock_arrivals clk slow [list $pin]] 0 1]
+        puts [format "%s pin %.3f ns, with %s %.3f ns, registers centred at %.3f ns" $partition $pin_before \
+            [$best getName] $after [expr {$after + $offset}]]
+    }
+}
+if {$phase == 1} {
+    match_partitions $clock_parts {}
+}
+
+# second round against flat timing
+# The match is routed and extracted, and both levels are timed flat in a session of their own, with
+# the partition's netlist and parasitics. Each top part and each partition that flat timing puts
+# more than the tolerance off the target is matched again, with its offset.
+if {$phase == 1} {
+    route_changes $eco_masters $eco_routes matched
+    write_db $::env(YAUPON_BUILD)/8_eco_matched.odb
+    set state [open $reports/8_eco_matched.state w]
+    foreach name {clock_target long_nets part_serial} {
+        puts $state [list set $name [set $name]]
+    }
+    close $state
+    exit
+}
+source $reports/8_eco_matched.state
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {![llength [lmap mterm [$master getMTerms] {if {[$mterm getSigType] in {POWER GROUND}} continue; set mterm}]]} {
+            lappend physical [$master getName]
         }
     }
-    $buffer swapMaster $best
-    $buffer setPlacementStatus PLACED
-    set after [lindex [clock_arrivals clk slow [list $pin]] 0 1]
-    puts [format "%s pin %.3f ns, with %s %.3f ns, registers centred at %.3f ns" $partition $pin_before \
-        [$best getName] $after [expr {$after + $view_latency}]]
 }
+write_verilog -remove_cells $physical $reports/8_eco_matched.v
+file delete $reports/8_eco_matched_arrivals.txt
+exec env ARRIVALS_NETLIST=$reports/8_eco_matched.v ARRIVALS_SPEF=$reports/8_eco_matched_slow.spef \
+    ARRIVALS_OUT=$reports/8_eco_matched_arrivals.txt \
+    sta -no_init -no_splash -threads 1 -exit [file join [file dirname [info script]] flat_arrivals.tcl] >@ stdout 2>@ stderr
+set flat [dict create]
+set flat_count ""
+set in [open $reports/8_eco_matched_arrivals.txt]
+foreach line [split [string trim [read $in]] "\n"] {
+    if {[regexp {^end (\d+)$} $line -> flat_count]} {
+        if {$flat_count != [dict size $flat]} { error "flat arrivals: $flat_count pins against [dict size $flat] read" }
+        break
+    }
+    if {![regexp {^(\S+) (-?[0-9.]+)$} $line -> name time]} { error "flat arrivals: cannot read '$line'" }
+    dict set flat $name $time
+}
+close $in
+if {$flat_count eq ""} { error "flat arrivals: no end line" }
+# The mean over the pins that the clock reaches flat, and "" where it reaches none
+proc flat_mean {flat pins} {
+    set times {}
+    foreach pin $pins {
+        set name [get_full_name $pin]
+        if {[dict exists $flat $name]} { lappend times [dict get $flat $name] }
+    }
+    return [expr {[llength $times] ? [average $times] : ""}]
+}
+
+set clock_parts [clock_parts]
+set top_parts [lmap part $clock_parts {if {[string match partition_* [lindex $part 2]]} continue; set part}]
+set part_keys [lsort -unique [lmap part $top_parts {lrange $part 2 4}]]
+set offsets [dict create]
+foreach key $part_keys {
+    lassign $key tap group entry
+    set pins [expr {$group ne "" ? [part_pins $top_parts 3 $group] : [part_pins $top_parts 2 $tap 3 "" 4 $entry]}]
+    set flat_time [flat_mean $flat $pins]
+    if {$flat_time ne ""} {
+        dict set offsets $key [expr {$flat_time - [mean_late $pins]}]
+    }
+}
+set shifts [lsort -real [dict values $offsets]]
+puts [format "Flat timing against this session on %d parts: %.3f to %.3f ns" [llength $shifts] [lindex $shifts 0] \
+    [lindex $shifts end]]
+match_parts $top_parts $part_keys $offsets
+set partition_offsets [dict create]
+foreach part $clock_parts {
+    lassign $part iterm pin tap
+    if {![string match partition_* $tap]} continue
+    set partition [get_full_name [get_cells -of_objects $pin]]
+    set registers [lmap {name time} $flat {if {![string match $partition/* $name]} continue; set time}]
+    set predicted [expr {[lindex [clock_arrivals clk slow [list $pin]] 0 1] + $view_latency}]
+    dict set partition_offsets $partition [expr {[average $registers] - $predicted}]
+    puts [format "%s registers at %.3f ns flat against %.3f ns from the view" $partition [average $registers] $predicted]
+}
+match_partitions $clock_parts $partition_offsets 1
+report_taps $top_parts
 
 # one buffer beside the driver for all of a net's loads
 proc buffer_loads {net} {
@@ -592,13 +733,51 @@ foreach net [$block getNets] {
 }
 puts "Weak drivers buffered: $weak_drivers"
 
+# reset tree
+# rst_n enters at the south centre, where its port buffer drove both the south band's buffer and the
+# 560 um net up the centre channel to the SRAM band's one. The south band's loads, the op link's
+# head register enable among them, sat behind that net and the south buffer, 0.69 ns of the 4.2 ns
+# path into u_op_issue/head_word[19] in run T27. They move to the port buffer's own net, and a
+# buf_16 beside the port buffer drives the channel net alone.
+set reset_buffer ""
+foreach iterm [[[$block findBTerm rst_n] getNet] getITerms] {
+    if {[$iterm isInputSignal]} { set reset_buffer [$iterm getInst] }
+}
+set south_buffer [$block findInst rst_n_south_buffer]
+set sram_buffer [$block findInst rst_n_sram_buffer]
+if {$reset_buffer eq "" || $south_buffer eq "NULL" || $sram_buffer eq "NULL"} {
+    error "rst_n: no port buffer, or no band buffer of the placement stage"
+}
+set reset_root [[$reset_buffer findITerm X] getNet]
+set south_net [[$south_buffer findITerm X] getNet]
+set moved 0
+foreach iterm [$south_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    $iterm disconnect
+    $iterm connect $reset_root
+    incr moved
+}
+odb::dbInst_destroy $south_buffer
+odb::dbNet_destroy $south_net
+set channel_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_16] rst_n_channel_buffer]
+lassign [$reset_buffer getLocation] x y
+$channel_buffer setLocation $x [expr {$y + 3 * $unit}]
+$channel_buffer setPlacementStatus PLACED
+set channel_net [odb::dbNet_create $block rst_n_channel]
+$channel_net setSigType SIGNAL
+[$channel_buffer findITerm A] connect $reset_root
+[$channel_buffer findITerm X] connect $channel_net
+[$sram_buffer findITerm A] disconnect
+[$sram_buffer findITerm A] connect $channel_net
+puts "rst_n: $moved south loads on the port buffer [$reset_buffer getName], the channel net on rst_n_channel_buffer"
+
 # repair
 # The antenna diodes and the routes' real lengths leave long nets, such as the op broadcast to the
 # outer partitions, over the SDC's 0.5 ns transition. Repair needs estimates on every net before it
 # starts, so the extracted values are read again over them.
 estimate_parasitics -placement
 foreach corner {slow fast} {
-    read_spef -corner $corner $reports/8_eco_routed_$corner.spef
+    read_spef -corner $corner $reports/8_eco_${::latest_extraction}_$corner.spef
 }
 repair_design -slew_margin 10 -cap_margin 10
 upsize_slow_drivers 0.45
@@ -816,7 +995,21 @@ puts "Useful skew buffers: $skew_buffers"
 # the nets as wires with no global routes, so it cannot join two nets when a buffer goes: it stopped
 # with GRT-0703 at the buffer's pins (run T7), and with GRT-0013 once the guides were loaded as
 # routes. The drawn test-port repeaters also look removable on placement estimates and are not.
+# The flat check counts the ports from a register that it picks before it reads the parasitics,
+# which run T27 put 0.15 ns after sign-off's reference register near the top's mean, so repair
+# gives the op link and rst_n, which share the tightest input budget, that much more. This session
+# picked its own reference before the parasitics as well, so the margin counts from the top's mean.
+set link_margin 0.15
+set link_ports [get_ports {op_valid op_data[*] rst_n}]
+set reference [lindex [array get ::clock_arrival::chosen clk,*] end]
+set reference_late [lindex [clock_arrivals clk slow [list $reference]] 0 1]
+set top_mean [mean_late [lmap part $top_parts {lindex $part 1}]]
+set link_delay [expr {6.25 + $link_margin + $top_mean - $reference_late}]
+puts [format "Op link and rst_n repaired at %.3f ns of input delay, reference %s at %.3f ns, top mean %.3f ns" \
+    $link_delay [get_full_name $reference] $reference_late $top_mean]
+set_input_delay -clock clk -reference_pin $reference -max $link_delay $link_ports
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -verbose
+set_input_delay -clock clk -reference_pin $reference -max 6.25 $link_ports
 
 
 route_changes $eco_masters $eco_routes repaired
@@ -947,8 +1140,8 @@ for {set round 1} {1} {incr round} {
         if {[set channel [buffer_crossing $net]] ne ""} {
             set action "buffered at the channel at x $channel um"
         } elseif {![string match *_reroute $name] && [$net getWire] ne "NULL" && [is_detour $net]} {
-            # The repeaters of an earlier round can be routed round an SRAM: one net of run T21 ran
-            # 1,490 um, 1,030 of them on met1, for 416 um between its pins, and stayed at 0.77 ns.
+            # The net of run T21 that ran 1,490 um for 416 um between its pins crossed the partition
+            # row, so the channel buffer above takes it now. This serves a net that does not cross.
             reroute_net $net
             set action "routed again"
         } elseif {$master eq "sky130_fd_sc_hd__a222oi_1"} {
