@@ -96,7 +96,7 @@ proc extracted_wire_load {net} {
     return [dict get $extracted_wire $name]
 }
 
-proc set_box_load {net} {
+proc box_load {net} {
     set block [ord::get_db_block]
     set xs {}
     set ys {}
@@ -107,7 +107,11 @@ proc set_box_load {net} {
     }
     set box [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] \
         - [tcl::mathfunc::min {*}$ys]) / double([$block getDbUnitsPerMicron])}]
-    set_load [expr {1.5 * $box * 0.000215}] [get_nets [$net getName]]
+    return [expr {1.5 * $box * 0.000215}]
+}
+
+proc set_box_load {net} {
+    set_load [box_load $net] [get_nets [$net getName]]
 }
 
 proc add_match_cell {group load} {

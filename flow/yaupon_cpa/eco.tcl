@@ -448,7 +448,65 @@ proc match_part {group cells load pins target {offset 0.0}} {
             }
         }
     }
+
+    # A group still late at its fastest loses the cell nearest its sinks, in the second round, where
+    # no cell is added. On T27's routes eight leaves of slots 0, 2, 4 and 6 stayed 0.18 to 0.23 ns
+    # above the target so, each behind one delay cell of the clock stage. The removal stays only
+    # where it leaves the group at most twice the tolerance early, since an early group widens the
+    # flat skew as much as a late one: on a trial of T29's matched routes one leaf of slot 1 went
+    # from 6.236 to 5.986 ns against 6.101 ns.
+    if {$after > $target + $match_tolerance && !$::match_adds && [llength $cells]} {
+        set block [ord::get_db_block]
+        set last [last_cell $cells]
+        set rest [lmap inst $cells {if {$inst eq $last} continue; set inst}]
+        set masters [lmap inst $rest {$inst getMaster}]
+        set name [$last getName]
+        set master [$last getMaster]
+        lassign [$last getLocation] x y
+        set input [[$last findITerm A] getNet]
+        set loads [lmap iterm [[[$last findITerm X] getNet] getITerms] {if {[$iterm isOutputSignal]} continue; set iterm}]
+        remove_match_cell $last
+        # The input net now reaches the removed cell's sinks too, which its extracted wire does not.
+        set_load [expr {max([extracted_wire_load $input] * 1e12, [box_load $input])}] [get_nets [$input getName]]
+        set trial [expr {[llength $rest] ? [match_group $rest $pins $target $offset] : [mean_late $pins] + $offset}]
+        if {[match_error $trial $target] < [match_error $after $target] && $trial >= $::removal_floor \
+            && $trial >= $target - 2 * $match_tolerance} {
+            set cells $rest
+            set after $trial
+        } else {
+            foreach inst $rest master $masters {
+                $inst swapMaster $master
+            }
+            set inst [odb::dbInst_create $block $master $name]
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            set net [odb::dbNet_create $block [regsub {_buffer$} $name ""]]
+            $net setSigType CLOCK
+            [$inst findITerm A] connect $input
+            [$inst findITerm X] connect $net
+            foreach iterm $loads {
+                $iterm disconnect
+                $iterm connect $net
+            }
+            set_load [expr {[extracted_wire_load $input] * 1e12}] [get_nets [$input getName]]
+            set_box_load $net
+            set cells [concat $rest [list $inst]]
+        }
+    }
     return [list [llength $cells] $after]
+}
+
+# The earliest that a removal may leave a group, which the part match sets from its registers' setup
+set removal_floor -1e9
+
+# The cell of a group that drives a pin outside the group
+proc last_cell {cells} {
+    foreach inst $cells {
+        foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+            if {![$iterm isOutputSignal] && [$iterm getInst] ni $cells} { return $inst }
+        }
+    }
+    error "no load below [lmap inst $cells {$inst getName}]"
 }
 if {$phase == 1} {
     set taps [lsort -unique [lmap part $top_parts {lindex $part 2}]]
@@ -521,7 +579,9 @@ proc match_parts {top_parts part_keys offsets} {
         if {abs($before - $clock_target) < $match_tolerance} continue
         lassign [register_slacks $pins] capture launch
         set masters [lmap inst $cells {$inst getMaster}]
+        set ::removal_floor [expr {$before - $capture + $setup_guard}]
         lassign [match_part $group $cells $entry $pins $clock_target $offset] count after
+        set ::removal_floor -1e9
         set earlier [expr {$before - $after}]
         if {($earlier > 0 && $capture - $earlier < $setup_guard) || ($earlier < 0 && $launch + $earlier < $setup_guard)} {
             foreach inst [group_cells $group] {
