@@ -464,10 +464,14 @@ proc match_part {group cells load pins target {offset 0.0}} {
         set master [$last getMaster]
         lassign [$last getLocation] x y
         set input [[$last findITerm A] getNet]
-        set loads [lmap iterm [[[$last findITerm X] getNet] getITerms] {if {[$iterm isOutputSignal]} continue; set iterm}]
+        set output [[$last findITerm X] getNet]
+        set loads [lmap iterm [$output getITerms] {if {[$iterm isOutputSignal]} continue; set iterm}]
+        set wires [expr {[extracted_wire_load $input] + [extracted_wire_load $output]}]
         remove_match_cell $last
-        # The input net now reaches the removed cell's sinks too, which its extracted wire does not.
-        set_load [expr {max([extracted_wire_load $input] * 1e12, [box_load $input])}] [get_nets [$input getName]]
+        # The input net now reaches the removed cell's sinks, over about the wire that their own
+        # net had. Its box estimate was far above that on a shared leaf net, and the trial on T29's
+        # matched routes then made the leaf's neighbours 0.12 ns early to match it.
+        set_load [expr {$wires * 1e12}] [get_nets [$input getName]]
         set trial [expr {[llength $rest] ? [match_group $rest $pins $target $offset] : [mean_late $pins] + $offset}]
         if {[match_error $trial $target] < [match_error $after $target] && $trial >= $::removal_floor \
             && $trial >= $target - 2 * $match_tolerance} {
@@ -489,7 +493,7 @@ proc match_part {group cells load pins target {offset 0.0}} {
                 $iterm connect $net
             }
             set_load [expr {[extracted_wire_load $input] * 1e12}] [get_nets [$input getName]]
-            set_box_load $net
+            set_load [expr {($wires - [extracted_wire_load $input]) * 1e12}] [get_nets [$net getName]]
             set cells [concat $rest [list $inst]]
         }
     }
@@ -726,6 +730,13 @@ foreach key $part_keys {
 set shifts [lsort -real [dict values $offsets]]
 puts [format "Flat timing against this session on %d parts: %.3f to %.3f ns" [llength $shifts] [lindex $shifts 0] \
     [lindex $shifts end]]
+match_parts $top_parts $part_keys $offsets
+
+# A removed cell's sinks load its input net, which moves the parts beside it that were matched
+# before, so every part is matched once more on the changed tree.
+set clock_parts [clock_parts]
+set top_parts [lmap part $clock_parts {if {[string match partition_* [lindex $part 2]]} continue; set part}]
+set part_keys [lsort -unique [lmap part $top_parts {lrange $part 2 4}]]
 match_parts $top_parts $part_keys $offsets
 set partition_offsets [dict create]
 foreach part $clock_parts {
