@@ -463,6 +463,7 @@ proc match_part {group cells load pins target {offset 0.0}} {
         set name [$last getName]
         set master [$last getMaster]
         lassign [$last getLocation] x y
+        set orient [$last getOrient]
         set input [[$last findITerm A] getNet]
         set output [[$last findITerm X] getNet]
         set loads [lmap iterm [$output getITerms] {if {[$iterm isOutputSignal]} continue; set iterm}]
@@ -481,8 +482,12 @@ proc match_part {group cells load pins target {offset 0.0}} {
             foreach inst $rest master $masters {
                 $inst swapMaster $master
             }
+            # The cell keeps its name and master, so the legalization leaves it alone, and it must
+            # come back in its row's orientation: in R0 on a flipped row its supply pins missed the
+            # rails (16 cells on a trial of T29's matched routes).
             set inst [odb::dbInst_create $block $master $name]
             $inst setLocation $x $y
+            $inst setOrient $orient
             $inst setPlacementStatus PLACED
             set net [odb::dbNet_create $block [regsub {_buffer$} $name ""]]
             $net setSigType CLOCK
