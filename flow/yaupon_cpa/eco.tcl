@@ -483,11 +483,11 @@ proc match_part {group cells load pins target {offset 0.0}} {
                 $inst swapMaster $master
             }
             # The cell keeps its name and master, so the legalization leaves it alone, and it must
-            # come back in its row's orientation: in R0 on a flipped row its supply pins missed the
-            # rails (16 cells on a trial of T29's matched routes).
+            # come back in its row's orientation, set ahead of its place: in R0 on a flipped row its
+            # supply pins missed the rails (16 cells on a trial of T29's matched routes).
             set inst [odb::dbInst_create $block $master $name]
-            $inst setLocation $x $y
             $inst setOrient $orient
+            $inst setLocation $x $y
             $inst setPlacementStatus PLACED
             set net [odb::dbNet_create $block [regsub {_buffer$} $name ""]]
             $net setSigType CLOCK
