@@ -129,7 +129,17 @@ output hold with the ff view.
 
 The hand-off SDC of each mode states every port delay as a number, the budget
 with the clock's arrival at a reference register near the registers' mean
-folded in. The ``-max`` delays use the late arrival at ss and the ``-min``
+folded in. That reference is the one that sign-off uses, the register nearest
+the mean arrival of the top's own registers with the routes' parasitics read
+(``u_pix_loader/word[12]`` at 6.129 ns late at ss in run T27). The mean over
+both levels is a few tens of ps later, since the partitions hold most of the
+registers (6.164 ns in T27). A chip timed flat that counts the block's port
+budgets from its own register nearest the mean of every register, picked with
+the routes' parasitics read, therefore sees the block's input paths up to that
+difference tighter and its output paths that much looser. One that picks the
+register before reading the parasitics may land anywhere in the tree's spread:
+the block's own flat check does so, and in T27 it picked a register 0.152 ns
+after sign-off's. The ``-max`` delays use the late arrival at ss and the ``-min``
 delays the early arrival at ff, so each holds at its own corner only. The
 read-back times every port with each view in a wrapper at ss, tt and ff, and
 with each hand-off SDC at ss for setup and at ff for hold, and compares the

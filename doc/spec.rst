@@ -781,7 +781,13 @@ difference between flat timing and its own figure as an offset. The
 partition's view gives its latency for a clock pin driven at a slew of 0, and
 flat timing put the four copies' registers 0.05 to 0.08 ns after that figure
 on the first session's routes, so the second round sizes a partition's tap
-buffer only up.
+buffer only up. A group that stays more than 30 ps late with its cells at
+their fastest loses the cell nearest its sinks, where that leaves it at most
+60 ps early, and the input net is then timed with its own and the removed
+net's extracted wire. Every part is matched twice in this round, so that the
+parts beside a removal are matched on the changed tree. A cell that is put
+back because its removal did not help keeps its name, master, place and
+orientation.
 
 The south tap and the band's slots share only the root, so 5% OCV costs about
 0.55 ns on paths between them, and the CRC update and the op link's decode
