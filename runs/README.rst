@@ -521,6 +521,46 @@ and are estimates.
      - 0
      - 14,963 placed
      - 5,999.78 x 1,200.00 die
+   * - T29
+     - ``yaupon_cpa``
+     - routed repair (trial)
+     - +0.029
+     - 0
+     - +0.063
+     - 0
+     - -
+     - -
+     - 5,999.78 x 1,200.00 die
+   * - T31
+     - ``yaupon_cpa``
+     - routed repair (trial)
+     - +0.108
+     - 0
+     - -0.016
+     - 0
+     - -
+     - -
+     - 5,999.78 x 1,200.00 die
+   * - T33
+     - ``yaupon_cpa``
+     - sign-off (trial)
+     - +0.128
+     - 0
+     - +0.060
+     - 0
+     - 196
+     - -
+     - 5,999.78 x 1,200.00 die
+   * - T35
+     - ``yaupon_cpa``
+     - routed repair (trial)
+     - +0.127
+     - 0
+     - +0.000
+     - 0
+     - -
+     - 14,947 placed
+     - 5,999.78 x 1,200.00 die
 
 P1 and P2 compare synthesis settings on one RTL revision (record
 `p1-p2-synthesis.rst`). P3 is the partition at ``RF_ENTRIES`` = 12 with scan
@@ -637,4 +677,14 @@ checkout at commit 8b1afd4 (record "Release run T27 and P13"). Both levels
 pass sign-off. P13 repeats P12 and T27 repeats T26 byte for byte in their
 final DEF and netlist, and flat timing fails on the skew and on one input
 path, as in T26.
+
+T28 to T35 change only the top's repair on the routed database and run it on
+T27's routes, the last five only its second session on T29's matched routes
+(record "T28 to T35: the reset input and the band's clock spread in flat
+timing"). The slack and hold of T29, T31 and T35 are the repair session's own
+at its end, with the flow SDC, whose inputs carry 0.1 ns of hold margin beyond
+the budget; T33's are sign-off's. T33's DRC count is the markers of its
+misoriented cells (hvtp.1, nwell.1, nwell.2a, psdm.1, psdm.2 and npc.2), which
+T35 no longer has. T28,
+T30, T32 and T34 were stopped or stopped on their own before the end.
 

@@ -187,7 +187,8 @@ of 0.349 ns. The partitions' means came to 6.053 to 6.123 ns. The late end was
 the same one-cell leaves as in T27, lane 4's ``reader_row_0`` at 6.342 ns.
 
 *T30* ran the removal of commit d34f12f without the early limit and was
-stopped in favour of T31.
+stopped in favour of T31. *T32*, the wire sum of commit f7e3bac without its
+second pass, was stopped at its start in favour of T33.
 
 *T31* (commit d34f12f, second session on T29's matched routes). The removals
 took the late leaves out of the late end, but the box estimate on their input
@@ -282,6 +283,7 @@ that the second round had put back after a rejected removal:
    fail connected/VDD: 32 pins and shapes are cut off: ANTENNA_1011/VPWR, clk_slot_0_free_delay_202_buffer/VPWR, ...
    fail shorts: 1 shorts: VDD to VSS on met1 at 592.020 660.960 um
    fail rule/npc.2: 8 of 'npc.2 : min. npc spacing, should be manually merged if less than : 0.27um' ...
+   (and hvtp.1 30, nwell.1 60, nwell.2a 72, psdm.1 3, psdm.2 23)
    SIGNOFF FAIL yaupon_cpa (not signed off): 26 passed; failed: grid, routing, ir, drc, lvs
 
 Each of the 16 put-back cells had been made again in R0 on a flipped row, and
@@ -293,12 +295,12 @@ routes) stopped in the repair's legalization with ``DPL-0033`` on 13
 overlaps: set after the place, the orientation moved a flipped cell's box one
 row down. Commit d60a38a sets the orientation first. *T35* (commit d60a38a,
 the same routes, six threads) has no cell out of its row's orientation (17 in
-T33), passes sign-off's grid, routing and IR checks (``--only
-grid,routing,lvs,ir``), and its flat arrivals on the repair's last extraction
+T33), passes sign-off's grid, routing, IR, LVS and DRC checks (``--only
+grid,routing,lvs,ir`` and ``--only drc``), and its flat arrivals on the repair's last extraction
 run from 5.966 to 6.243 ns, a skew of 0.277 ns, as in T33.
 
 What was not checked on the trials: T29's flat check, T31's in ``scan`` and
 ``bist``, T35's flat check beyond its arrivals, sign-off of T29, T31 and
-T34, and the DRC of T35. The flat figures of the trials rest
+T34, and T35's sign-off checks other than those five. The flat figures of the trials rest
 on the repair's own extraction, which sets no via resistance; sign-off's
 extraction put T27's clock pins 2 to 6 ps later.
