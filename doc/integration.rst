@@ -100,8 +100,9 @@ and constraints`_).
 .. include:: generated/clock.rst
 
 The top's clock tree is built with the partitions' clock latency from their
-timing views, so that the SRAMs, the top's registers and the partitions'
-registers share one mean arrival (specification, section Top clock tree). The
+timing views and matched on the routes against flat timing, so that the SRAMs,
+the top's registers and the partitions' registers come close to one mean
+arrival (specification, section Top clock tree). The
 flat skew is the spread of the late rising arrivals at ss, with the 5% derate,
 over every register and macro clock pin of both levels, and it is an open item
 of the block (see `Open items`_). OCV between branches that share only the
@@ -370,17 +371,14 @@ design data.
 
 .. include:: generated/open_items.rst
 
-The flat skew stands in the project's list of open items with its figure
-and cause, and so does the one flat setup miss of run |run|: ``rst_n`` into
-``u_op_issue/head_word[19]`` in ``func``, at -0.008 ns. The flat session
-counts the port budgets from the mean clock arrival over both levels, while
-sign-off counts them from the top's own reference register, where the same
-path keeps more than the top's least setup margin. A chip that times
-``rst_n`` against the block's views sees sign-off's figure. The routed matching brings the taps of the top to one target, and
-what is left is the spread of the leaves below single clock gates. The clock
-stage's last pass gave some leaf buffers a delay cell, and on the routes those
-leaves come after the rest of their gate's tree. The earliest and the latest
-clock pins of each mode are in the flat clock skew table under `Clock`_.
+The flat skew stands in the project's list of open items with its figure and
+cause. Flat setup and hold over both levels pass in every mode in run |run|.
+The routed repair matches the top's tree on the routes, checks the match
+against flat timing in a session of its own, and takes the last delay cell
+out of leaves that stay late. What is left is slot 7's free registers, early
+after such a removal, and partition 1's registers, centred early behind a tap
+that the second round only sizes up. The earliest and the latest clock pins
+of each mode are in the flat clock skew table under `Clock`_.
 
 The partition's floorplan derives its row count from the synthesized area,
 which lost cells at the RTL freeze, so its outline is lower than the frozen

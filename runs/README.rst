@@ -561,6 +561,26 @@ and are estimates.
      - -
      - 14,947 placed
      - 5,999.78 x 1,200.00 die
+   * - P14
+     - ``pe_cluster``
+     - sign-off
+     - +0.014
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 34,179 placed
+     - 1,456.82 x 337.28 die
+   * - T36
+     - ``yaupon_cpa``
+     - sign-off
+     - +0.125
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 14,947 placed
+     - 5,999.78 x 1,200.00 die
 
 P1 and P2 compare synthesis settings on one RTL revision (record
 `p1-p2-synthesis.rst`). P3 is the partition at ``RF_ENTRIES`` = 12 with scan
@@ -688,3 +708,8 @@ misoriented cells (hvtp.1, nwell.1, nwell.2a, psdm.1, psdm.2 and npc.2), which
 T35 no longer has. T28,
 T30, T32 and T34 were stopped or stopped on their own before the end.
 
+P14 and T36 are the release run of release 1.3, ``make signoff`` at commit
+d60a38a in a clone moved there from d34f12f before the top's routed repair,
+whose script alone differs (record "Release run T36 and P14"). Both levels
+pass sign-off with the lock check passed. P14 repeats P13. Flat timing meets
+setup and hold in every mode and misses only on its skew, 0.278 ns.

@@ -569,6 +569,8 @@ def read_flat_log(path, mode, check):
         "boundary": r"boundary groups in (\S+)",
         "verdict": r"verdict (\w+) (-?[\d.]+) ns, limit (\S+) ns: (pass|FAIL)",
         "result": r"FLAT (PASS|FAIL): (.+)",
+        "reference": r"port reference (\S+): late arrival (-?[\d.]+) ns, mean of all sinks (-?[\d.]+) ns",
+        "arrivals": r"clock arrivals in (\S+)",
     }
     for number, line in numbered_lines(path):
         if not line.strip():
@@ -602,6 +604,8 @@ def read_flat_log(path, mode, check):
             found["verdicts"][match.group(1)] = (float(match.group(2)), float(match.group(3)), match.group(4))
         elif kind == "result":
             found["result"] = match.group(0)
+        elif kind == "reference":
+            found["reference"] = (match.group(1), float(match.group(2)), float(match.group(3)))
     for key in ("partition_mode", "levels", "flat", "path", "result"):
         if key not in found:
             raise CannotRun(f"{path}: no {key} line")
