@@ -22,7 +22,8 @@ to d60a38a while the partition was being built, before any stage that reads
 the files that differ, which are only the top's routed repair; the record
 gives the times. Its verdicts are `SIGNOFF PASS pe_cluster: 29 passed` and
 `SIGNOFF PASS yaupon_cpa: 31 passed`, with the lock check passed at both
-levels. Every other project check passes, the hand-off set written from T36 reads back, and flat timing meets setup (+0.026 ns in func and bist) and hold (+0.061 ns) in every mode. The open items are in `signoff/pending`. Release 1.2 (commit
+levels. Every other project check passes, and the hand-off set written from
+T36 reads back. The open items are in `signoff/pending`. Release 1.2 (commit
 8b1afd4, runs P13 and T27), release 1.1 (commit 0713149, runs P12 and T17)
 and release 1.0 (commit 3525007, runs P10 and T14) came before it. P14 repeats
 P13 and P12, the partition of all three, and release 1.3 changes only the
@@ -53,7 +54,8 @@ the reset input and the band's clock spread in flat timing"):
 
 - The routed repair runs in two sessions. A net that the clock match changes
   keeps its extracted wire as its load, where the box estimate had made slots
-  2 and 3 come out 0.08 ns early, and no tap may end above the target.
+  2 and 3 come out 0.08 ns early, and no tap may end more than 30 ps above
+  the target.
 - The second session times both levels flat and matches every part and
   partition tap again with the flat offset. A part still late at its fastest
   loses its last delay cell, which took the one-cell leaves out of the late
