@@ -93,6 +93,8 @@ $(check_flat)/yaupon_cpa.done: check-force
 # crosses (held or untimed where none crosses), and it ends with a count.
 # A slow session also writes each clock pin's arrival with its clock cells to
 # a .arrivals file, which scripts/clock_groups.py sums up by group.
+# With SPEF and a propagated clock, a session first runs a short one of its own
+# that reads the SDC without the SPEF, for the port reference picked there.
 # The partition has no BIST mode, and BIST holds scan_en and test_mode low, so there it is in its functional mode.
 $(check_flat)/%.log: $(check_flat)/pe_cluster.done $(check_flat)/yaupon_cpa.done $(CHECK_PARTITION_NETLIST) $(CHECK_TOP_NETLIST)
 	-env FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) \
@@ -188,6 +190,37 @@ check-parasitics-faults: $(CHECK_PARTITION_NETLIST) $(CHECK_TOP_NETLIST)
 	done; \
 	if [ $$status -ne 0 ]; then echo "check-parasitics-faults: FAIL"; exit 1; fi; \
 	echo "check-parasitics-faults: PASS"
+
+# flat clock faults
+# Flat timing in func at ss runs on a copy of the top netlist with one flop's
+# clock pin tied low, which tests/faults/cut_clock_pin.py writes and names. In
+# a copy of the top's slow SPEF the script makes that pin's node an inner node
+# of its net, since read_spef warns on a pin that has left its net and flat
+# timing stops on any warning. The target passes only where the run fails on
+# the unreached pin verdict alone, with that pin as the one not reached. It is
+# no sign-off step and is run by hand. It runs the level sessions as
+# check-flat-timing does.
+.PHONY: check-flat-faults
+
+check-flat-faults: $(check_flat)/pe_cluster.done $(check_flat)/yaupon_cpa.done $(CHECK_PARTITION_NETLIST) $(CHECK_TOP_NETLIST)
+	@mkdir -p $(check_faults)
+	python3 tests/faults/cut_clock_pin.py $(CHECK_TOP_NETLIST) $(check_faults)/yaupon_cpa_cut.v \
+		$(subst %CORNER%,slow,$(subst %PVT%,ss_100C_1v60,$(CHECK_TOP_SPEF))) \
+		$(check_faults)/yaupon_cpa_cut_ss_100C_1v60.spef > $(check_faults)/cut.pin
+	-env FLAT_MODE=func FLAT_CORNER=slow FLAT_SDC=constraints/yaupon_cpa_func.sdc FLAT_SRAM_LIB=$(check_sram_lib) \
+		FLAT_PARTITION_NETLIST=$(CHECK_PARTITION_NETLIST) FLAT_TOP_NETLIST=$(check_faults)/yaupon_cpa_cut.v \
+		FLAT_PARTITION_SPEF=$(CHECK_PARTITION_SPEF) FLAT_TOP_SPEF=$(check_faults)/yaupon_cpa_cut_%PVT%.spef \
+		FLAT_PROPAGATED=1 FLAT_FIGURES="$(check_figures)" FLAT_SETUP_LIMIT=$(CHECK_SETUP_LIMIT) \
+		FLAT_TOLERANCE=$(CHECK_FLAT_TOLERANCE) $(check_sta) scripts/flat_timing.tcl > $(check_faults)/flat_clock.log 2>&1
+	@pin=$$(cat $(check_faults)/cut.pin); log=$(check_faults)/flat_clock.log; \
+	if grep -qxF "not reached: $$pin" $$log && [ "$$(grep -c '^not reached: [^ ]*$$' $$log)" -eq 1 ] \
+			&& grep -qx "FLAT FAIL: func unreached 1 pins over 0 pins" $$log; then \
+		echo "flat: fails on $$pin, not reached"; \
+	else \
+		echo "flat: does not fail on $$pin alone as not reached, see $$log"; \
+		echo "check-flat-faults: FAIL"; exit 1; \
+	fi; \
+	echo "check-flat-faults: PASS"
 
 # scan shift
 check-scan: $(CHECK_PARTITION_NETLIST) $(CHECK_TOP_NETLIST)

@@ -120,6 +120,7 @@ switch $corner {
     }
 }
 set tolerance [input FLAT_TOLERANCE 0.05]
+set propagated [input FLAT_PROPAGATED 0]
 
 # views
 read_liberty [existing $cell_lib]
@@ -136,6 +137,22 @@ foreach name $instances {
     if {$cell eq "" || [get_property $cell ref_name] ne $partition} {
         error "$name is not an instance of $partition"
     }
+}
+
+# port reference without parasitics
+# The parasitics step below runs this script again with FLAT_REFERENCE_ONLY set, and
+# that session stops here with the register that the SDC picks on a tree without wires.
+if {[input FLAT_REFERENCE_ONLY 0]} {
+    if {$propagated} {
+        set ::clock_tree_built 1
+    }
+    read_sdc [existing [input FLAT_SDC]]
+    set keys [lsort [array names ::clock_arrival::chosen]]
+    foreach key $keys {
+        puts "reference $key"
+    }
+    puts "end [llength $keys]"
+    exit
 }
 
 # boundary groups
@@ -194,13 +211,6 @@ if {$boundary ne ""} {
     }
 }
 
-# constraints
-set propagated [input FLAT_PROPAGATED 0]
-if {$propagated} {
-    set ::clock_tree_built 1
-}
-read_sdc [existing [input FLAT_SDC]]
-
 # parasitics
 # Each level's SPEF of this corner (%CORNER% in the name, or %PVT% for the
 # sign-off run's corner names), the partition's
@@ -208,6 +218,7 @@ read_sdc [existing [input FLAT_SDC]]
 # placement and is printed as such.
 set top_spef [input FLAT_TOP_SPEF none]
 set partition_spef [input FLAT_PARTITION_SPEF none]
+set reference_before {}
 if {$top_spef eq "none" && $partition_spef eq "none"} {
     set parasitics "none, wires ideal"
 } elseif {$top_spef eq "none" || $partition_spef eq "none"} {
@@ -218,6 +229,25 @@ if {$top_spef eq "none" && $partition_spef eq "none"} {
     set files [list [string map $names $top_spef] {}]
     foreach name $instances {
         lappend files [string map $names $partition_spef] $name
+    }
+
+    # The SDC is read after the SPEF, so that it picks its port reference on the
+    # extracted tree. For the run record, a short session of this script reads the
+    # SDC without the SPEF and gives the register picked there.
+    if {$propagated} {
+        set output [exec env FLAT_REFERENCE_ONLY=1 [info nameofexecutable] -no_init -no_splash -threads 1 -exit \
+            [info script] 2>@1]
+        set count ""
+        foreach line [split $output "\n"] {
+            if {[regexp {^reference ([^,\s]+),(\S+)$} $line -> clock pin]} {
+                lappend reference_before $clock $pin
+            } else {
+                regexp {^end (\d+)$} $line -> count
+            }
+        }
+        if {$count eq "" || $count != [llength $reference_before] / 2} {
+            error "no port reference from the session without parasitics:\n$output"
+        }
     }
 
     # A name in the SPEF that the netlist lacks is only a warning to the reader, so any warning stops the run.
@@ -233,7 +263,16 @@ if {$top_spef eq "none" && $partition_spef eq "none"} {
             error "$file does not match the netlist:\n[join [lrange [split $warnings "\n"] 0 9] "\n"]"
         }
     }
+}
 
+# constraints
+if {$propagated} {
+    set ::clock_tree_built 1
+}
+read_sdc [existing [input FLAT_SDC]]
+
+# annotation
+if {$parasitics eq "SPEF"} {
     # A net that a SPEF lacks draws no warning at all, so every driver with a
     # load must be annotated, and the clock nets too once the tree is built.
     # Before, the estimate leaves clock nets out, as ideal.
@@ -297,7 +336,7 @@ set to [get_full_name [get_property $path endpoint]]
 set total [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
 set gap [expr {$worst - min([lindex $levels 0], [lindex $levels 1])}]
 
-# Each verdict is {item value bound failed relation}.
+# Each verdict is {item value bound failed relation}, in ns unless a unit follows.
 set verdicts [list [list $check $worst $limit [expr {$worst < $limit}] under]]
 lappend verdicts [list gap $gap -$tolerance [expr {$gap < -$tolerance}] under]
 
@@ -343,16 +382,25 @@ proc clock_driver {pin} {
     return $found
 }
 
-# The SDC picked its reference register when it was read, before the parasitics.
+# The SDC picked its reference register when it was read, after the parasitics.
 if {$propagated} {
     source [file join [file dirname [info script]] clock_skew.tcl]
     set scene [lindex [sta::scenes] 0]
+    set sinks [clock_sinks]
+    set arrivals [clock_arrivals clk $scene $sinks]
+    set all [lmap item $arrivals {lindex $item 1}]
     foreach key [array names ::clock_arrival::chosen] {
         set pin $::clock_arrival::chosen($key)
         set late [lindex [clock_arrivals clk $scene [list $pin]] 0 1]
-        set all [lmap item [clock_arrivals clk $scene [clock_sinks]] {lindex $item 1}]
         puts [format "port reference %s: late arrival %.3f ns, mean of all sinks %.3f ns" [lindex [split $key ,] 1] \
             $late [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]]
+    }
+    foreach {clock name} $reference_before {
+        set late [lindex [clock_arrivals $clock $scene [list [sta::get_pin_error pin $name]]] 0 1]
+        if {$late eq ""} {
+            error "$clock does not reach $name, the port reference without parasitics"
+        }
+        puts [format "port reference before parasitics %s: late arrival %.3f ns on the extracted tree" $name $late]
     }
 }
 
@@ -384,6 +432,73 @@ if {$arrivals_file ne "" && $corner eq "slow" && $propagated} {
     close $out
     file rename -force $arrivals_file.new $arrivals_file
     puts "clock arrivals in $arrivals_file"
+}
+
+# unreached clock pins
+# The cell at which a constant of this mode stops the clock ahead of a pin, found as the
+# first cell up its nets with an input that the clock reaches. The walk passes cells of one input only.
+proc clock_stop {pin} {
+    set at $pin
+    for {set step 0} {$step < 64} {incr step} {
+        set driver [clock_driver $at]
+        if {$driver eq ""} {
+            return ""
+        }
+        set cell [get_cells -of_objects $driver]
+        set inputs [get_pins -of_objects $cell -filter "direction==input"]
+        foreach input $inputs {
+            if {[llength [get_property $input clocks]]} {
+                return [get_full_name $cell]
+            }
+        }
+        if {[llength $inputs] != 1} {
+            return ""
+        }
+        set at [lindex $inputs 0]
+    }
+    return ""
+}
+
+# The top ties the clocks of the SRAMs' unused port 1. The SRAMs are found by
+# their master, as sta has no LEF to tell macros, and each tied pin must be a
+# sink that the clock misses. A clock that this mode stops at a gate, as BIST
+# does, leaves its registers out too. Any other sink that the clock misses fails.
+if {$propagated} {
+    set tied {}
+    foreach cell [get_cells -hierarchical -filter "ref_name==sky130_sram_2kbyte_1rw1r_32x512_8"] {
+        lappend tied {*}[get_pins -of_objects $cell -filter "lib_pin_name==clk1"]
+    }
+    if {![llength $tied]} {
+        error "no clk1 pin of a sky130_sram_2kbyte_1rw1r_32x512_8 instance"
+    }
+    set reached {}
+    foreach item $arrivals {
+        dict set reached [lindex $item 0] 1
+    }
+    set stray 0
+    foreach pin $tied {
+        if {$pin ni $sinks} {
+            puts "not a clock sink: [get_full_name $pin] (expected as a tied SRAM port 1 clock)"
+            incr stray
+        } elseif {[dict exists $reached $pin]} {
+            puts "reached: [get_full_name $pin] (expected as a tied SRAM port 1 clock)"
+            incr stray
+        }
+    }
+    foreach pin $sinks {
+        if {[dict exists $reached $pin]} continue
+        set name [get_full_name $pin]
+        set held [expr {[sta::pin_sim_logic_value $pin] in {0 1}}]
+        if {$held && $pin in $tied} {
+            puts "not reached: $name (expected, tied SRAM port 1 clock)"
+        } elseif {$held && [set gate [clock_stop $pin]] ne ""} {
+            puts "not reached: $name (stopped at $gate in mode $mode)"
+        } else {
+            puts "not reached: $name"
+            incr stray
+        }
+    }
+    lappend verdicts [list unreached $stray 0 [expr {$stray > 0}] over pins]
 }
 
 # boundary table
@@ -446,10 +561,14 @@ if {$boundary ne ""} {
 # verdicts
 set failed {}
 foreach verdict $verdicts {
-    lassign $verdict item value bound fails relation
-    puts [format "verdict %s %.3f ns, limit %s ns: %s" $item $value $bound [expr {$fails ? "FAIL" : "pass"}]]
+    lassign $verdict item value bound fails relation unit
+    if {$unit eq ""} {
+        set unit ns
+        set value [format %.3f $value]
+    }
+    puts [format "verdict %s %s %s, limit %s %s: %s" $item $value $unit $bound $unit [expr {$fails ? "FAIL" : "pass"}]]
     if {$fails} {
-        lappend failed [format "%s %.3f ns %s %s ns" $item $value $relation $bound]
+        lappend failed "$item $value $unit $relation $bound $unit"
     }
 }
 if {[llength $failed]} {

@@ -556,7 +556,7 @@ def read_view_mean(path, mode, pvt):
 # flat timing
 def read_flat_log(path, mode, check):
     corner = FLAT_CORNERS[check]
-    found = {"verdicts": {}, "ends": {"earliest": [], "latest": []}}
+    found = {"verdicts": {}, "ends": {"earliest": [], "latest": []}, "unreached": [], "stray": []}
     patterns = {
         "title": r"Flat (setup|hold), mode (\w+), corner (\w+), partition in mode (\w+), parasitics (\S+)",
         "header": r"mode/check\s+flat wns\s+flat tns\s+(\S+)\s+(\S+)\s+flat-own",
@@ -567,9 +567,12 @@ def read_flat_log(path, mode, check):
                  r"mean ([\d.]+) ns, skew ([\d.]+) ns",
         "end": r"  (earliest|latest)\s+([\d.]+) ns\s+(\S+)",
         "boundary": r"boundary groups in (\S+)",
-        "verdict": r"verdict (\w+) (-?[\d.]+) ns, limit (\S+) ns: (pass|FAIL)",
+        "verdict": r"verdict (\w+) (-?[\d.]+) (ns|pins), limit (\S+) (?:ns|pins): (pass|FAIL)",
         "result": r"FLAT (PASS|FAIL): (.+)",
         "reference": r"port reference (\S+): late arrival (-?[\d.]+) ns, mean of all sinks (-?[\d.]+) ns",
+        "reference_before": r"port reference before parasitics (\S+): late arrival (-?[\d.]+) ns on the extracted tree",
+        "unreached": r"not reached: (\S+)(?: \((expected, tied SRAM port 1 clock|stopped at \S+ in mode \w+)\))?",
+        "stray": r"(?:not a clock sink|reached): (\S+) \(expected as a tied SRAM port 1 clock\)",
         "arrivals": r"clock arrivals in (\S+)",
     }
     for number, line in numbered_lines(path):
@@ -601,11 +604,17 @@ def read_flat_log(path, mode, check):
         elif kind == "end":
             found["ends"][match.group(1)].append((float(match.group(2)), match.group(3)))
         elif kind == "verdict":
-            found["verdicts"][match.group(1)] = (float(match.group(2)), float(match.group(3)), match.group(4))
+            found["verdicts"][match.group(1)] = (float(match.group(2)), float(match.group(4)), match.group(5))
         elif kind == "result":
             found["result"] = match.group(0)
         elif kind == "reference":
             found["reference"] = (match.group(1), float(match.group(2)), float(match.group(3)))
+        elif kind == "reference_before":
+            found["reference_before"] = (match.group(1), float(match.group(2)))
+        elif kind == "unreached":
+            found["unreached"].append((match.group(1), match.group(2) or ""))
+        elif kind == "stray":
+            found["stray"].append(match.group(1))
     for key in ("partition_mode", "levels", "flat", "path", "result"):
         if key not in found:
             raise CannotRun(f"{path}: no {key} line")
@@ -613,6 +622,10 @@ def read_flat_log(path, mode, check):
         raise CannotRun(f"{path}: no {check} verdict")
     if check == "setup" and ("clock" not in found or "skew" not in found["verdicts"]):
         raise CannotRun(f"{path}: no flat clock skew")
+    if "unreached" not in found["verdicts"] or "reference" not in found or "reference_before" not in found:
+        raise CannotRun(f"{path}: no unreached pin verdict, or no port reference after and before the parasitics")
+    if check == "setup" and found["clock"]["missed"] != len(found["unreached"]):
+        raise CannotRun(f"{path}: {found['clock']['missed']} pins not reached, {len(found['unreached'])} named")
     return found
 
 
@@ -1015,16 +1028,29 @@ def clock_tables(reports, manifest, view_means, flat_setup, taps):
         ends = flat_setup[mode]["ends"]
         if not ends["earliest"] or not ends["latest"]:
             raise CannotRun(f"flat setup log of {mode}: no earliest or latest clock pin")
-        pins_text = f"{clock['sinks']:,}" + (f" ({clock['missed']} not reached)" if clock["missed"] else "")
+        tied = sum(1 for _, reason in flat_setup[mode]["unreached"] if reason.startswith("expected"))
+        gated = sum(1 for _, reason in flat_setup[mode]["unreached"] if reason.startswith("stopped"))
+        other = clock["missed"] - tied - gated
+        pins_text = f"{clock['sinks']:,}" + (f" ({clock['missed']} not reached: {tied} tied SRAM clocks"
+                                             + (f", {gated} behind gates that the mode holds" if gated else "")
+                                             + (f", {other} **other**" if other else "") + ")" if clock["missed"] else "")
         flat.add(literal(mode), pins_text, f"{clock['first']:.3f} to {clock['last']:.3f}, mean {clock['mean']:.3f}",
                  f"{skew:.3f}", f"{limit:g}", literal(ends["earliest"][0][1]), literal(ends["latest"][0][1]))
+
+    reference = Table("Port reference of the flat check at ss, picked on the extracted tree and on a tree without wires",
+                      ["mode", "register, extracted tree", "arrival (ns)", "mean (ns)", "register, without wires",
+                       "arrival (ns)"], [8, 30, 10, 10, 30, 12])
+    for mode in MODES:
+        after, late, mean = flat_setup[mode]["reference"]
+        before, before_late = flat_setup[mode]["reference_before"]
+        reference.add(literal(mode), literal(after), f"{late:.3f}", f"{mean:.3f}", literal(before), f"{before_late:.3f}")
 
     tap = Table("Clock taps of the top, partitions counted with their views' latency",
                 ["corner", "partition latency (ns)", "all sinks (ns)", "spread (ns)", "verdict"], [10, 22, 30, 16, 12])
     for corner in PVTS:
         (latency, first, last, spread), verdict = taps[corner]
         tap.add(corner, f"{latency:.3f}", f"{first:.3f} to {last:.3f}", f"{spread:.3f}", verdict)
-    return insertion, figures, flat, tap
+    return insertion, figures, flat, reference, tap
 
 
 def view_tables(manifest, check_log, slacks):

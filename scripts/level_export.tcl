@@ -117,32 +117,39 @@ if {$mode eq ""} {
     exit
 }
 
-# constraints
+# parasitics and constraints
+# Extracted SPEF is read per corner ahead of the SDC, so that the SDC picks its
+# port reference on the extracted clock tree. Otherwise parasitics are estimated
+# from placement and, on request, written for the flat run.
 if {[input EXPORT_PROPAGATED 0]} {
     set ::clock_tree_built 1
 }
-read_sdc [existing [input EXPORT_SDC]]
-
-# parasitics
-# Extracted SPEF is read per corner when given, otherwise parasitics are
-# estimated from placement and, on request, written for the flat run.
 set given [input EXPORT_SPEF {}]
 if {$given ne ""} {
     set source "extracted"
+    set files {}
+    set warnings {}
     foreach corner [dict keys $corner_libs] {
         set names [list %CORNER% $corner %PVT% [dict get {slow ss_100C_1v60 fast ff_n40C_1v95} $corner]]
         set file [existing [string map $names $given]]
+        dict set files $corner $file
 
-        # A name that the netlist lacks is only a warning to the reader, and a
-        # net that the SPEF lacks draws none, so either stops the run. Both are
-        # listed before it stops.
         # Parasitics read under a name of their own were not the ones timed: the top's clock nets
         # carried no wire, and its own setup came out -0.486 ns against +0.034 ns (run T14b).
         sta::redirect_string_begin
         read_spef -corner $corner $file
-        set warnings [string trim [sta::redirect_string_end]]
+        dict set warnings $corner [string trim [sta::redirect_string_end]]
+    }
+    read_sdc [existing [input EXPORT_SDC]]
+
+    # A name that the netlist lacks is only a warning to the reader, and a
+    # net that the SPEF lacks draws none, so either stops the run. Both are
+    # listed before it stops. Without a name the report covers the first
+    # corner alone, so each corner is named, as read_spef -corner names its parasitics.
+    foreach corner [dict keys $corner_libs] {
+        set file [dict get $files $corner]
         set missing {}
-        foreach driver [annotation_report] {
+        foreach driver [annotation_report -name $corner] {
             lassign $driver name pin kind
             set loads [driver_loads $pin]
             if {[llength $loads]} {
@@ -150,15 +157,21 @@ if {$given ne ""} {
                 lappend missing $name
             }
         }
-        if {$warnings ne ""} {
-            puts "$file does not match the database:\n[join [lrange [split $warnings "\n"] 0 9] "\n"]"
+        set lines [dict get $warnings $corner]
+        if {$lines ne ""} {
+            puts "$file does not match the database:\n[join [lrange [split $lines "\n"] 0 9] "\n"]"
         }
-        if {$warnings ne "" || [llength $missing]} {
-            error "$file: [llength $missing] drivers with a load have no parasitics, [llength [split $warnings "\n"]] lines of warnings"
+        if {$lines ne "" || [llength $missing]} {
+            error "$file: [llength $missing] drivers with a load have no parasitics, [llength [split $lines "\n"]] lines of warnings"
         }
     }
 } else {
     set source "placement"
+
+    # The SDC comes first here, since estimate_parasitics takes the clock wires' RC
+    # from the clock network. Its port reference is then picked before the estimate,
+    # but the clock is ideal before the tree is built, so no reference pin is picked.
+    read_sdc [existing [input EXPORT_SDC]]
     source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
     set prefix [input EXPORT_SPEF_OUT {}]
     if {$prefix ne ""} {
