@@ -772,22 +772,42 @@ cell that was tried and taken out again, was the box estimate, 0.06 pF above
 the extracted wire, and the match read both slots 0.08 ns later than sign-off
 did. Slot 4's tap cell also overshot the target, from 6.007 to 6.169 ns
 against 6.101 ns, which its parts could not undo. The repair stage now runs
-in two sessions. The first keeps a changed net's extracted wire capacitance as
-its load, lets no tap end more than 30 ps above the target, and writes the
+in three sessions. The first keeps a changed net's extracted wire capacitance
+as its load, lets no tap end more than 30 ps above the target, and writes the
 matched database once the match is routed and extracted. The second reads it
 afresh, times both levels flat with the partition's netlist and parasitics,
-and matches each part and partition tap again by swapping its cells, with the
-difference between flat timing and its own figure as an offset. The
-partition's view gives its latency for a clock pin driven at a slew of 0, and
-flat timing put the four copies' registers 0.05 to 0.08 ns after that figure
-on the first session's routes, so the second round sizes a partition's tap
-buffer only up. A group that stays more than 30 ps late with its cells at
-their fastest loses the cell nearest its sinks, where that leaves it at most
-60 ps early, and the input net is then timed with its own and the removed
-net's extracted wire. Every part is matched twice in this round, so that the
-parts beside a removal are matched on the changed tree. A cell that is put
-back because its removal did not help keeps its name, master, place and
-orientation.
+and matches each part and partition tap again, with the difference between
+flat timing and its own figure as an offset. A group that stays more than
+30 ps late with its cells at their fastest loses the cell nearest its sinks,
+where that leaves it at most 60 ps early, and the input net is then timed with
+its own and the removed net's extracted wire. Every part is matched twice in
+this round, so that the parts beside a removal are matched on the changed
+tree. A cell that is put back because its removal did not help keeps its
+name, master, place and orientation. The second round's changes are routed
+and extracted, and the third session times them flat again, prints each
+changed group's predicted and extracted arrival, and matches once more by
+swapping cells alone, before the repair that follows.
+
+The session's figure for a swap holds to about 20 ps on the routes, but a
+removal can be off by a few tenths of a nanosecond, mostly early. A changed
+pin has its whole net routed again, and the new route and the removed cell's
+sinks are seen only after extraction. In T36, where a removal was the last
+change to slot 7's four free registers, they came out 0.133 ns before the
+session's figure, 0.057 ns of that upstream, where a swapped cell had the
+whole ``clk_slot_7`` net (0.17 pF of wire) routed again. On the same routes
+the second round's removals came out 0.22 ns early to 0.03 ns late (trial
+T37), and the third round corrects them by swaps.
+
+A partition's own clock root slows with the slew at its pin, which its view
+leaves out. Flat timing put the four copies' registers 0.048 to 0.076 ns after
+the view's latency in T36, at 0.119 to 0.178 ns of slew at the pin, and the
+four fit 0.48 ns per ns of slew within 1 ps. The later rounds choose each
+partition's tap buffer and its delay cells together, moving the offset by that
+slope for a new size and keeping the pin's slew at ss within the leaves'
+0.19 ns, and the second round can give the tap one delay cell more. Without
+the slew limit a trial's second round sized two taps down to ``clkbuf_2``, at
+0.50 ns of slew, and their registers came out 0.11 and 0.16 ns after its
+figure.
 
 The south tap and the band's slots share only the root, so 5% OCV costs about
 0.55 ns on paths between them, and the CRC update and the op link's decode
@@ -821,13 +841,16 @@ and the mean over both levels are close but not equal. In run T27 the top's
 2,384 register and SRAM clock pins had a mean late arrival of 6.129 ns at ss,
 the four partitions' registers 6.119 to 6.194 ns, and all 15,272 pins
 together 6.164 ns. Sign-off reads the parasitics before the SDC, so its
-reference was ``u_pix_loader/word[12]`` at 6.129 ns. The flat check reads the
+reference was ``u_pix_loader/word[12]`` at 6.129 ns. The flat check read the
 same SDC before the parasitics, over both levels, and there it picked
 ``u_lane_0/capture[0]``, which arrives at 6.281 ns on the routes. Its input
 paths were therefore 0.152 ns tighter than at sign-off and its output paths
-0.152 ns looser. The flat check is kept as it stands, and the routed repair
-gives the op link and ``rst_n`` inputs 0.15 ns of setup margin over the top's
-mean for it (section Timing).
+0.152 ns looser. The flat check now reads the parasitics first, so its
+reference is the register nearest the mean over both levels on the extracted
+tree. On T36's routes that is a register of ``u_cluster_2`` at 6.086 ns, the
+mean itself, where the old order picked ``u_mem_6/u_macro/clk0`` at 6.136 ns.
+The check prints both. The routed repair keeps its 0.15 ns of setup margin on
+the op link and ``rst_n`` inputs over the top's mean (section Timing).
 
 The partition grid is met1 rails and met4 straps, which are its supply pins.
 The top adds met5 straps over the whole strip, joined to the partitions' met4
@@ -881,8 +904,10 @@ early and late. The hand-off views and SDC carry the same reference, counted
 from the edge at ``clk`` plus the insertion delay of each corner (integration
 notes, section Views and constraints).
 
-The flat check picks its reference before it reads the parasitics (section Top
-clock tree), in T27 0.152 ns after sign-off's. The routed repair therefore
+Up to release 1.3 the flat check picked its reference before it read the
+parasitics (section Top clock tree), in T27 0.152 ns after sign-off's. It now
+reads them first, as sign-off does, and prints the register that it would
+have picked without them as well. The routed repair
 times the op link and ``rst_n`` inputs, which share the tightest input budget,
 with 0.15 ns more input delay over the top's mean arrival than the budget, and
 sets the budget back after its timing repair. The reset's port buffer drives

@@ -182,10 +182,11 @@ $(YAUPON_BUILD)/hash/eco.sha: yaupon_cpa-inputs $(YAUPON_BUILD)/8_route.odb
 		$(YAUPON_COMMON) $(YAUPON_SDC) $(YAUPON_ROOT)/scripts/clock_skew.tcl $(YAUPON_PARTITION) \
 		$(addprefix $(PE_CLUSTER_VIEWS)/,pe_cluster.v pe_cluster_slow.spef) $(YAUPON_BUILD)/8_route.odb)
 
-# The clock match and the repair after it run in sessions of their own (see eco.tcl).
+# The clock match, its second round and the repair after it run in sessions of their own (see eco.tcl).
 $(YAUPON_BUILD)/8_eco.odb: $(YAUPON_BUILD)/hash/eco.sha
 	$(call yaupon_run,8_eco,$(YAUPON_OPENROAD) $(YAUPON_FLOW)/eco.tcl)
-	$(call yaupon_run,8_eco_repair,env ECO_PHASE=2 $(YAUPON_OPENROAD) $(YAUPON_FLOW)/eco.tcl)
+	$(call yaupon_run,8_eco_round_2,env ECO_PHASE=2 $(YAUPON_OPENROAD) $(YAUPON_FLOW)/eco.tcl)
+	$(call yaupon_run,8_eco_repair,env ECO_PHASE=3 $(YAUPON_OPENROAD) $(YAUPON_FLOW)/eco.tcl)
 	@grep -h "^ECO \|^worst slack\|^tns\|^Antenna" $(YAUPON_LOGS)/8_eco_repair.log | tail -12
 
 # final database, layout and picture

@@ -8,10 +8,13 @@ source [file join [file dirname [info script]] north_margin.tcl]
 source [file join [file dirname [info script]] clock_match.tcl]
 read_views
 # Loads set on the nets that the clock match changes stay over later extractions in a session, so
-# the repair runs in two. The first matches the clock on the routes and writes the matched database,
-# and the second, in a session of its own, checks the match against flat timing and repairs.
+# the repair runs in three. The first matches the clock on the routes and writes the matched
+# database. The second, in a session of its own, matches it again against flat timing, and its
+# changes are routed and extracted. The third reads flat timing on those routes, matches once more
+# by cell swaps alone, and repairs.
 set phase [expr {[info exists ::env(ECO_PHASE)] ? $::env(ECO_PHASE) : 1}]
-read_db $::env(YAUPON_BUILD)/[expr {$phase == 1 ? "8_route.odb" : "8_eco_matched.odb"}]
+set phase_input [dict get {1 route 2 eco_matched 3 eco_round_2} $phase]
+read_db $::env(YAUPON_BUILD)/8_$phase_input.odb
 set ::clock_tree_built 1
 read_sdc $::env(YAUPON_ROOT)/constraints/yaupon_cpa_flow.sdc
 set_layers
@@ -78,9 +81,9 @@ if {$phase == 1} {
     extract_corners routed
     report_state "Routed, extracted"
 } else {
-    set ::latest_extraction matched
+    set ::latest_extraction [dict get {2 matched 3 round_2} $phase]
     read_extraction
-    report_state "Matched, extracted"
+    report_state "Round [expr {$phase - 1}] routed, extracted"
 }
 
 # Cells changed from here on are legalized, and every net whose pins change is routed again.
@@ -402,6 +405,7 @@ if {$phase == 1} {
 # each part on the target, where a part without cells that is early gets a new one.
 set match_tolerance 0.03
 set match_adds [expr {$phase == 1}]
+set match_removes [expr {$phase == 2}]
 set clock_parts [clock_parts]
 set top_parts [lmap part $clock_parts {if {[string match partition_* [lindex $part 2]]} continue; set part}]
 proc part_pins {parts args} {
@@ -455,7 +459,7 @@ proc match_part {group cells load pins target {offset 0.0}} {
     # where it leaves the group at most twice the tolerance early, since an early group widens the
     # flat skew as much as a late one: on a trial of T29's matched routes one leaf of slot 1 went
     # from 6.236 to 5.986 ns against 6.101 ns.
-    if {$after > $target + $match_tolerance && !$::match_adds && [llength $cells]} {
+    if {$after > $target + $match_tolerance && $::match_removes && [llength $cells]} {
         set block [ord::get_db_block]
         set last [last_cell $cells]
         set rest [lmap inst $cells {if {$inst eq $last} continue; set inst}]
@@ -605,6 +609,28 @@ proc match_parts {top_parts part_keys offsets} {
         }
         puts [format "part %-14s of %-8s %3d pins %.3f ns, %d cells, matched to %.3f ns" $group $tap [llength $pins] \
             $before $count $after]
+        set now [group_cells $group]
+        if {[llength $now] != [llength $cells] || [lmap inst $now {$inst getMaster}] ne $masters} {
+            dict set ::predictions $group [list $after [lmap pin $pins {get_full_name $pin}]]
+        }
+    }
+}
+
+# The arrival that the session predicted for each group that a round changed, against flat timing
+# on the routes of that change
+set predictions [dict create]
+proc report_predictions {predictions flat} {
+    dict for {label item} $predictions {
+        lassign $item predicted names
+        if {[llength $names]} {
+            set times [lmap name $names {if {![dict exists $flat $name]} continue; dict get $flat $name}]
+        } else {
+            set times [lmap {name time} $flat {if {![string match $label/* $name]} continue; set time}]
+        }
+        if {![llength $times]} { error "flat arrivals: none for $label" }
+        set extracted [average $times]
+        puts [format "change %-16s %4d pins, predicted %.3f ns, extracted %.3f ns, %+.3f ns" $label [llength $times] \
+            $predicted $extracted [expr {$extracted - $predicted}]]
     }
 }
 
@@ -631,26 +657,30 @@ if {$phase == 1} {
 set late_derate 1.05
 set view_latency [expr {$late_derate * [partition_latency slow]}]
 set view_earliest [expr {$late_derate * [partition_latency slow min]}]
-# The offset holds for the pin's present driver, and a weaker one would slow the partition's clock
-# root as well, so the second round sizes the tap buffer only up.
-set tap_sizes {clkbuf_2 clkbuf_4 buf_4 buf_6 clkbuf_8 buf_8 buf_12 clkbuf_16 buf_16}
-proc match_partitions {clock_parts offsets {sizes_up 0}} {
-    global block clock_target view_latency tap_sizes
+# {pin number tap partition offset} of each partition, the offset with the view's latency
+proc partition_taps {clock_parts offsets} {
+    global view_latency
+    set taps {}
     foreach part $clock_parts {
         lassign $part iterm pin tap
         if {![regexp {^partition_(\d+)$} $tap -> p]} continue
         set partition [get_full_name [get_cells -of_objects $pin]]
         set offset [expr {$view_latency + ([dict exists $offsets $partition] ? [dict get $offsets $partition] : 0.0)}]
+        lappend taps $pin $p $tap $partition $offset
+    }
+    return $taps
+}
+# The first round sizes the tap buffer over every size, after its delay cells.
+set tap_sizes {clkbuf_2 clkbuf_4 buf_4 buf_6 clkbuf_8 buf_8 buf_12 clkbuf_16 buf_16}
+proc match_partitions {clock_parts offsets} {
+    global block clock_target tap_sizes
+    foreach {pin p tap partition offset} [partition_taps $clock_parts $offsets] {
         set pin_before [lindex [clock_arrivals clk slow [list $pin]] 0 1]
         set buffer [$block findInst clk_partition_${p}_buffer]
         match_part $tap [group_cells $tap] [$buffer findITerm A] [list $pin] $clock_target $offset
         set best [$buffer getMaster]
         set best_error ""
-        set sizes $tap_sizes
-        if {$sizes_up} {
-            set sizes [lrange $tap_sizes [lsearch $tap_sizes [string map {sky130_fd_sc_hd__ ""} [$best getName]]] end]
-        }
-        foreach cell $sizes {
+        foreach cell $tap_sizes {
             $buffer swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$cell]
             set error [expr {abs([lindex [clock_arrivals clk slow [list $pin]] 0 1] + $offset - $clock_target)}]
             if {$best_error eq "" || $error < $best_error} {
@@ -669,10 +699,77 @@ if {$phase == 1} {
     match_partitions $clock_parts {}
 }
 
-# second round against flat timing
+# Later rounds choose the tap buffer and its delay cells together, since one buf_16 and its cells
+# could only put partition 1 0.045 ns early or 0.084 ns late in run T36, and the second round may
+# give the tap one delay cell more. The partition's own clock root slows with the slew at its pin,
+# which the view leaves out. In T36 the four copies' offsets fitted 0.48 ns for each ns of slew at
+# the pin within 1 ps (0.048 ns at 0.119 ns, 0.069 ns at 0.163 ns, 0.076 ns at 0.177 and 0.178 ns),
+# so a new size moves the offset by that much. A size is taken only where the pin's slew at ss stays
+# within the leaves' 0.19 ns: the second round of a trial on T36's matched routes sized two taps
+# down to clkbuf_2, at 0.50 ns of slew.
+set slew_latency 0.48
+proc tap_value {pin offset slew_start} {
+    set slew [get_property $pin slew_max]
+    return [expr {[lindex [clock_arrivals clk slow [list $pin]] 0 1] + $offset + $::slew_latency * ($slew - $slew_start)}]
+}
+proc tap_choice {buffer cells pin offset slew_start} {
+    global clock_target tap_sizes leaf_limit slew_latency
+    set best ""
+    foreach cell $tap_sizes {
+        $buffer swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$cell]
+        set slew [get_property $pin slew_max]
+        if {$slew > $leaf_limit} continue
+        set value [match_group $cells [list $pin] $clock_target [expr {$offset + $slew_latency * ($slew - $slew_start)}]]
+        set error [expr {abs($value - $clock_target)}]
+        if {$best eq "" || $error < [lindex $best 0] - 0.001} {
+            set best [list $error [lmap inst [concat [list $buffer] $cells] {$inst getMaster}]]
+        }
+    }
+    return $best
+}
+proc rematch_partitions {clock_parts offsets adds} {
+    global block clock_target match_tolerance
+    foreach {pin p tap partition offset} [partition_taps $clock_parts $offsets] {
+        set pin_before [lindex [clock_arrivals clk slow [list $pin]] 0 1]
+        set slew_start [get_property $pin slew_max]
+        set buffer [$block findInst clk_partition_${p}_buffer]
+        set cells [group_cells $tap]
+        set start [lmap inst [concat [list $buffer] $cells] {$inst getMaster}]
+        set best [tap_choice $buffer $cells $pin $offset $slew_start]
+        if {$best eq ""} { error "$partition: no tap size keeps the clock pin within the slew limit" }
+        if {[lindex $best 0] > $match_tolerance && $adds} {
+            set load [expr {[llength $cells] ? [group_load $cells] : [$buffer findITerm A]}]
+            set added [add_match_cell $tap $load]
+            set trial [tap_choice $buffer [concat $cells [list $added]] $pin $offset $slew_start]
+            if {$trial ne "" && [lindex $trial 0] < [lindex $best 0] - 0.001} {
+                lappend cells $added
+                set best $trial
+            } else {
+                remove_match_cell $added
+            }
+        }
+        foreach inst [concat [list $buffer] $cells] master [lindex $best 1] {
+            $inst swapMaster $master
+            $inst setPlacementStatus PLACED
+        }
+        set after [lindex [clock_arrivals clk slow [list $pin]] 0 1]
+        set centred [tap_value $pin $offset $slew_start]
+        puts [format "%s pin %.3f ns at a slew of %.3f ns, with %s and %d delay cells %.3f ns at %.3f ns, registers centred at %.3f ns" \
+            $partition $pin_before $slew_start [[$buffer getMaster] getName] [llength $cells] $after [get_property $pin slew_max] $centred]
+        if {[lindex $best 1] ne $start} {
+            dict set ::predictions $partition [list $centred {}]
+        }
+    }
+}
+
+# rounds against flat timing
 # The match is routed and extracted, and both levels are timed flat in a session of their own, with
 # the partition's netlist and parasitics. Each top part and each partition that flat timing puts
-# more than the tolerance off the target is matched again, with its offset.
+# more than the tolerance off the target is matched again, with its offset. The second round's
+# changes are routed and extracted in turn, so the third round matches on their flat arrivals.
+# In run T36 a removal and two swaps in slot 7 were routed once the round was over, and the four
+# free registers came out 0.133 ns before the session's figure, 0.057 ns of it upstream, where the
+# swapped cell's master change had the whole clk_slot_7 net routed again.
 if {$phase == 1} {
     route_changes $eco_masters $eco_routes matched
     write_db $::env(YAUPON_BUILD)/8_eco_matched.odb
@@ -683,7 +780,12 @@ if {$phase == 1} {
     close $state
     exit
 }
-source $reports/8_eco_matched.state
+source $reports/8_eco_$::latest_extraction.state
+foreach inst [$block getInsts] {
+    if {[regexp {^clk_.+_delay_(\d+)_buffer$} [$inst getName] -> serial]} {
+        set match_serial [expr {max($match_serial, $serial)}]
+    }
+}
 set physical {}
 foreach lib [[ord::get_db] getLibs] {
     foreach master [$lib getMasters] {
@@ -692,24 +794,33 @@ foreach lib [[ord::get_db] getLibs] {
         }
     }
 }
-write_verilog -remove_cells $physical $reports/8_eco_matched.v
-file delete $reports/8_eco_matched_arrivals.txt
-exec env ARRIVALS_NETLIST=$reports/8_eco_matched.v ARRIVALS_SPEF=$reports/8_eco_matched_slow.spef \
-    ARRIVALS_OUT=$reports/8_eco_matched_arrivals.txt \
-    sta -no_init -no_splash -threads 1 -exit [file join [file dirname [info script]] flat_arrivals.tcl] >@ stdout 2>@ stderr
-set flat [dict create]
-set flat_count ""
-set in [open $reports/8_eco_matched_arrivals.txt]
-foreach line [split [string trim [read $in]] "\n"] {
-    if {[regexp {^end (\d+)$} $line -> flat_count]} {
-        if {$flat_count != [dict size $flat]} { error "flat arrivals: $flat_count pins against [dict size $flat] read" }
-        break
+# Arrivals at ss of every clock pin of both levels, timed flat on an extraction of this stage
+proc flat_arrivals {tag} {
+    global reports physical
+    write_verilog -remove_cells $physical $reports/8_eco_$tag.v
+    file delete $reports/8_eco_${tag}_arrivals.txt
+    exec env ARRIVALS_NETLIST=$reports/8_eco_$tag.v ARRIVALS_SPEF=$reports/8_eco_${tag}_slow.spef \
+        ARRIVALS_OUT=$reports/8_eco_${tag}_arrivals.txt \
+        sta -no_init -no_splash -threads 1 -exit [file join $::env(YAUPON_ROOT) flow yaupon_cpa flat_arrivals.tcl] \
+        >@ stdout 2>@ stderr
+    set flat [dict create]
+    set count ""
+    set in [open $reports/8_eco_${tag}_arrivals.txt]
+    foreach line [split [string trim [read $in]] "\n"] {
+        if {[regexp {^end (\d+)$} $line -> count]} {
+            if {$count != [dict size $flat]} { error "flat arrivals: $count pins against [dict size $flat] read" }
+            break
+        }
+        if {![regexp {^(\S+) (-?[0-9.]+)$} $line -> name time]} { error "flat arrivals: cannot read '$line'" }
+        dict set flat $name $time
     }
-    if {![regexp {^(\S+) (-?[0-9.]+)$} $line -> name time]} { error "flat arrivals: cannot read '$line'" }
-    dict set flat $name $time
+    close $in
+    if {$count eq ""} { error "flat arrivals: no end line" }
+    set times [lsort -real [dict values $flat]]
+    puts [format "Flat clock arrivals at ss on the %s routes: %d pins, %.3f to %.3f ns, skew %.3f ns" $tag \
+        [llength $times] [lindex $times 0] [lindex $times end] [expr {[lindex $times end] - [lindex $times 0]}]]
+    return $flat
 }
-close $in
-if {$flat_count eq ""} { error "flat arrivals: no end line" }
 # The mean over the pins that the clock reaches flat, and "" where it reaches none
 proc flat_mean {flat pins} {
     set times {}
@@ -720,6 +831,12 @@ proc flat_mean {flat pins} {
     return [expr {[llength $times] ? [average $times] : ""}]
 }
 
+set flat [flat_arrivals $::latest_extraction]
+if {$phase == 3} {
+    puts "Second round's changes against flat timing on their routes:"
+    report_predictions $predictions $flat
+}
+set predictions [dict create]
 set clock_parts [clock_parts]
 set top_parts [lmap part $clock_parts {if {[string match partition_* [lindex $part 2]]} continue; set part}]
 set part_keys [lsort -unique [lmap part $top_parts {lrange $part 2 4}]]
@@ -753,8 +870,19 @@ foreach part $clock_parts {
     dict set partition_offsets $partition [expr {[average $registers] - $predicted}]
     puts [format "%s registers at %.3f ns flat against %.3f ns from the view" $partition [average $registers] $predicted]
 }
-match_partitions $clock_parts $partition_offsets 1
+rematch_partitions $clock_parts $partition_offsets [expr {$phase == 2}]
 report_taps $top_parts
+
+if {$phase == 2} {
+    route_changes $eco_masters $eco_routes round_2
+    write_db $::env(YAUPON_BUILD)/8_eco_round_2.odb
+    set state [open $reports/8_eco_round_2.state w]
+    foreach name {clock_target long_nets part_serial predictions} {
+        puts $state [list set $name [set $name]]
+    }
+    close $state
+    exit
+}
 
 # one buffer beside the driver for all of a net's loads
 proc buffer_loads {net} {
@@ -1240,5 +1368,9 @@ for {set round 1} {1} {incr round} {
     route_changes $eco_masters $eco_routes mended_$round
 }
 clock_skew clk slow
+
+# The third round's changes, routed with the repair, against flat timing on the last extraction
+puts "Third round's changes against flat timing on the last routes:"
+report_predictions $predictions [flat_arrivals $::latest_extraction]
 
 write_db $::env(YAUPON_BUILD)/8_eco.odb
