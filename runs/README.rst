@@ -581,6 +581,16 @@ and are estimates.
      - 0
      - 14,947 placed
      - 5,999.78 x 1,200.00 die
+   * - T37
+     - ``yaupon_cpa``
+     - routed repair (trial)
+     - +0.128
+     - 0
+     - +0.036
+     - 0
+     - -
+     - 14,949 placed
+     - 5,999.78 x 1,200.00 die
 
 P1 and P2 compare synthesis settings on one RTL revision (record
 `p1-p2-synthesis.rst`). P3 is the partition at ``RF_ENTRIES`` = 12 with scan
@@ -713,3 +723,10 @@ d60a38a in a clone moved there from d34f12f before the top's routed repair,
 whose script alone differs (record "Release run T36 and P14"). Both levels
 pass sign-off with the lock check passed. P14 repeats P13. Flat timing meets
 setup and hold in every mode and misses only on its skew, 0.278 ns.
+
+T37 runs the routed repair's second and third sessions, at commit 8a2bfcc, on
+T36's matched routes (record "T37: the routed clock match in three rounds").
+Its slack and hold are the repair session's own at its end, with the flow
+SDC. The flat check on its repaired database and the repair's own extraction
+passes in every mode, with 0.241 ns of flat skew. A first attempt without the
+slew limit on the partition taps was stopped after its second round.
