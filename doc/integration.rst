@@ -365,20 +365,21 @@ partition's ports lie inside the block.
 Open items
 ----------
 
-The items below are open after the run. The flat skew is a check of the
-project, whose verdict the table gives, and the other two are limits of the
-design data.
+The table gives the flat skew, a check of the project, with its verdict in
+the run, and two limits of the design data.
 
 .. include:: generated/open_items.rst
 
-The flat skew stands in the project's list of open items with its figure and
-cause. Flat setup and hold over both levels pass in every mode in run |run|.
-The routed repair matches the top's tree on the routes, checks the match
-against flat timing in a session of its own, and takes the last delay cell
-out of leaves that stay late. What is left is slot 7's free registers, early
-after such a removal, and partition 1's registers, centred early behind a tap
-that the second round only sizes up. The earliest and the latest clock pins
-of each mode are in the flat clock skew table under `Clock`_.
+The flat skew passes in run |run|, as do flat setup and hold over both levels
+in every mode. The routed repair matches the top's tree on the routes in
+three rounds, the last two against flat timing, and the second round's
+changes are routed and extracted before the third round matches by swaps
+alone. The earliest clock pins are partition 0's first registers and the
+latest ``u_lane_5``'s reader row registers, behind their clock gate in slot 4.
+The earliest and the
+latest pins of each mode are in the flat clock skew table under `Clock`_. The
+top's repeater count, 4,114 against 4,000, is open in the project's list of
+open items.
 
 The partition's floorplan derives its row count from the synthesized area,
 which lost cells at the RTL freeze, so its outline is lower than the frozen

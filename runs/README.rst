@@ -591,6 +591,26 @@ and are estimates.
      - -
      - 14,949 placed
      - 5,999.78 x 1,200.00 die
+   * - P15
+     - ``pe_cluster``
+     - sign-off
+     - +0.014
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 34,179 placed
+     - 1,456.82 x 337.28 die
+   * - T38
+     - ``yaupon_cpa``
+     - sign-off
+     - +0.134
+     - 0
+     - +0.057
+     - 0
+     - 0
+     - 14,949 placed
+     - 5,999.78 x 1,200.00 die
 
 P1 and P2 compare synthesis settings on one RTL revision (record
 `p1-p2-synthesis.rst`). P3 is the partition at ``RF_ENTRIES`` = 12 with scan
@@ -730,3 +750,9 @@ Its slack and hold are the repair session's own at its end, with the flow
 SDC. The flat check on its repaired database and the repair's own extraction
 passes in every mode, with 0.241 ns of flat skew. A first attempt without the
 slew limit on the partition taps was stopped after its second round.
+
+P15 and T38 are the release run of release 1.4, ``make signoff`` in a clone
+made at commit 8a2bfcc and not moved (record "Release run T38 and P15"). Both
+levels pass sign-off with the lock check passed, and every row of the
+target's table passes, the flat skew (0.242 ns) included. P15 repeats P14, and
+T38's routed repair repeats T37.

@@ -8,63 +8,72 @@ strip of 6.0 by 1.2 mm. The top level `yaupon_cpa` holds the SRAMs, the
 instruction, pixel and result links, configuration and memory BIST, and places
 the hardened partition `pe_cluster` (eight PEs) four times.
 
-![yaupon_cpa routed, run T36: SRAM row at the north, the SRAM band, the four partitions, the south band](doc/img/yaupon_cpa_routed.png)
+![yaupon_cpa routed, run T38: SRAM row at the north, the SRAM band, the four partitions, the south band](doc/img/yaupon_cpa_routed.png)
 
-The picture is the flow's own (`flow/yaupon_cpa/image_route.tcl`, `final.png`) of run T36, scaled to 1,600 pixels wide.
+The picture is the flow's own (`flow/yaupon_cpa/image_route.tcl`, `final.png`) of run T38, scaled to 1,600 pixels wide.
 
-Release 1.3 is commit d60a38a. Both levels pass sign-off there, and flat
-timing over both levels now meets setup and hold in every mode. The design is
-still **not signed off**, because the flat clock skew is 0.278 ns against the
-specification's 0.25 ns. `make signoff` ran once from a clean clone with
-`build/` empty and eight threads, from 09:37 to 13:55 UTC (runs P14 and T36,
-record "Release run T36 and P14"). The clone was started at d34f12f and moved
-to d60a38a while the partition was being built, before any stage that reads
-the files that differ, which are only the top's routed repair; the record
-gives the times. Its verdicts are `SIGNOFF PASS pe_cluster: 29 passed` and
-`SIGNOFF PASS yaupon_cpa: 31 passed`, with the lock check passed at both
-levels. Every other project check passes, and the hand-off set written from
-T36 reads back. The open items are in `signoff/pending`. Release 1.2 (commit
-8b1afd4, runs P13 and T27), release 1.1 (commit 0713149, runs P12 and T17)
-and release 1.0 (commit 3525007, runs P10 and T14) came before it. P14 repeats
-P13 and P12, the partition of all three, and release 1.3 changes only the
-top's repair on the routed database.
+Release 1.4 is commit 8a2bfcc, and the design is **signed off** there.
+`make signoff` ran once in a clone made at that commit and not moved, with
+`build/` empty and eight threads, from 15:27 to 18:21 UTC on 2026-12-27 (runs
+P15 and T38, record "Release run T38 and P15"), and its closing table passed
+every one of its 21 rows: `SIGNOFF PASS pe_cluster: 29 passed` and `SIGNOFF
+PASS yaupon_cpa: 31 passed` with the lock check passed at both levels, flat
+timing over both levels in every mode with a flat clock skew of 0.242 ns
+against the specification's 0.25 ns, every other project check, and the
+hand-off set written from T38, which reads back. One item stays open in
+`signoff/pending`: the top's repeaters, 4,114 against 4,000, which the cell
+census counts outside `make signoff`. Release 1.3 (commit d60a38a, runs P14
+and T36), release 1.2 (commit 8b1afd4, runs P13 and T27), release 1.1 (commit
+0713149, runs P12 and T17) and release 1.0 (commit 3525007, runs P10 and T14)
+came before it. P15 repeats P14, P13 and P12, and release 1.4 changes only the
+top's repair on the routed database and the flat check.
 
-| figure | release 1.2 (T27) | release 1.3 (T36) |
+| figure | release 1.3 (T36) | release 1.4 (T38) |
 |---|---|---|
-| flat setup at ss, func / bist / scan | -0.008 (**missed**) / +0.026 / +11.500 ns | +0.026 / +0.026 / +11.628 ns |
-| flat hold at ff, func / bist / scan | +0.016 ns in each | +0.061 ns in each |
-| flat skew at ss | 0.360 ns, 5.966 to 6.327 ns (**missed**) | 0.278 ns, 5.968 to 6.246 ns (**missed**, limit 0.25 ns) |
-| top setup at ss, func / bist / scan | +0.107 / +0.190 / +11.652 ns | +0.125 / +0.187 / +11.656 ns |
-| top hold at ff, worst mode | +0.016 ns | +0.060 ns |
-| repeaters of repair at the top | 4,116 | 4,114 (target 4,000, **missed**) |
-| antenna diodes at the top | 1,014 | 1,013 |
-| clock tree cells at the top | 938 | 925 |
-| the top's placed cells | 14,963 | 14,947 |
-| the top's own power at tt on the workload (estimate) | 16.085 mW: repeaters 5.220, clock 6.130, registers 3.629, other logic 1.031, rest 0.076 | 16.080 mW: repeaters 5.217, clock 6.128, registers 3.629, other logic 1.031, rest 0.076 |
+| flat setup at ss, func / bist / scan | +0.026 / +0.026 / +11.628 ns | +0.026 / +0.026 / +11.672 ns |
+| flat hold at ff, func / bist / scan | +0.061 ns in each | +0.057 ns in each |
+| flat skew at ss, first and last arrival | 0.278 ns, 5.968 to 6.246 ns (**missed**) | 0.242 ns, 6.000 to 6.242 ns (limit 0.25 ns) |
+| top setup at ss, func / bist / scan | +0.125 / +0.187 / +11.656 ns | +0.134 / +0.231 / +11.660 ns |
+| top hold at ff, worst mode | +0.060 ns | +0.057 ns |
+| repeaters of repair at the top | 4,114 (target 4,000, **missed**) | 4,114 (target 4,000, **missed**) |
+| antenna diodes at the top | 1,013 | 1,014 |
+| clock tree cells at the top | 925 | 926 |
+| the top's placed cells | 14,947 | 14,949 |
+| the top's own power at tt on the workload (estimate) | 16.080 mW: repeaters 5.217, clock 6.128, registers 3.629, other logic 1.031, rest 0.076 | 16.086 mW: repeaters 5.218, clock 6.133, registers 3.629, other logic 1.031, rest 0.076 |
 | IR drop at the top | 1.145% | 1.145% |
-| routed wire at the top | 2.110 m | 2.111 m |
+| routed wire at the top | 2.111 m | 2.112 m |
 
 The cell classes are those of `make measure-census` on each final database
 and the power classes those of `scripts/power_classes.py` on sign-off's power
 table, at tt on the workload (estimates). The flat figures are those of
-`make check-flat-timing` in each release run.
+`make check-flat-timing` in each release run. T38's flat check reads the
+parasitics before the SDC, so its port reference is another register than
+T36's, which moves the flat `scan` setup figure (see below).
 
-What changed in the top's flow from release 1.2 to 1.3 (record "T28 to T35:
-the reset input and the band's clock spread in flat timing"):
+What changed from release 1.3 to 1.4 (records "T37: the routed clock match in
+three rounds" and "Release run T38 and P15"):
 
-- The routed repair runs in two sessions. A net that the clock match changes
-  keeps its extracted wire as its load, where the box estimate had made slots
-  2 and 3 come out 0.08 ns early, and no tap may end more than 30 ps above
-  the target.
-- The second session times both levels flat and matches every part and
-  partition tap again with the flat offset. A part still late at its fastest
-  loses its last delay cell, which took the one-cell leaves out of the late
-  end of the spread.
-- `rst_n`'s port buffer drives the south band's loads itself, and a `buf_16`
-  beside it the centre channel alone. Timing repair gives the op link and
-  `rst_n` 0.15 ns of input margin over the top's mean, since the flat check
-  picks its port reference before it reads the parasitics (in T27 0.152 ns
-  after sign-off's).
+- The routed repair runs in three sessions. The second round's changes are
+  routed and extracted, and a third session times them flat again, prints
+  each changed group's predicted and extracted arrival, and matches once more
+  by swapping cells alone. In T36 slot 7's free registers came out 0.133 ns
+  before the second session's figure, because a swapped cell had their
+  0.17 pF leaf-feeding net routed again.
+- A partition's tap chooses its buffer and delay cells together, may size
+  down or gain a delay cell, and keeps its pin's slew within 0.19 ns at ss.
+  Its offset moves by 0.48 ns per ns of slew at the pin, which T36's four
+  copies fit within 1 ps.
+- The flat check and the level run read the parasitics before the SDC, so the
+  port reference is picked on the extracted tree (func at ss: a register at
+  the mean, 6.094 ns, where the old order picked `u_mem_6/u_macro/clk0` at
+  6.136 ns). The flat check prints both, names every clock pin that the clock
+  does not reach and fails on any but the SRAMs' tied port-1 clocks and, in
+  BIST, registers behind gates that the mode holds. The level run now checks
+  the annotation of its fast corner too.
+- The flat-own column of `scan` setup is -0.001 ns, within the check's
+  tolerance but below 0. Its worst path starts at `scan_en`, whose reference
+  is the register nearest the mean over both levels flat and nearest the top's
+  own mean in the level run.
 
 ## RTL freeze and outline
 
@@ -88,39 +97,39 @@ synthesis, runs P8 and P9 are two rows lower, 1,456.82 x 337.28 um.
 
 ## Targets and results
 
-The figures are those of runs P14 (partition) and T36 (top) of release 1.3's
-run. P14 repeats P13 and P12 byte for byte (records in [runs/](runs/README.rst)).
+The figures are those of runs P15 (partition) and T38 (top) of release 1.4's
+run. P15 repeats P14, P13 and P12 byte for byte (records in [runs/](runs/README.rst)).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock at ss 1.60 V 100 C, OCV 5%, 375 ps | 12.5 ns, slack >= 0 | partition +0.014 ns; top +0.125 ns in func, +0.187 ns in bist, +11.656 ns in scan | P14, T36 |
-| hold at ff (and every corner) | slack >= 0 | partition +0.051 ns; top +0.060 ns | P14, T36 |
-| flat timing over both levels | slack >= 0 | setup at ss +0.026 ns in func and bist, +11.628 ns in scan; hold at ff +0.061 ns in every mode | P14, T36 |
-| SRAM address, write-data, read-capture setup slack | >= 1.0 ns | address 5.084 ns, write data 2.959 ns, read capture 4.091 ns, control 3.434 ns at the least (estimate, typical-only SRAM view, derated) | T36 |
-| test pins, 40% of the period | slack >= 0 | func +1.096 ns, bist +0.239 ns, scan +11.656 ns | T36 |
+| clock at ss 1.60 V 100 C, OCV 5%, 375 ps | 12.5 ns, slack >= 0 | partition +0.014 ns; top +0.134 ns in func, +0.231 ns in bist, +11.660 ns in scan | P15, T38 |
+| hold at ff (and every corner) | slack >= 0 | partition +0.051 ns; top +0.057 ns | P15, T38 |
+| flat timing over both levels | slack >= 0 | setup at ss +0.026 ns in func and bist, +11.672 ns in scan; hold at ff +0.057 ns in every mode | P15, T38 |
+| SRAM address, write-data, read-capture setup slack | >= 1.0 ns | address 5.084 ns, write data 2.964 ns, read capture 4.093 ns, control 3.434 ns at the least (estimate, typical-only SRAM view, derated) | T38 |
+| test pins, 40% of the period | slack >= 0 | func +1.088 ns, bist +0.234 ns, scan +11.660 ns | T38 |
 | sustained pixel rate | 160 cycles a line | 160 (`bench_line_cycles`) | bench, RTL |
 | load latency | 5 cycles | 5 (bench results and the interlock assertion) | bench, RTL |
 | stall and pending reach every PE | within 6 cycles | 2 cycles (assertion in `pe_cluster`) | bench, RTL |
 | sustained SEND rate, shift by one column | | one SEND every 5 cycles (`bench_send_cycles`) | bench, RTL |
-| partition utilization | 50% | 49.5% of the core (synthesized cells with scan); 53.3% placed | P14 |
-| channels between partitions | at most 30 um | 29.90 um, pitch 1,486.72 um on the met4 grid | T36 |
-| scan chains | 10, at most 2,000 flops each | 8 partition chains of 1,611, chains 8 and 9 of 1,188; shift and capture simulation of the final netlists pass | T36 |
-| routing layers | partition met1 to met4, top to met5 | as specified | P14, T36 |
-| static IR drop | 3% per rail (2% top, 1% partition) | top 1.14%, partition 0.008% | P14, T36 |
-| cells | about 81,000 placed plus 8 SRAMs (estimate) | partition 34,179 placed; top's own 14,947 placed | P14, T36 |
-| electrical, ss | slew 0.5 ns | no pin over the limit | P14, T36 |
-| clock skew, ss | 0.15 ns in a partition, 0.25 ns flat | partition 0.127 ns; top port skew 0.154 ns against 0.5; flat 0.278 ns (5.968 to 6.246 ns over 15,272 clock pins), **missed** | P14, T36 |
-| clock transition at tt | 150 ps | partition 136 ps; top 139 ps | P14, T36 |
-| DRC, LVS, antennas | clean | clean at both levels | P14, T36 |
-| gate-level BIST, March C- and byte mask on each SRAM | passes | passes on the final netlists in 11,268 cycles, and each planted fault sets its own `bist_fail` bit | T36 |
+| partition utilization | 50% | 49.5% of the core (synthesized cells with scan); 53.3% placed | P15 |
+| channels between partitions | at most 30 um | 29.90 um, pitch 1,486.72 um on the met4 grid | T38 |
+| scan chains | 10, at most 2,000 flops each | 8 partition chains of 1,611, chains 8 and 9 of 1,188; shift and capture simulation of the final netlists pass | T38 |
+| routing layers | partition met1 to met4, top to met5 | as specified | P15, T38 |
+| static IR drop | 3% per rail (2% top, 1% partition) | top 1.14%, partition 0.008% | P15, T38 |
+| cells | about 81,000 placed plus 8 SRAMs (estimate) | partition 34,179 placed; top's own 14,949 placed | P15, T38 |
+| electrical, ss | slew 0.5 ns | no pin over the limit | P15, T38 |
+| clock skew, ss | 0.15 ns in a partition, 0.25 ns flat | partition 0.127 ns; top port skew 0.153 ns against 0.5; flat 0.242 ns (6.000 to 6.242 ns over 15,272 clock pins) | P15, T38 |
+| clock transition at tt | 150 ps | partition 136 ps; top 139 ps | P15, T38 |
+| DRC, LVS, antennas | clean | clean at both levels | P15, T38 |
+| gate-level BIST, March C- and byte mask on each SRAM | passes | passes on the final netlists in 11,268 cycles, and each planted fault sets its own `bist_fail` bit | T38 |
 
 Every figure comes from a run in [runs/](runs/README.rst). Figures that rest on
 the SRAM's typical-only view are estimates, and so is the top's power
-(158.3 mW on the workload, SRAMs at 5 mW each on top of their Liberty, T36).
-The hand-off set (`build/handoff/`) was written from T36 and reads back
+(158.3 mW on the workload, SRAMs at 5 mW each on top of their Liberty, T38).
+The hand-off set (`build/handoff/`) was written from T38 and reads back
 (`check_views: PASS`), and `make handoff-faults` fails each of its seven wrong
 sets on it. The [integration notes](doc/integration.rst) take
-every figure from T36 and P14 through tables that `scripts/integration_tables.py`
+every figure from T38 and P15 through tables that `scripts/integration_tables.py`
 writes from the run's build.
 
 ## Layout of the repository
@@ -163,7 +172,7 @@ the top's synthesis, and `signoff run --early` on both levels.
 | `python3 scripts/integration_tables.py` | the tables of the integration notes (`doc/generated/`) from one run's build |
 | `make check-test-ports`, `make check-tap-latency` | every west test pin's slack in each mode, and the arrival of each clock tap group at ss, tt and ff |
 | `make check-layouts` | utilization, channels, pin sides, macro orientation, chain lengths and supply connection on the final layouts |
-| `make check-flat-timing` | flat timing of both levels in `sta` with each level's final netlist and sign-off SPEF, every mode, setup at ss and hold at ff, and the flat clock skew against 0.25 ns; each slow session also writes every clock pin's arrival, which `python3 scripts/clock_groups.py` sums up by group of the tree |
+| `make check-flat-timing` | flat timing of both levels in `sta` with each level's final netlist and sign-off SPEF, every mode, setup at ss and hold at ff, the flat clock skew against 0.25 ns, and every register or macro clock pin that the clock does not reach, named (the SRAMs' tied port-1 clocks and, in BIST, registers behind gates that the mode holds are expected); the SPEF is read before the SDC, so the port reference is picked on the extracted tree, and the pick without parasitics is printed beside it; each slow session also writes every clock pin's arrival, which `python3 scripts/clock_groups.py` sums up by group of the tree; `make check-flat-faults` shows it failing on a netlist with one flop's clock tied low |
 | `make check-sram-paths` | setup slack of every SRAM's address, write-data and read-capture paths against 1.0 ns |
 | `make check-scan`, `make check-scan-capture` | shift through all ten chains, and the test-mode capture of every SRAM's input pins (384 patterns, Verilator, about 20 minutes) |
 | `make check-reset-x` | four-state simulation in Icarus: no control output unknown after reset |
@@ -174,7 +183,8 @@ Each project check was seen to fail once on a broken input (`tests/faults/`
 and `make ci-faults`). The SDC sets no clock-path slew limit
 (`set_max_transition -clock_path`), so no clock-pin slew report of our own is
 needed; sign-off's own clock slew check at tt applies.
-`make signoff` ran through in one piece at commit d60a38a, release 1.3, in
+`make signoff` ran through in one piece at commit 8a2bfcc, release 1.4, in
+2 h 53 min (runs P15 and T38, from a clone at that commit), at commit d60a38a, release 1.3, in
 4 h 17 min (runs P14 and T36, in a clone moved to d60a38a from d34f12f before
 the top's repair, whose script alone differs; see its record), from a clean
 checkout at commit 8b1afd4, release 1.2, in 3 h 42 min (runs P13 and T27, with other runs beside
