@@ -9,11 +9,11 @@ Release 1.4 is commit 8a2bfcc. ``make signoff`` ran once, with eight threads
 time). The partition's build is run P15 and the top's run T38.
 
 P15's final DEF, netlist, LEF and Liberty views are byte for byte those of
-P14, and its SPEF differs only in its date line. T38's matched database
-after the routed repair's first session, and the extraction of its second
-round, are those of T36 and of the trial T37 (the SPEF equal but for its date
-line), and its third session printed the same predicted and extracted
-arrivals as T37's.
+P14, and its SPEF differs only in its date line. The extractions of T38's
+matched database, after the routed repair's first session, and of its second
+round are those of T36 and of the trial T37, equal but for the SPEF's date
+line, and its third session printed the same predicted and extracted arrivals
+as T37's.
 
 Verdicts and checks
 -------------------
