@@ -1215,6 +1215,23 @@ set_input_delay -clock clk -reference_pin $reference -max $link_delay $link_port
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -verbose
 set_input_delay -clock clk -reference_pin $reference -max 6.25 $link_ports
 
+# hold after the routed clock match
+# The clock match moves leaves after the last hold repair, and in run T40 it left the leaf of
+# u_op_issue/next_word 0.13 ns after the port reference at ff, so op_data[12] met hold by only
+# 0.045 ns flat. Hold is repaired here on the extraction. Sign-off at ff counts the inputs from the
+# register nearest that corner's mean, and this session's reference is the one nearest the mean at
+# both corners, so the inputs are shifted by the difference. They count 0.03 ns beyond their
+# sign-off budget rather than the flow's 0.1, so only port paths under about 0.08 ns take buffers.
+lassign [::clock_arrival::measure clk] clock_name clock_pins clock_means
+set fast_mean [sta::time_sta_ui [dict get $clock_means fast]]
+set reference_fast [sta::time_sta_ui [dict get [::clock_arrival::at_vertex [lindex [$reference vertices] 0] rise 1] clk fast]]
+set hold_shift [expr {$fast_mean - $reference_fast}]
+puts [format "Inputs held at ff from the mean %.3f ns, reference %.3f ns" $fast_mean $reference_fast]
+set input_ports [get_ports {pix_valid pix_data[*] op_valid op_data[*] rst_n res_ready}]
+set_input_delay -clock clk -reference_pin $reference -min [expr {$hold_shift - 0.03}] $input_ports
+repair_timing -hold -hold_margin 0.05 -setup_margin 0.05 -skip_buffer_removal -verbose
+set_input_delay -clock clk -reference_pin $reference -min -0.1 $input_ports
+
 
 route_changes $eco_masters $eco_routes repaired
 
