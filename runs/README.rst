@@ -651,6 +651,26 @@ and are estimates.
      - 0
      - 15,503 placed
      - 5,999.78 x 1,200.00 die
+   * - T41
+     - ``yaupon_cpa``
+     - routed repair (trial)
+     - +0.107
+     - 0
+     - +0.020
+     - 0
+     - 0
+     - 15,513 placed
+     - 5,999.78 x 1,200.00 die
+   * - T41b
+     - ``yaupon_cpa``
+     - clock tree, leaf match (trial)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 5,999.78 x 1,200.00 die
 
 P1 and P2 compare synthesis settings on one RTL revision (record
 `p1-p2-synthesis.rst`). P3 is the partition at ``RF_ENTRIES`` = 12 with scan
@@ -812,4 +832,13 @@ P17 repeats P16 and passes sign-off. T40's sign-off fails its record check
 alone, on the top's cell area (2.4% over T38's record), so release 1.5 is not
 signed off. Every project check passes; flat hold (+0.045 ns), the top's
 repeaters (4,150) and its clock tree cells (964) miss what release 1.4 kept.
+
+T41 is the routed repair's third session on T40's second-round database with
+a hold repair at its end, and T41b the clock stage on T40's spare stage with
+another rule for the last gap of a delay chain, stopped after the leaf match
+(record "T41 and T41b: hold after the routed clock match, and the top's tree
+cells"). T41's slack and hold are the session's own with the flow SDC, whose
+inputs count 0.1 ns beyond their budget; flat hold at ff on its own
+extraction rose from +0.044 to +0.075 ns. T41b raised the leaf target from
+5.614 to 5.652 ns and was not kept.
 

@@ -60,6 +60,20 @@ when ``lane_words[182]`` was left with its driver and a spare input alone, and
 its cause was not found. Both runs stopped without writing a database, and
 the stage was not changed.
 
+On 2026-12-28 a second route was tried for group 26, in a copy of the stage
+and a build folder of its own, on the same start database. After the first
+route, the held nets that the router's report names in a violation (here
+``net24692`` alone) were released, their wires removed and both they and the
+patch's nets routed again. The released net's stored guides are those of its
+first global route, and the router stopped on them with ``[ERROR DRT-0218]
+Guide is not connected to design for net net24692``, warning that none of its
+nine pins was covered. An incremental global route gave it no new guides,
+since its pins do not change. Guides made from the gcells of its own wire,
+marked where they reach a pin, cleared the coverage warnings, but the router
+stopped with the same error, both with a guide for each segment and with one
+for each gcell. The stage stays as committed, and a patch whose tie net meets
+a held net this way has to use another group.
+
 Stage
 -----
 
