@@ -671,6 +671,36 @@ and are estimates.
      - -
      - -
      - 5,999.78 x 1,200.00 die
+   * - T41c
+     - ``yaupon_cpa``
+     - global route, no spares (trial)
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - 5,999.78 x 1,200.00 die
+   * - P18
+     - ``pe_cluster``
+     - sign-off
+     - +0.025
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 34,554 placed
+     - 1,456.82 x 337.28 die
+   * - T42
+     - ``yaupon_cpa``
+     - sign-off
+     - +0.109
+     - 0
+     - +0.082
+     - 0
+     - 0
+     - 15,513 placed
+     - 5,999.78 x 1,200.00 die
 
 P1 and P2 compare synthesis settings on one RTL revision (record
 `p1-p2-synthesis.rst`). P3 is the partition at ``RF_ENTRIES`` = 12 with scan
@@ -836,9 +866,19 @@ repeaters (4,150) and its clock tree cells (964) miss what release 1.4 kept.
 T41 is the routed repair's third session on T40's second-round database with
 a hold repair at its end, and T41b the clock stage on T40's spare stage with
 another rule for the last gap of a delay chain, stopped after the leaf match
-(record "T41 and T41b: hold after the routed clock match, and the top's tree
+(record "T41 to T41c: hold after the routed clock match, and the top's tree
 cells"). T41's slack and hold are the session's own with the flow SDC, whose
 inputs count 0.1 ns beyond their budget; flat hold at ff on its own
 extraction rose from +0.044 to +0.075 ns. T41b raised the leaf target from
-5.614 to 5.652 ns and was not kept.
+5.614 to 5.652 ns and was not kept. T41c took T40's band stage without its
+spares through the clock stage and global route: 372 new repeaters at global
+route and 984 tree cells, so neither missed figure comes from the spares.
+
+P18 and T42 are the release 1.5 run, ``make signoff`` in a clone made at
+commit 83e1f1d and not moved (record "Release run T42 and P18"). Both levels
+give SIGNOFF PASS and the closing table passes all 21 rows. P18 repeats P17,
+and T42 repeats T40 up to the routed repair's third round, which now repairs
+hold. Flat hold is +0.075 ns; the top's repeaters (4,150) and clock tree
+cells (964) still miss what release 1.4 kept, so the release is not signed
+off by its own terms.
 

@@ -1,12 +1,12 @@
-T41 and T41b: hold after the routed clock match, and the top's tree cells
-=========================================================================
+T41 to T41c: hold after the routed clock match, and the top's tree cells
+=======================================================================
 
 Release 1.5's candidate T40 missed three figures that release 1.4 kept: flat
 hold (+0.045 ns against +0.050), the top's clock tree cells (964 against 944)
 and its repeaters (4,150 against about 4,130). This record covers what was
 found at each cause and the two trials that followed. Both trials ran from
 T40's own databases with P17's views and eight threads, in build folders of
-their own, on 2026-12-28.
+their own, on 2026-12-28. T41c ran later, beside the release run.
 
 Flat hold and the routed repair
 -------------------------------
@@ -129,5 +129,17 @@ Of the 38, the new wire buffers in the SRAM band account for 37 (250 against
 213). Traced back to the cell that drives each buffered net, they sit on the
 mem_lane units' nets (191 against 172) and the res_reader's (24 against 12).
 Neither global route overflows on any layer, and the SRAM band's spare groups
-take 16 of its free spots. No single cause was found, and the figure stays
-open in ``signoff/pending``.
+take 16 of its free spots.
+
+Trial T41c, run during the release run, took T40's band stage without its
+spares (``5_bands.odb`` in place of ``5_spares.odb``) through the clock stage
+and global route with P17's views and four threads (485 s and 128 s). It
+placed 372 new repeaters at global route, against 379 with the spares and
+341 in T38, and the clock stage left 984 tree cells, against 980 with the
+spares and 934 in T38 (leaf match to 5.619 ns). The spares therefore account
+for a few repeaters at most and none of the tree cells. Both figures follow
+the band stage's placement, which differs from T38's because the partition's
+views changed (P17's clock ECO in two rounds puts its registers 53 ps earlier
+after the clock pin), and the band stage's repair on them placed 19 fewer
+repeaters. No fix at that point was found, and both figures stay open in
+``signoff/pending``.

@@ -8,42 +8,42 @@ strip of 6.0 by 1.2 mm. The top level `yaupon_cpa` holds the SRAMs, the
 instruction, pixel and result links, configuration and memory BIST, and places
 the hardened partition `pe_cluster` (eight PEs) four times.
 
-![yaupon_cpa routed, run T40: SRAM row at the north, the SRAM band, the four partitions, the south band](doc/img/yaupon_cpa_routed.png)
+![yaupon_cpa routed, run T42: SRAM row at the north, the SRAM band, the four partitions, the south band](doc/img/yaupon_cpa_routed.png)
 
-The picture is the flow's own (`flow/yaupon_cpa/image_route.tcl`, `final.png`) of run T40, scaled to 1,600 pixels wide.
+The picture is the flow's own (`flow/yaupon_cpa/image_route.tcl`, `final.png`) of run T42, scaled to 1,600 pixels wide.
 
-Release 1.4 is commit 8a2bfcc, and the design is **signed off** there.
-`make signoff` ran once in a clone made at that commit and not moved, with
-`build/` empty and eight threads, from 15:27 to 18:21 UTC on 2026-12-27 (runs
-P15 and T38, record "Release run T38 and P15"), and its closing table passed
-every one of its 21 rows. Release 1.3 (commit d60a38a, runs P14 and T36),
-release 1.2 (commit 8b1afd4, runs P13 and T27), release 1.1 (commit 0713149,
-runs P12 and T17) and release 1.0 (commit 3525007, runs P10 and T14) came
-before it.
+Release 1.5 is commit 83e1f1d. `make signoff` ran once in a clone made at
+that commit and not moved, with `build/` empty and eight threads, from 00:25
+to 03:01 UTC on 2026-12-28 (runs P18 and T42, record "Release run T42 and
+P18"). Both levels gave `SIGNOFF PASS` with the lock check passed
+(`pe_cluster: 29 passed`, `yaupon_cpa: 31 passed`), and the closing table
+passed all 21 of its rows. Two figures that release 1.4 kept are still
+missed after work at their cause, and they stand in `signoff/pending`: the
+top's repeaters (4,150 against about 4,130) and its clock tree cells (964
+against 944). Both follow the top's band stage placement on the
+partition's new views, not the spares (record "T41 to T41c: hold after the
+routed clock match, and the top's tree cells"). The design is therefore
+**not signed off** at release 1.5.
+Release 1.4 (commit 8a2bfcc, runs P15 and T38, record "Release run T38 and
+P15"), whose closing table passed all 21 rows with every kept figure met, is
+the last release that is signed off. Release 1.3 (commit d60a38a, runs P14
+and T36), release 1.2 (commit 8b1afd4, runs P13 and T27), release 1.1
+(commit 0713149, runs P12 and T17) and release 1.0 (commit 3525007, runs P10
+and T14) came before it.
 
-Release 1.5 adds spare cells at both levels and is **not signed off**. Its
-run, `make signoff` once in a clone made at commit 807e50e and not moved,
-with `build/` empty and eight threads, from 20:55 to 23:40 UTC on 2026-12-27
-(runs P17 and T40, record "Release candidate run T40 and P17"), passed 20 of
-its 22 rows: `SIGNOFF PASS pe_cluster: 29 passed` with the lock check passed,
-but `SIGNOFF FAIL yaupon_cpa: 30 passed; failed: record`, because the top's
-cell area, 240,870 um2 with its spares, lay 2.4% over the 235,224 um2 that
-`runs/signoff.csv` held from T38. Every project check of the table passed,
-the spare sections of the layout check and the hand-off set's spare lists
-among them. `runs/signoff.csv` has since been recorded from T40, and the
-run is to be made again from a commit that carries it. Three figures that
-release 1.4 kept are missed in T40 and stand in `signoff/pending`: flat hold
-(+0.045 ns against +0.050 ns), the top's repeaters (4,150 against about
-4,130) and clock tree cells (964 against 944), beside the older
-`top_repeaters` (4,114 against 4,000 in T36).
+An earlier run for release 1.5, at commit 807e50e (runs P17 and T40, record
+"Release candidate run T40 and P17"), failed the top's record check on its
+cell area and missed flat hold (+0.045 ns). The record was renewed from T40,
+and the top's repair after routing now ends with a hold repair (record "T41
+to T41c: hold after the routed clock match, and the top's tree cells").
 
-| figure | release 1.4 (T38, P15) | release 1.5 run (T40, P17) |
+| figure | release 1.4 (T38, P15) | release 1.5 (T42, P18) |
 |---|---|---|
-| flat setup at ss, func / bist / scan | +0.026 / +0.026 / +11.672 ns | +0.037 / +0.037 / +10.993 ns |
-| flat hold at ff, func / bist / scan | +0.057 ns in each | +0.045 / +0.046 / +0.045 ns (**missed**, +0.050 kept) |
-| flat skew at ss, first and last arrival | 0.242 ns, 6.000 to 6.242 ns | 0.219 ns, 6.140 to 6.359 ns (limit 0.25 ns) |
-| top setup at ss, func / bist / scan | +0.134 / +0.231 / +11.660 ns | +0.110 / +0.110 / +10.974 ns |
-| top hold at ff, worst mode | +0.057 ns | +0.051 ns |
+| flat setup at ss, func / bist / scan | +0.026 / +0.026 / +11.672 ns | +0.037 / +0.037 / +11.005 ns |
+| flat hold at ff, func / bist / scan | +0.057 ns in each | +0.075 / +0.076 / +0.075 ns |
+| flat skew at ss, first and last arrival | 0.242 ns, 6.000 to 6.242 ns | 0.231 ns, 6.125 to 6.356 ns (limit 0.25 ns) |
+| top setup at ss, func / bist / scan | +0.134 / +0.231 / +11.660 ns | +0.109 / +0.109 / +10.983 ns |
+| top hold at ff, worst mode | +0.057 ns | +0.082 ns |
 | partition setup at ss, hold at ff | +0.014 ns, +0.051 ns | +0.025 ns, +0.058 ns |
 | partition skew at ss | 0.127 ns | 0.111 ns |
 | partition utilization (synthesized cells with scan, and spares) | 49.5% | 50.2% |
@@ -51,8 +51,8 @@ release 1.4 kept are missed in T40 and stand in `signoff/pending`: flat hold
 | repeaters of repair at the top | 4,114 | 4,150 (**missed**, about 4,130 kept) |
 | antenna diodes at the top | 1,014 | 1,006 |
 | clock tree cells at the top | 926 | 964 (**missed**, 944 kept) |
-| the top's placed cells | 14,949 | 15,503 |
-| the top's own power at tt on the workload (estimate) | 16.086 mW: repeaters 5.218, clock 6.133, registers 3.629, other logic 1.031, rest 0.076 | 16.107 mW: repeaters 5.281, clock 6.095, registers 3.625, other logic 1.039, spares 0.000, rest 0.067 |
+| the top's placed cells | 14,949 | 15,513 |
+| the top's own power at tt on the workload (estimate) | 16.086 mW: repeaters 5.218, clock 6.133, registers 3.629, other logic 1.031, rest 0.076 | 16.107 mW: repeaters 5.279, clock 6.095, registers 3.625, other logic 1.039, spares 0.000, rest 0.069 |
 | IR drop at the top | 1.145% | 1.135% |
 | routed wire at the top | 2.112 m | 2.139 m |
 
@@ -60,16 +60,20 @@ The cell classes are those of `make measure-census` on each final database
 and the power classes those of `scripts/power_classes.py` on sign-off's power
 table, at tt on the workload (estimates). The flat figures are those of
 `make check-flat-timing` in each run. The spares' leakage rounds to 0.000 mW.
+Both missed figures are the top's own: T42 repeats T40's placement, tree and
+repair up to the routed repair, whose new hold repair added 10 hold buffers
+(counted apart from the repeaters).
 
-![pe_cluster routed, run P17, with a red box round each of its 36 spare groups](doc/img/pe_cluster_spares.png)
+![pe_cluster routed, run P18, with a red box round each of its 36 spare groups](doc/img/pe_cluster_spares.png)
 
-The partition's spare groups in P17 (`make pe_cluster-image-spares`, scaled to
+The partition's spare groups in P18 (`make pe_cluster-image-spares`, scaled to
 1,600 pixels wide): a grid of 12 by 3 over the core. The top's 46 groups are
 listed with the partition's in the integration notes, section Spare cells and
 metal-only fixes.
 
 What changed from release 1.4 to 1.5 (records "P16 and T39: spare cells at
-both levels" and "Release candidate run T40 and P17"):
+both levels", "T41 to T41c: hold after the routed clock match, and the
+top's tree cells" and "Release run T42 and P18"):
 
 - Both levels carry spare cells for metal-only fixes: groups of two `inv_2`,
   two `nand2_2`, two `nor2_2`, an `a21oi_2`, a `mux2_2`, a `buf_4`, an
@@ -85,6 +89,9 @@ both levels" and "Release candidate run T40 and P17"):
 - The partition's clock ECO tunes the groups a second time on the first
   round's extraction when rerouting leaves the skew more than 15 ps over its
   target, and repairs hold to 0.06 ns.
+- The top's repair after routing ends with a hold repair on its extraction,
+  with the inputs counted from the mean clock arrival at ff as sign-off counts
+  them, since the routed clock match moves leaves after the last hold repair.
 - A metal-only ECO stage (`make yaupon_cpa-metal-eco`) applies a patch of pin
   connections to a released routed top, routes only the patch's nets and has
   its own sign-off configuration whose frozen check holds the base layers to
@@ -113,44 +120,43 @@ synthesis, runs P8 and P9 are two rows lower, 1,456.82 x 337.28 um.
 
 ## Targets and results
 
-The figures are those of runs P15 (partition) and T38 (top) of release 1.4's
-run, the release that is signed off. P15 repeats P14, P13 and P12 byte for
-byte (records in [runs/](runs/README.rst)). The release 1.5 run's figures,
-with the spare cells, are in the table above.
+The figures are those of runs P18 (partition) and T42 (top), the release 1.5
+run. P18 repeats P17 and P16 figure for figure, and T42 repeats T40 up to
+the repair after routing (records in [runs/](runs/README.rst)). Every target
+of the specification below is met; the two missed figures above are kept
+figures of release 1.4, not targets of the specification.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock at ss 1.60 V 100 C, OCV 5%, 375 ps | 12.5 ns, slack >= 0 | partition +0.014 ns; top +0.134 ns in func, +0.231 ns in bist, +11.660 ns in scan | P15, T38 |
-| hold at ff (and every corner) | slack >= 0 | partition +0.051 ns; top +0.057 ns | P15, T38 |
-| flat timing over both levels | slack >= 0 | setup at ss +0.026 ns in func and bist, +11.672 ns in scan; hold at ff +0.057 ns in every mode | P15, T38 |
-| SRAM address, write-data, read-capture setup slack | >= 1.0 ns | address 5.084 ns, write data 2.964 ns, read capture 4.093 ns, control 3.434 ns at the least (estimate, typical-only SRAM view, derated) | T38 |
-| test pins, 40% of the period | slack >= 0 | func +1.088 ns, bist +0.234 ns, scan +11.660 ns | T38 |
+| clock at ss 1.60 V 100 C, OCV 5%, 375 ps | 12.5 ns, slack >= 0 | partition +0.025 ns; top +0.109 ns in func and bist, +10.983 ns in scan | P18, T42 |
+| hold at ff (and every corner) | slack >= 0 | partition +0.058 ns; top +0.082 ns | P18, T42 |
+| flat timing over both levels | slack >= 0 | setup at ss +0.037 ns in func and bist, +11.005 ns in scan; hold at ff +0.075 ns in func and scan, +0.076 ns in bist | P18, T42 |
+| SRAM address, write-data, read-capture setup slack | >= 1.0 ns | address 4.984 ns, write data 2.705 ns, read capture 4.129 ns, control 3.568 ns at the least (estimate, typical-only SRAM view, derated) | T42 |
+| test pins, 40% of the period | slack >= 0 | func +0.751 ns, bist +0.252 ns, scan +10.983 ns | T42 |
 | sustained pixel rate | 160 cycles a line | 160 (`bench_line_cycles`) | bench, RTL |
 | load latency | 5 cycles | 5 (bench results and the interlock assertion) | bench, RTL |
 | stall and pending reach every PE | within 6 cycles | 2 cycles (assertion in `pe_cluster`) | bench, RTL |
 | sustained SEND rate, shift by one column | | one SEND every 5 cycles (`bench_send_cycles`) | bench, RTL |
-| partition utilization | 50% | 49.5% of the core (synthesized cells with scan); 53.3% placed | P15 |
-| channels between partitions | at most 30 um | 29.90 um, pitch 1,486.72 um on the met4 grid | T38 |
-| scan chains | 10, at most 2,000 flops each | 8 partition chains of 1,611, chains 8 and 9 of 1,188; shift and capture simulation of the final netlists pass | T38 |
-| routing layers | partition met1 to met4, top to met5 | as specified | P15, T38 |
-| static IR drop | 3% per rail (2% top, 1% partition) | top 1.14%, partition 0.008% | P15, T38 |
-| cells | about 81,000 placed plus 8 SRAMs (estimate) | partition 34,179 placed; top's own 14,949 placed | P15, T38 |
-| electrical, ss | slew 0.5 ns | no pin over the limit | P15, T38 |
-| clock skew, ss | 0.15 ns in a partition, 0.25 ns flat | partition 0.127 ns; top port skew 0.153 ns against 0.5; flat 0.242 ns (6.000 to 6.242 ns over 15,272 clock pins) | P15, T38 |
-| clock transition at tt | 150 ps | partition 136 ps; top 139 ps | P15, T38 |
-| DRC, LVS, antennas | clean | clean at both levels | P15, T38 |
-| gate-level BIST, March C- and byte mask on each SRAM | passes | passes on the final netlists in 11,268 cycles, and each planted fault sets its own `bist_fail` bit | T38 |
+| partition utilization | 50% | 50.2% of the core (synthesized cells with scan, and spares); 53.9% placed | P18 |
+| channels between partitions | at most 30 um | 29.90 um, pitch 1,486.72 um on the met4 grid | T42 |
+| scan chains | 10, at most 2,000 flops each | 8 partition chains of 1,611, chains 8 and 9 of 1,188, no spare flop on a chain; shift and capture simulation of the final netlists pass | T42 |
+| routing layers | partition met1 to met4, top to met5 | as specified | P18, T42 |
+| static IR drop | 3% per rail (2% top, 1% partition) | top 1.135%, partition 0.008% | P18, T42 |
+| cells | about 81,000 placed plus 8 SRAMs (estimate) | partition 34,554 placed; top's own 15,513 placed | P18, T42 |
+| electrical, ss | slew 0.5 ns | no pin over the limit | P18, T42 |
+| clock skew, ss | 0.15 ns in a partition, 0.25 ns flat | partition 0.111 ns; top port skew 0.173 ns against 0.5; flat 0.231 ns (6.125 to 6.356 ns over 15,272 clock pins) | P18, T42 |
+| clock transition at tt | 150 ps | partition 131 ps; top 117 ps | P18, T42 |
+| DRC, LVS, antennas | clean | clean at both levels | P18, T42 |
+| gate-level BIST, March C- and byte mask on each SRAM | passes | passes on the final netlists in 11,268 cycles, and each planted fault sets its own `bist_fail` bit | T42 |
 
 Every figure comes from a run in [runs/](runs/README.rst). Figures that rest on
 the SRAM's typical-only view are estimates, and so is the top's power
-(158.3 mW on the workload, SRAMs at 5 mW each on top of their Liberty, T38).
-Release 1.4's hand-off set was written from T38 and read back
-(`check_views: PASS`). The release 1.5 run's set, with the spare lists of
-both levels, was written from T40 and reads back too, and `make
-handoff-faults` fails each of its eight wrong sets on it. The [integration
-notes](doc/integration.rst) take every figure from T40 and P17, the design
-with its spares, through tables that `scripts/integration_tables.py` writes
-from the run's build, so they describe a run that is not signed off.
+(157.3 mW on the workload, SRAMs at 5 mW each on top of their Liberty, T42).
+Release 1.5's hand-off set, with the spare lists of both levels, was written
+from T42 and reads back (`check_views: PASS`), and `make handoff-faults`
+fails each of its eight wrong sets on it. The [integration
+notes](doc/integration.rst) take every figure from T42 and P18 through tables
+that `scripts/integration_tables.py` writes from the run's build.
 
 ## Layout of the repository
 
@@ -206,9 +212,10 @@ Each project check was seen to fail once on a broken input (`tests/faults/`
 and `make ci-faults`). The SDC sets no clock-path slew limit
 (`set_max_transition -clock_path`), so no clock-pin slew report of our own is
 needed; sign-off's own clock slew check at tt applies.
-`make signoff` ran through in one piece at commit 807e50e, the release 1.5
-run, in 2 h 45 min (runs P17 and T40, from a clone at that commit; the top's
-sign-off failed its record check), at commit 8a2bfcc, release 1.4, in
+`make signoff` ran through in one piece at commit 83e1f1d, release 1.5, in
+2 h 37 min (runs P18 and T42, from a clone at that commit), at commit
+807e50e, the first run for release 1.5, in 2 h 45 min (runs P17 and T40; the
+top's sign-off failed its record check), at commit 8a2bfcc, release 1.4, in
 2 h 53 min (runs P15 and T38, from a clone at that commit), at commit d60a38a, release 1.3, in
 4 h 17 min (runs P14 and T36, in a clone moved to d60a38a from d34f12f before
 the top's repair, whose script alone differs; see its record), from a clean
