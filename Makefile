@@ -12,6 +12,7 @@ all: yaupon_cpa-place
 include flow/pe_cluster.mk
 include flow/yaupon_cpa.mk
 include flow/metal_eco.mk
+include flow/clrerr_select.mk
 include checks.mk
 include flow/handoff.mk
 include flow/measure.mk
@@ -34,6 +35,7 @@ ci:
 ci-function:
 	signoff run signoff/pe_cluster.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/pe_cluster
 	signoff run signoff/yaupon_cpa.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/yaupon_cpa
+	$(MAKE) clrerr-select-bench
 
 # The flow runs one stage at a time: ORFS's own make must not share the job slots.
 ci-flow:
@@ -84,6 +86,7 @@ signoff-checks: pe_cluster-skew check-layouts check-flat-timing check-sram-paths
 # floorplan and scan targets on the final layouts
 check-layouts:
 	openroad -python -no_splash scripts/check_floorplan.py --level partition $(CHECK_PARTITION_ODB)
-	openroad -python -no_splash scripts/check_floorplan.py --level top $(CHECK_TOP_ODB) --partition-odb $(CHECK_PARTITION_ODB)
+	openroad -python -no_splash scripts/check_floorplan.py --level top $(CHECK_TOP_ODB) --partition-odb $(CHECK_PARTITION_ODB) \
+		$(if $(CHECK_ECO_PATCH),--eco-patch $(CHECK_ECO_PATCH))
 	DB=$(CHECK_PARTITION_ODB) openroad -no_splash -exit scripts/check_supply.tcl
 	DB=$(CHECK_TOP_ODB) openroad -no_splash -exit scripts/check_supply.tcl

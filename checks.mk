@@ -15,6 +15,8 @@ CHECK_PROPAGATED ?= 1
 CHECK_PARTITION_VIEWS ?= build/pe_cluster
 CHECK_KIT ?= build/yaupon_cpa/kit
 CHECK_RTL ?= rtl
+# A top changed by a metal-only fix names its patch, whose spares the layout check then allows.
+CHECK_ECO_PATCH ?=
 CHECK_PARTITION_NETLIST ?= $(CHECKS_BUILD)/netlists/pe_cluster.v
 CHECK_TOP_NETLIST ?= $(CHECKS_BUILD)/netlists/yaupon_cpa.v
 CHECK_BIST_PARTITION_NETLIST ?= $(CHECK_PARTITION_NETLIST)

@@ -10,7 +10,10 @@ R19 to R25 come from a review of the top clock tree's plan (Clock and power in
 the specification) by a reviewer who had only the specification, before the
 tree was built. Rows R26 to R32 come from a review of the useful skew that the
 top's routed repair stage applies (Top clock tree in the specification), by a
-reviewer who had only the specification and that stage's script.
+reviewer who had only the specification and that stage's script. Rows R33
+to R39 come from a review of the release 1.6 change to ``CLRERR`` (the
+interface description's Errors section and the fix plan) by a reviewer who
+had only the requirements, that text and the plan.
 
 .. list-table::
    :header-rows: 1
@@ -274,3 +277,64 @@ reviewer who had only the specification and that stage's script.
        ends move, so a group can be refused the delay it needs.
      - No change. The error refuses delay and so errs on the safe side.
      - None.
+   * - R33
+     - high
+     - An illegal ``CLRERR`` (``bsel`` of ``11``, ``imm`` = 7) on
+       ``status_error`` = ``011`` would end at ``000`` if the clear were
+       decoded from the opcode alone, losing two unread errors and its own.
+     - The clear is decoded only from an instruction word with a legal
+       ``bsel`` (as in release 1.5). The interface description and the
+       specification say that an illegal ``CLRERR`` sets bit 2 and clears
+       nothing.
+     - Config case step "CLRERR with bsel 11 is illegal and clears nothing",
+       the reference model's unit checks, and equivalence of the fixed layout
+       with the patched RTL.
+   * - R34
+     - medium
+     - A header or data word carries ``0x23`` in its free bits ``[37:32]`` and
+       ``111`` in ``[2:0]``; with a clear not qualified by the word's kind it
+       would clear errors.
+     - The interface description says that a header, data or CRC word never
+       clears an error.
+     - Error-register bench run ``test=select``.
+   * - R35
+     - high
+     - ``SEND`` with slot 21, ``SYNC``, ``CLRERR`` with ``imm`` = 2: the text
+       gave no latency from a drop to bit 1 and said nothing of a
+       ``CLRERR`` against a drop still in flight.
+     - The pending flag covers a message until it is dropped, and bit 1 is set
+       no later than the edge at which the flag falls, so a word behind a
+       ``SYNC`` sees every earlier drop. A ``CLRERR`` with ``imm[1]`` = 1
+       against a drop still in flight is listed as order free.
+     - Messages case step "a bad CRC and an illegal opcode, then CLRERR of bit
+       1 alone", the model's refusal of that ``CLRERR`` without a ``SYNC``,
+       and error-register bench run ``test=drops``.
+   * - R36
+     - low
+     - A ``CLRERR`` with ``imm[0]`` = 1 that cuts a packet short clears that
+       packet's error before the host can read it.
+     - No change of function. The interface description says so, and that a
+       ``CLRERR`` should not be sent inside a packet.
+     - Config case step "a packet cut short by CLRERR of bit 1 alone" and
+       error-register bench run ``test=packet``.
+   * - R37
+     - low
+     - The specification named three spare cells where the plan used five.
+     - The specification gives the cells that the metal patch uses (six, with
+       the buffer that the slew limit asked for at sign-off).
+     - The metal ECO stage's log and the spare section of the layout check.
+   * - R38
+     - medium
+     - The plan checked the metal change only by equivalence, with no timing,
+       DRC, LVS or antenna run on the new paths to the spare group.
+     - The fix has its own sign-off configuration with the same limits and a
+       frozen table against release 1.5's routed top.
+     - Sign-off of ``yaupon_cpa_clrerr_select`` in runs M1 and M2.
+   * - R39
+     - low
+     - The cases were written for a ``CLRERR`` that cleared every bit. Made
+       again with ``imm`` = 0, illegal, ``CLRERR``, illegal ends at ``100``
+       whether or not the second illegal instruction sets bit 2.
+     - Every ``CLRERR`` of the earlier cases takes ``imm`` = 7.
+     - The cases of the patched copy, which fail on release 1.5's RTL in
+       messages and config.

@@ -308,7 +308,8 @@ changes nothing: no register, flag, accumulator, memory byte or message.
      - holds every later word until the global pending flag is low
    * - ``0x23``
      - ``CLRERR``
-     - clears ``status_error``
+     - clears each bit ``k`` of ``status_error`` whose ``imm[k]`` is 1
+       (see `Errors`_)
 
 ``LD`` and ``ST`` use one address for every PE, so their ``bsel`` must be
 ``01`` or ``10``. ``LDLINE`` and ``RDLINE`` take lines 0 to 24. Any other
@@ -346,13 +347,15 @@ Pending and SYNC
 ~~~~~~~~~~~~~~~~
 
 The global pending flag is high from the cycle after a ``SEND`` is taken on
-the link until every message is written to line memory. It is high whenever
+the link until every message is written to line memory or dropped. It is high whenever
 any ``SEND`` has been taken and not yet placed in its outboxes, any outbox,
 bus register or receive buffer holds a message, or any message is partly
 written. ``status_pending`` shows this flag, ``cond`` of ``11`` tests it, and
 ``SYNC`` waits for it to be low. A ``SEND`` counts itself, so a ``SEND`` with
 ``cond`` of ``11`` always sends. It falls at most two cycles after the last
-message is written.
+message is written. A dropped message sets ``status_error[1]`` no later than
+the edge at which the flag falls, so every word behind a ``SYNC`` sees the
+errors of the messages sent before it.
 
 Configuration packets
 ~~~~~~~~~~~~~~~~~~~~~
@@ -458,7 +461,28 @@ Errors
    * - ``status_error[2]``
      - an illegal instruction
 
-The bits stay set until ``CLRERR`` or a reset.
+A bit stays set until a reset, or until a ``CLRERR`` clears it. From release
+1.6, ``CLRERR`` clears bit ``k`` exactly when ``imm[k]`` is 1 (``k`` = 0, 1, 2)
+and leaves the other bits as they are. ``imm`` is the word's own field
+whatever ``bsel`` holds (a coefficient is never read), and ``imm[15:3]`` is
+ignored. A ``CLRERR``
+with ``imm[2:0]`` = 7 clears all three bits, which is what every ``CLRERR`` did
+up to release 1.5.
+
+The host therefore clears only the bits that it has read. For example, the host
+reads ``status_error`` = ``100`` and sends ``CLRERR`` with ``imm`` = 4. A message
+with slot 21 that is dropped between the read and the ``CLRERR`` sets bit 1,
+which stays set and is seen at the next read.
+
+With no earlier word waiting at the link and ``status_stall`` low, a ``CLRERR``
+taken at one rising edge acts at the next one, and ``status_error`` shows the
+result after that edge. While ``status_stall`` is high it waits at the link like
+any other word. Only an instruction word with a legal ``bsel`` clears errors,
+so a header, data or CRC word never does, whatever its bits ``[37:32]`` hold,
+and a ``CLRERR`` whose ``bsel`` is ``11`` is illegal: it sets bit 2 and clears
+nothing. A ``CLRERR`` with ``imm[0]`` = 1 also clears the error of a packet
+that it cuts short, so it should not be sent inside a packet. The outcome when an error sets at the edge where a
+``CLRERR`` acts is given in `Where requests meet`_.
 
 Memory BIST
 -----------
@@ -525,3 +549,23 @@ Where requests meet
      - committed once pending is low; every message lands in the old line pair
    * - ``LDLINE`` or ``RDLINE`` with a full queue
      - waits at the link
+   * - a dropped message sets ``status_error[1]`` at the edge where a
+       ``CLRERR`` with ``imm[1]`` = 1 acts
+     - bit 1 is set after the edge: the message error wins
+   * - a ``CLRERR`` cuts a configuration packet short, so the packet is
+       dropped and sets ``status_error[0]`` at the edge where the ``CLRERR``
+       acts
+     - with ``imm[0]`` = 1, bit 0 is clear after the edge; with ``imm[0]`` = 0
+       it is set
+   * - a ``CLRERR`` with ``imm[1]`` = 1 while a message with a slot of 20 or
+       more may still be in flight (no ``SYNC`` between its ``SEND`` and the
+       ``CLRERR``)
+     - order free: bit 1 may end set or clear; put a ``SYNC`` before the
+       ``CLRERR``
+   * - an illegal instruction and a ``CLRERR``
+     - they never act at one edge, since at most one word acts per edge; an illegal
+       instruction sets bit 2 at its own edge, and a later ``CLRERR`` with
+       ``imm[2]`` = 1 clears it; an illegal ``CLRERR`` sets bit 2 and clears
+       nothing
+   * - an error sets while a ``CLRERR`` that does not select its bit acts
+     - the bit is set after the edge, as with no ``CLRERR``

@@ -9,6 +9,9 @@ HANDOFF_KIT ?= build/yaupon_cpa/kit
 HANDOFF_TOLERANCE ?= 0.020
 HANDOFF_TIMEOUT ?= 3600
 
+# A metal-only fix names its patch, and the top's spare list marks the spares that it uses.
+HANDOFF_ECO_PATCH ?=
+
 # A SPEF for each corner, named with %PVT% (ss_100C_1v60 and so on), is taken as it is.
 # Left empty, each corner is extracted afresh.
 HANDOFF_SPEF ?=
@@ -63,7 +66,7 @@ handoff:
 	timeout $(HANDOFF_TIMEOUT) openroad -python -no_splash scripts/spare_list.py $(HANDOFF_PARTITION_VIEWS)/final.odb \
 		--out $(HANDOFF_DIR)/spares_pe_cluster.tsv
 	timeout $(HANDOFF_TIMEOUT) openroad -python -no_splash scripts/spare_list.py $(HANDOFF_ODB) \
-		--out $(HANDOFF_DIR)/spares_yaupon_cpa.tsv
+		$(if $(HANDOFF_ECO_PATCH),--eco-patch $(HANDOFF_ECO_PATCH)) --out $(HANDOFF_DIR)/spares_yaupon_cpa.tsv
 	{ \
 		echo "# yaupon_cpa hand-off set from $(HANDOFF_ODB) and $(HANDOFF_GDS)"; \
 		echo "# parasitics: $(if $(HANDOFF_SPEF),copied from $(HANDOFF_SPEF),extracted with the kit's rules for each corner)"; \

@@ -35,6 +35,7 @@ SPARE_GROUP = {
 }
 PARTITION_SPARE_REACH_UM = 150.0
 TOP_SPARE_REACH_UM = 300.0
+PATCH_WORDS = {"net": 2, "disconnect": 3, "connect": 4}
 
 PARTITION_SIDES = [
     ("south", r"clk|rst_n|op_\w+|ctl_\w+|part_id|scan_\w+|test_mode"),
@@ -308,7 +309,36 @@ def spare_reach(cells, groups):
     return worst
 
 
-def check_spares(check, block, spares, limit, lengths, reached):
+def plain_name(name):
+    return name.replace("\\[", "[").replace("\\]", "]")
+
+
+class Patch:
+    """Spare pins that a metal-only patch connects, as the patch leaves them."""
+
+    def __init__(self, path):
+        if not os.path.isfile(path):
+            raise SystemExit(f"check_floorplan: no patch {path}")
+        self.name = os.path.basename(path)
+        # A disconnected spare pin is back where its group holds it, which None stands for.
+        self.pins = {}
+        statements = 0
+        for number, line in enumerate(open(path), 1):
+            words = line.split("#")[0].split()
+            if not words:
+                continue
+            if PATCH_WORDS.get(words[0]) != len(words):
+                raise SystemExit(f"check_floorplan: {self.name} line {number}: cannot read '{line.strip()}'")
+            statements += 1
+            if words[0] == "net" or not SPARE_NAME.fullmatch(words[1]):
+                continue
+            self.pins[(words[1], words[2])] = plain_name(words[3]) if words[0] == "connect" else None
+        if not statements:
+            raise SystemExit(f"check_floorplan: {self.name} holds no statement")
+        self.used = {name for (name, _), net in self.pins.items() if net is not None}
+
+
+def check_spares(check, block, spares, limit, lengths, reached, patch=None):
     if not check.expect(spares, f"no spare cells: no cell is named {SPARE_PREFIX}*"):
         return
     dbu = block.getDbUnitsPerMicron()
@@ -342,6 +372,25 @@ def check_spares(check, block, spares, limit, lengths, reached):
             complete[number] = members.values()
     check.expect(not incomplete, f"{len(incomplete)} spare groups are incomplete: " + "; ".join(incomplete[:6]))
 
+    # used spares
+    used = patch.used if patch else set()
+    if patch:
+        found = {inst.getName(): inst for inst in spares}
+        absent = sorted(name for name in used if name not in found)
+        check.expect(not absent, f"{len(absent)} spares that {patch.name} connects are not in the database: {absent[:6]}")
+        taken = sorted({int(SPARE_NAME.fullmatch(name).group(1)) for name in used})
+        check.note(f"spares used by {patch.name}: {len(used)} in group{'s' if len(taken) != 1 else ''} "
+                   f"{', '.join(map(str, taken)) or 'none'}")
+        for name in sorted(used):
+            if name in found:
+                pins = [f"{iterm.getMTerm().getName()} {plain_name(iterm.getNet().getName())}"
+                        for iterm in found[name].getITerms()
+                        if iterm.getNet() is not None and (iterm.isInputSignal() or iterm.isOutputSignal())]
+                check.note(f"  {name:<20} {found[name].getMaster().getName():<28} {', '.join(pins)}")
+        unknown = [f"{name}/{pin}" for name, pin in patch.pins if name in found and found[name].findITerm(pin) is None]
+        check.expect(not unknown, f"{len(unknown)} spare pins in {patch.name} are not on their cells: {unknown[:6]}")
+    unlike_patch = []
+
     # tie nets and open outputs
     off_tie = []
     undriven = []
@@ -359,6 +408,15 @@ def check_spares(check, block, spares, limit, lengths, reached):
             for iterm in inst.getITerms():
                 net = iterm.getNet()
                 pin = f"{inst.getName()}/{iterm.getMTerm().getName()}"
+                tied = iterm.isInputSignal() or kind == "tie" and iterm.getMTerm().getName() == "LO"
+                if inst.getName() in used and (tied or iterm.isOutputSignal()):
+                    if tied:
+                        own.add(iterm.getId())
+                    wanted = patch.pins.get((inst.getName(), iterm.getMTerm().getName())) or (low_name if tied else None)
+                    actual = plain_name(net.getName()) if net else None
+                    if actual != wanted:
+                        unlike_patch.append(f"{pin} on {actual or 'no net'}, the patch gives {wanted or 'no net'}")
+                    continue
                 if iterm.isInputSignal():
                     own.add(iterm.getId())
                     if net is None or net.getName() != low_name:
@@ -378,6 +436,9 @@ def check_spares(check, block, spares, limit, lengths, reached):
     check.expect(not strangers, f"{len(strangers)} pins outside the groups are on spare tie nets: "
                  + "; ".join(strangers[:6]))
     check.expect(not connected, f"{len(connected)} spare outputs are connected: " + "; ".join(connected[:6]))
+    if patch:
+        check.expect(not unlike_patch, f"{len(unlike_patch)} pins of used spares are not wired as {patch.name} "
+                     f"wires them: " + "; ".join(unlike_patch[:6]))
 
     # scan chains and placement
     chained = [inst.getName() for inst in spares if inst.getId() in reached]
@@ -389,6 +450,20 @@ def check_spares(check, block, spares, limit, lengths, reached):
     check.expect(not loose, f"{len(loose)} spares are not placed and LOCKED: " + "; ".join(loose[:6]))
 
     # reach
+    # A group with a used spare is no longer complete. Every fix that takes spares lowers the
+    # cover that the reach limit sets for the release, so the reach is reported but not failed.
+    if used:
+        free = {number: members for number, members in complete.items()
+                if not any(inst.getName() in used for inst in members)}
+        if not free:
+            check.note("no complete unused spare group is left, so the spare reach is unknown")
+            return
+        distance, cell, number = spare_reach(logic, free)
+        distance /= dbu
+        check.note(f"spare reach over the {len(free)} complete unused groups: {distance:.1f} um from {cell} "
+                   f"to group {number}, {'within' if distance <= limit else 'over'} the limit of {limit:.0f} um")
+        check.note(f"The reach is not a failure here, because {patch.name} uses spares.")
+        return
     if not check.expect(complete, "no complete spare group, so the spare reach is unknown"):
         return
     distance, cell, number = spare_reach(logic, complete)
@@ -477,7 +552,7 @@ def check_partition(check, args):
     check_enables(check, block, "test_mode", gates, "SCE")
     check.note(f"{len(cells)} scan flops besides the spares, {len(gates)} clock gates")
 
-    check_spares(check, block, spares, PARTITION_SPARE_REACH_UM, lengths, reached)
+    check_spares(check, block, spares, PARTITION_SPARE_REACH_UM, lengths, reached, args.patch)
     check_settings(check, args.flow)
 
 
@@ -564,7 +639,7 @@ def check_top(check, args):
     else:
         check.note("no partition database given: partition flops are not counted in the chains")
     chain_lengths, reached = check_chains(check, block, 10, lengths)
-    check_spares(check, block, spare_cells(block), TOP_SPARE_REACH_UM, chain_lengths, reached)
+    check_spares(check, block, spare_cells(block), TOP_SPARE_REACH_UM, chain_lengths, reached, args.patch)
 
 
 def main():
@@ -574,9 +649,11 @@ def main():
     parser.add_argument("--synth", help="synthesized database of the partition (default: 1_synth.odb beside the placed one)")
     parser.add_argument("--flow", default="flow/pe_cluster", help="the partition's flow settings")
     parser.add_argument("--partition-odb", help="the partition's placed database, for chain lengths at the top")
+    parser.add_argument("--eco-patch", help="metal-only patch, whose connected spares are checked as used")
     args = parser.parse_args()
     if args.synth is None:
         args.synth = os.path.join(os.path.dirname(args.odb), "1_synth.odb")
+    args.patch = Patch(args.eco_patch) if args.eco_patch else None
 
     check = Check()
     print(f"check_floorplan: {args.level} {args.odb}")

@@ -8,8 +8,10 @@ import os
 import re
 import sys
 
-LEVELS = ("pe_cluster", "yaupon_cpa")
+# The release's two levels and the release 1.6 fix on the top, each with its own sign-off
+LEVELS = ("pe_cluster", "yaupon_cpa", "yaupon_cpa_clrerr_select")
 STEPS = (
+    "clrerr-select", "clrerr-select-masks",
     "pe_cluster-skew", "check-layouts", "check-flat-timing", "check-sram-paths", "check-test-ports",
     "check-tap-latency", "check-scan", "check-scan-capture", "check-reset-x", "check-bist-gates", "handoff",
 )

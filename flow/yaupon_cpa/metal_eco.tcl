@@ -232,6 +232,150 @@ if {$check_only} {
     exit
 }
 
+# access vias
+# A net routed again may reach a pin that it keeps at another access point, and the via's li1 pad
+# then moves with it. Where the pad reaches past the pin's own li1, as on the pins of a spare flop,
+# the li1 mask changes, so after the route such a via goes back to the start's place, joined by a
+# met1 jog along the pin. The start's access vias are taken here, before the wires go.
+proc boxes_touch {first second} {
+    foreach a $first {
+        lassign $a layer x0 y0 x1 y1
+        foreach b $second {
+            lassign $b other u0 v0 u1 v1
+            if {$layer eq $other && $x0 <= $u1 && $u0 <= $x1 && $y0 <= $v1 && $v0 <= $y1} { return 1 }
+        }
+    }
+    return 0
+}
+# A pin's shapes on the die; the rows give standard cells these four orientations only.
+proc pin_boxes {iterm} {
+    set inst [$iterm getInst]
+    lassign [$inst getOrigin] x y
+    set orient [$inst getOrient]
+    set signs [dict get {R0 {1 1} MX {1 -1} MY {-1 1} R180 {-1 -1}} $orient]
+    lassign $signs sx sy
+    set boxes {}
+    foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach box [$mpin getGeometry] {
+            set layer [$box getTechLayer]
+            if {$layer eq "NULL"} continue
+            set x0 [expr {$x + $sx * [$box xMin]}]
+            set x1 [expr {$x + $sx * [$box xMax]}]
+            set y0 [expr {$y + $sy * [$box yMin]}]
+            set y1 [expr {$y + $sy * [$box yMax]}]
+            lappend boxes [list [$layer getName] [expr {min($x0, $x1)}] [expr {min($y0, $y1)}] \
+                [expr {max($x0, $x1)}] [expr {max($y0, $y1)}]]
+        }
+    }
+    return $boxes
+}
+# A wire as its paths, each with its opcodes and the boxes that it draws
+proc wire_paths {net} {
+    set wire [$net getWire]
+    # The decoder gives no rectangle to Tcl, so each patch's offsets come from the wire's own data:
+    # opcode 14 with the first offset, then three operands.
+    set rects {}
+    for {set index 0} {$index < [$wire length]} {incr index} {
+        if {([$wire getOpcode $index] & 31) == 14} {
+            lappend rects [lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}]
+        }
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set paths {}
+    set ops {}
+    while {[set op [$decoder next]] != 12} {
+        switch $op {
+            0 {
+                if {[llength $ops]} { lappend paths $ops }
+                set ops [list [list path [$decoder getLayer] [$decoder getWireType]]]
+            }
+            4 { lappend ops [list point {*}[$decoder getPoint]] }
+            5 { lappend ops [list point_ext {*}[$decoder getPoint_ext]] }
+            7 { lappend ops [list tech_via [$decoder getTechVia]] }
+            8 {
+                lappend ops [list rect {*}[lindex $rects 0]]
+                set rects [lrange $rects 1 end]
+            }
+            default { error "metal ECO: net [$net getName] has wire opcode $op, which the via check does not take" }
+        }
+    }
+    if {[llength $ops]} { lappend paths $ops }
+
+    set drawn {}
+    set iterator [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $iterator begin $wire
+    while {[$iterator getNextPath $path]} {
+        set boxes {}
+        while {[$iterator getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {[$shape isVia]} {
+                set point [$path_shape cget -point]
+                foreach box [[$shape getTechVia] getBoxes] {
+                    lappend boxes [list [[$box getTechLayer] getName] [expr {[$box xMin] + [$point getX]}] \
+                        [expr {[$box yMin] + [$point getY]}] [expr {[$box xMax] + [$point getX]}] [expr {[$box yMax] + [$point getY]}]]
+                }
+            } else {
+                lappend boxes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            }
+        }
+        lappend drawn $boxes
+    }
+    if {[llength $drawn] != [llength $paths]} {
+        error "metal ECO: net [$net getName] decodes to [llength $paths] paths and draws [llength $drawn]"
+    }
+    return [list $paths $drawn]
+}
+# Paths written again, opcode for opcode, as the net's new wire
+proc write_paths {net paths} {
+    set flag [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    set encoder [odb::dbWireEncoder]
+    $encoder begin [odb::dbWire_create $net]
+    foreach path $paths {
+        foreach op $path {
+            switch [lindex $op 0] {
+                path { $encoder newPath [lindex $op 1] [lindex $op 2] }
+                point { $encoder addPoint [lindex $op 1] [lindex $op 2] }
+                point_ext { $encoder addPoint [lindex $op 1] [lindex $op 2] [lindex $op 3] }
+                tech_via { $encoder addTechVia [lindex $op 1] }
+                rect { $encoder addRect {*}[lrange $op 1 4] }
+            }
+        }
+    }
+    $encoder end
+    $net setDoNotTouch $flag
+}
+# The single-via paths from li1 up, each with its place, its via and its li1 pad
+proc access_vias {net} {
+    lassign [wire_paths $net] paths drawn
+    set vias {}
+    set index 0
+    foreach path $paths boxes $drawn {
+        if {[llength $path] == 3 && [lindex $path 2 0] eq "tech_via" && [[lindex $path 0 1] getName] eq "li1"} {
+            lappend vias [list $index [lindex $path 1 1] [lindex $path 1 2] [lindex $path 2 1] \
+                [lsearch -inline -index 0 $boxes li1]]
+        }
+        incr index
+    }
+    return $vias
+}
+proc box_inside {box boxes} {
+    lassign $box layer x0 y0 x1 y1
+    foreach other $boxes {
+        lassign $other name u0 v0 u1 v1
+        if {$name eq $layer && $u0 <= $x0 && $x1 <= $u1 && $v0 <= $y0 && $y1 <= $v1} { return 1 }
+    }
+    return 0
+}
+set start_access [dict create]
+foreach net $changed {
+    if {[$net getWire] ne "NULL"} { dict set start_access [$net getName] [access_vias $net] }
+}
+
 # routing
 foreach net $changed {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
@@ -341,6 +485,44 @@ foreach point [$block getAccessPoints] { odb::dbAccessPoint_destroy $point }
 
 detailed_route -output_drc $reports/drc.rpt -droute_end_iter 40 -verbose 1
 release_wires $held
+
+# Access vias whose li1 pad would change go back to the start's places.
+set met1 [[ord::get_db_tech] findLayer met1]
+set li1 [[ord::get_db_tech] findLayer li1]
+foreach net $changed {
+    set name [$net getName]
+    if {![dict exists $start_access $name] || [$net getWire] eq "NULL"} continue
+    set start_vias [dict get $start_access $name]
+    set now_vias [access_vias $net]
+    set paths [lindex [wire_paths $net] 0]
+    set moved 0
+    foreach iterm [$net getITerms] {
+        set pin [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+        if {$pin ni [dict get $start_pins $name]} continue
+        set boxes [pin_boxes $iterm]
+        set before [lmap via $start_vias {expr {[boxes_touch [list [lindex $via 4]] $boxes] ? $via : [continue]}}]
+        set after [lmap via $now_vias {expr {[boxes_touch [list [lindex $via 4]] $boxes] ? $via : [continue]}}]
+        if {[lmap via $before {lrange $via 1 3}] eq [lmap via $after {lrange $via 1 3}]} continue
+        if {[llength [lmap via [concat $before $after] {expr {[box_inside [lindex $via 4] $boxes] ? [continue] : 1}}]] == 0} continue
+        set where [join $pin /]
+        if {[llength $before] != 1 || [llength $after] != 1} {
+            error "metal ECO: net $name reaches $where through [llength $after] vias against [llength $before], and li1 changes"
+        }
+        lassign [lindex $before 0] - x0 y0 via
+        lassign [lindex $after 0] index x1 y1
+        if {$x0 != $x1 && $y0 != $y1} {
+            error "metal ECO: net $name reaches $where at ($x1 $y1) against ($x0 $y0), off line, and li1 changes"
+        }
+        lset paths $index [list [list path $met1 ROUTED] [list point $x1 $y1] [list point $x0 $y0]]
+        lappend paths [list [list path $li1 ROUTED] [list point $x0 $y0] [list tech_via $via]]
+        puts "Net $name: access via on $where moved back from ($x1 $y1) to ($x0 $y0)"
+        incr moved
+    }
+    if {$moved} {
+        write_paths $net $paths
+        if {[lindex [wire_paths $net] 0] ne $paths} { error "metal ECO: net $name does not decode as written" }
+    }
+}
 
 # route checks
 set file [open $reports/drc.rpt]
