@@ -272,3 +272,4 @@ check-tap-latency:
 		grep -v "^\[\|^Warning" $(CHECKS_BUILD)/taps/$$corner.log | grep -A40 "^group"; \
 		grep -q "^TAP PASS" $(CHECKS_BUILD)/taps/$$corner.log || status=1; \
 	done; exit $$status
+

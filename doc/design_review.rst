@@ -296,7 +296,10 @@ had only the requirements, that text and the plan.
        would clear errors.
      - The interface description says that a header, data or CRC word never
        clears an error.
-     - Error-register bench run ``test=select``.
+     - Error-register bench run ``test=select``, group ``config_opcode``
+       (six packet cases with ``0x23`` and ``111`` in those bits, each bit
+       checked at every edge), which fails on an RTL copy that clears on any
+       word with that opcode field.
    * - R35
      - high
      - ``SEND`` with slot 21, ``SYNC``, ``CLRERR`` with ``imm`` = 2: the text

@@ -336,6 +336,61 @@ mended by the route itself, and the stage stops when one remains. A fix
 inside the partition needs the partition's own database and views and is
 not covered by the stage, which works on the top.
 
+ECO change record: release 1.6
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - item
+     - change
+   * - function
+     - ``CLRERR`` clears bit ``k`` of ``status_error`` exactly when ``imm[k]``
+       is 1 and leaves the other bits (interface description, section
+       Errors). Up to release 1.5 it cleared all three.
+   * - source change
+     - ``eco/clrerr_select_source.patch``: ``rtl/op_issue.v`` (the clear ANDed
+       with ``head_word[k]`` for each bit), the reference model, the case
+       generator and its unit checks, and the error-register bench
+       ``tb/yaupon_cpa_error_tb.sv``, applied to a copy in
+       ``build/yaupon_cpa_clrerr_select/src``
+   * - cells touched
+     - inputs ``A1`` of ``u_op_issue/_1295_`` (``a211oi``, bit 0),
+       ``u_op_issue/_1293_`` (``a311oi``, bit 1) and ``u_op_issue/_1270_``
+       (``a211oi``, bit 2), moved from ``u_op_issue/head_decode[10]`` to the
+       spare gates
+   * - spares used
+     - six of group 9, at (2,994, 141) um, 52 um north of the gates:
+       ``spare_9_buf_0`` (``head_decode[10]`` at the group),
+       ``spare_9_mux2_0`` (bit 0, ``A0`` left on the tie net),
+       ``spare_9_nand2_0`` and ``spare_9_inv_0`` (bit 1),
+       ``spare_9_nand2_1`` and ``spare_9_inv_1`` (bit 2); the top's spare list
+       in the hand-off set marks them
+   * - nets
+     - 6 new (``clrerr_decode``, ``clrerr_select_0``, ``clrerr_select_1_n``,
+       ``clrerr_select_1``, ``clrerr_select_2_n``, ``clrerr_select_2``), 4 that
+       gain loads (``cfg_word[0]`` to ``cfg_word[2]``, ``head_decode[10]``)
+       and the tie net ``spare_9_low``, 11 rerouted in all
+   * - masks changed
+     - mcon, met1, via, met2, via2, met3, via3 and met4, by a layer XOR of the
+       fixed GDS against release 1.5's (``make clrerr-select-masks``); every
+       layer below mcon, via4 and met5 unchanged
+   * - cells added, removed, resized, moved
+     - none (sign-off's frozen check, with ports, pins, pin order, outline,
+       placement, base layers and the clock tree held to release 1.5)
+   * - run on the result
+     - the fix's own sign-off (``signoff/yaupon_cpa_clrerr_select.toml``),
+       equivalence of the fixed layout with the patched RTL synthesized with
+       the top's settings, the project's checks on the fixed top (layouts and
+       spares, flat timing, SRAM paths, test pins, taps, scan shift and
+       capture, reset, gate-level BIST) and the error-register bench on the
+       fixed netlist (``make check-clrerr-gates``)
+
+The top's routed database for integration is then
+``build/yaupon_cpa_clrerr_select/eco/final.odb``, with its GDS beside it, and
+the hand-off set is written from it.
+
 SRAM read time
 --------------
 
@@ -417,11 +472,15 @@ alone. The earliest clock pins are partition 0's first registers and the
 latest are registers of the configuration decoder. The earliest and the
 latest pins of each mode are in the flat clock skew table under `Clock`_.
 
-Two items are open in the project's list of open items. Flat hold is
-+0.045 ns in ``func`` and ``scan`` and +0.046 ns in ``bist``, under the
-+0.050 ns that the block kept until this run, on the op link's inputs into
-``u_op_issue``. The top's repeater count, 4,114 against 4,000 in run T36, is
-the other.
+Three items are open in the project's list of open items, all of them
+regression goals of the project rather than targets of the specification.
+The top's repeaters are 4,150 in run T42 against about 4,130 kept from
+release 1.4, and its clock tree cells 964 against 944; both follow the band
+stage's placement on the partition's new views (runs record "T41 to T41c").
+The repeater count of run T36, 4,114 against 4,000, is the third. Flat hold,
+which the block keeps at +0.050 ns or more, is +0.075 ns in ``func`` and
+``scan`` and +0.076 ns in ``bist`` in run T42, and 1 ps more on the fixed top
+of run M1. Release 1.6 has not had its release run yet.
 
 The partition's floorplan derives its row count from the synthesized area,
 which lost cells at the RTL freeze, so its outline is lower than the frozen

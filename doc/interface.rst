@@ -474,10 +474,12 @@ reads ``status_error`` = ``100`` and sends ``CLRERR`` with ``imm`` = 4. A messag
 with slot 21 that is dropped between the read and the ``CLRERR`` sets bit 1,
 which stays set and is seen at the next read.
 
-With no earlier word waiting at the link and ``status_stall`` low, a ``CLRERR``
-taken at one rising edge acts at the next one, and ``status_error`` shows the
-result after that edge. While ``status_stall`` is high it waits at the link like
-any other word. Only an instruction word with a legal ``bsel`` clears errors,
+A ``CLRERR`` acts at the first rising edge, after the one that takes it, at
+which every word taken before it has issued and ``status_stall`` is low, and
+``status_error`` shows the result after that edge. With nothing ahead of it
+that is the next edge. A word taken earlier can still be held inside the
+block, for example a ``SEND`` held for its spacing, and ``op_ready`` is then
+low. Only an instruction word with a legal ``bsel`` clears errors,
 so a header, data or CRC word never does, whatever its bits ``[37:32]`` hold,
 and a ``CLRERR`` whose ``bsel`` is ``11`` is illegal: it sets bit 2 and clears
 nothing. A ``CLRERR`` with ``imm[0]`` = 1 also clears the error of a packet

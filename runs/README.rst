@@ -701,6 +701,16 @@ and are estimates.
      - 0
      - 15,513 placed
      - 5,999.78 x 1,200.00 die
+   * - M1
+     - ``yaupon_cpa``
+     - metal ECO, sign-off
+     - +0.109
+     - 0
+     - +0.082
+     - 0
+     - 0
+     - 15,513 placed
+     - 5,999.78 x 1,200.00 die
 
 P1 and P2 compare synthesis settings on one RTL revision (record
 `p1-p2-synthesis.rst`). P3 is the partition at ``RF_ENTRIES`` = 12 with scan
@@ -882,3 +892,9 @@ hold. Flat hold is +0.075 ns; the top's repeaters (4,150) and clock tree
 cells (964) still miss what release 1.4 kept, so the release is not signed
 off by its own terms.
 
+M1 is the release 1.6 fix, ``CLRERR`` clearing only the error bits that its
+immediate selects, made in metal alone on T42's routed top with six spares of
+group 9 (record "M1: the CLRERR fix on release 1.5's routed top"). No cell
+is added, removed, resized or moved, 11 nets are routed again, and only mcon,
+met1 to met4 and their vias change. The stage now puts an access via back at
+the start's place where its li1 pad would otherwise move.

@@ -12,91 +12,61 @@ the hardened partition `pe_cluster` (eight PEs) four times.
 
 The picture is the flow's own (`flow/yaupon_cpa/image_route.tcl`, `final.png`) of run T42, scaled to 1,600 pixels wide.
 
-Release 1.5 is commit 83e1f1d. `make signoff` ran once in a clone made at
-that commit and not moved, with `build/` empty and eight threads, from 00:25
-to 03:01 UTC on 2026-12-28 (runs P18 and T42, record "Release run T42 and
-P18"). Both levels gave `SIGNOFF PASS` with the lock check passed
-(`pe_cluster: 29 passed`, `yaupon_cpa: 31 passed`), and the closing table
-passed all 21 of its rows. Two figures that release 1.4 kept are still
-missed after work at their cause, and they stand in `signoff/pending`: the
-top's repeaters (4,150 against about 4,130) and its clock tree cells (964
-against 944). Both follow the top's band stage placement on the
-partition's new views, not the spares (record "T41 to T41c: hold after the
-routed clock match, and the top's tree cells"). The design is therefore
-**not signed off** at release 1.5.
-Release 1.4 (commit 8a2bfcc, runs P15 and T38, record "Release run T38 and
-P15"), whose closing table passed all 21 rows with every kept figure met, is
-the last release that is signed off. Release 1.3 (commit d60a38a, runs P14
-and T36), release 1.2 (commit 8b1afd4, runs P13 and T27), release 1.1
-(commit 0713149, runs P12 and T17) and release 1.0 (commit 3525007, runs P10
-and T14) came before it.
+Release 1.5 (commit 83e1f1d) is the signed-off release: its one `make
+signoff` run, in a clone made at that commit with `build/` empty and eight
+threads (runs P18 and T42, record "Release run T42 and P18"), gave `SIGNOFF
+PASS` at both levels with the lock check passed, and every row of its
+closing table passed. Two regression goals of the project were missed in that
+run, and they stand in `signoff/pending` with their causes: the top's
+repeaters (4,150 against about 4,130 kept from release 1.4) and its clock
+tree cells (964 against 944). Both follow the top's band stage placement on
+the partition's new views, not the spares (record "T41 to T41c").
 
-An earlier run for release 1.5, at commit 807e50e (runs P17 and T40, record
-"Release candidate run T40 and P17"), failed the top's record check on its
-cell area and missed flat hold (+0.045 ns). The record was renewed from T40,
-and the top's repair after routing now ends with a hold repair (record "T41
-to T41c: hold after the routed clock match, and the top's tree cells").
+Release 1.6 is release 1.5 with one functional fix made in metal alone:
+`CLRERR` clears only the `status_error` bits that its immediate selects
+(interface description, section Errors). The RTL, model, case and bench change
+is a patch (`eco/clrerr_select_source.patch`) that `make` applies to a copy
+in the build folder, so `make` still rebuilds release 1.5's database. The
+metal patch (`eco/clrerr_select.patch`) rewires six spare cells of group 9 on
+release 1.5's routed top, and the fix has its own sign-off configuration
+(`signoff/yaupon_cpa_clrerr_select.toml`). Run M1 made the fix on the routed
+top of run T42 (record "M1: the CLRERR fix on release 1.5's routed top").
+The release run of 1.6, `make signoff` from a clone at the release commit,
+has not been run yet, so release 1.6 is **not signed off**.
 
-| figure | release 1.4 (T38, P15) | release 1.5 (T42, P18) |
+| figure | release 1.5 (T42) | release 1.6 fix (M1, on T42's top) |
 |---|---|---|
-| flat setup at ss, func / bist / scan | +0.026 / +0.026 / +11.672 ns | +0.037 / +0.037 / +11.005 ns |
-| flat hold at ff, func / bist / scan | +0.057 ns in each | +0.075 / +0.076 / +0.075 ns |
-| flat skew at ss, first and last arrival | 0.242 ns, 6.000 to 6.242 ns | 0.231 ns, 6.125 to 6.356 ns (limit 0.25 ns) |
-| top setup at ss, func / bist / scan | +0.134 / +0.231 / +11.660 ns | +0.109 / +0.109 / +10.983 ns |
-| top hold at ff, worst mode | +0.057 ns | +0.082 ns |
-| partition setup at ss, hold at ff | +0.014 ns, +0.051 ns | +0.025 ns, +0.058 ns |
-| partition skew at ss | 0.127 ns | 0.111 ns |
-| partition utilization (synthesized cells with scan, and spares) | 49.5% | 50.2% |
-| spare cells: partition (each copy) / top | none | 396 in 36 groups / 506 in 46 groups |
-| repeaters of repair at the top | 4,114 | 4,150 (**missed**, about 4,130 kept) |
-| antenna diodes at the top | 1,014 | 1,006 |
-| clock tree cells at the top | 926 | 964 (**missed**, 944 kept) |
-| the top's placed cells | 14,949 | 15,513 |
-| the top's own power at tt on the workload (estimate) | 16.086 mW: repeaters 5.218, clock 6.133, registers 3.629, other logic 1.031, rest 0.076 | 16.107 mW: repeaters 5.279, clock 6.095, registers 3.625, other logic 1.039, spares 0.000, rest 0.069 |
-| IR drop at the top | 1.145% | 1.135% |
-| routed wire at the top | 2.112 m | 2.139 m |
+| function | `CLRERR` clears all three error bits | `CLRERR` clears bit k exactly when `imm[k]` is 1 |
+| spare cells used | none | 6 of 506, all in group 9: `buf_4`, `mux2_2`, two `nand2_2`, two `inv_2` |
+| nets rerouted | | 11 (the patch's 6 new nets, `cfg_word[2:0]`, `head_decode[10]` and the tie net `spare_9_low`) |
+| cells added, removed, resized, moved | | 0, 0, 0, 0 (sign-off's frozen check) |
+| masks changed (shapes in the XOR) | | mcon 23, met1 32, via 41, met2 29, via2 11, met3 10, via3 9, met4 4; every other layer unchanged |
+| top setup at ss, func / bist / scan | +0.109 / +0.109 / +10.983 ns | +0.109 / +0.109 / +10.983 ns |
+| top hold at ff, worst mode | +0.082 ns | +0.082 ns |
+| flat setup at ss, func / bist / scan | +0.037 / +0.037 / +11.005 ns | +0.037 / +0.037 / +11.005 ns |
+| flat hold at ff, func / bist / scan | +0.075 / +0.076 / +0.075 ns | +0.076 / +0.077 / +0.076 ns |
+| flat skew at ss | 0.231 ns, 6.125 to 6.356 ns | 0.231 ns, 6.126 to 6.357 ns |
+| DRC, LVS, antennas | clean | clean |
+| IR drop at the top | 1.135% | 1.135% |
 
-The cell classes are those of `make measure-census` on each final database
-and the power classes those of `scripts/power_classes.py` on sign-off's power
-table, at tt on the workload (estimates). The flat figures are those of
-`make check-flat-timing` in each run. The spares' leakage rounds to 0.000 mW.
-Both missed figures are the top's own: T42 repeats T40's placement, tree and
-repair up to the routed repair, whose new hold repair added 10 hold buffers
-(counted apart from the repeaters).
+The M1 figures are sign-off's on the fixed top and `make check-flat-timing`
+with the fixed top's extraction. The flat hold rose by 1 ps, within the
+extraction's noise on the patch's nets.
 
-![pe_cluster routed, run P18, with a red box round each of its 36 spare groups](doc/img/pe_cluster_spares.png)
+## Releases
 
-The partition's spare groups in P18 (`make pe_cluster-image-spares`, scaled to
-1,600 pixels wide): a grid of 12 by 3 over the core. The top's 46 groups are
-listed with the partition's in the integration notes, section Spare cells and
-metal-only fixes.
+| release | commit | runs | verdict |
+|---|---|---|---|
+| 1.6 | this branch | M1 (fix on T42's top) | fix signed off on release 1.5's database in M1; release run not yet made |
+| 1.5 | 83e1f1d | P18, T42 | signed off; two regression goals missed |
+| 1.4 | 8a2bfcc | P15, T38 | signed off |
+| 1.3 | d60a38a | P14, T36 | not signed off: flat skew open |
+| 1.2 | 8b1afd4 | P13, T27 | not signed off: flat skew open |
+| 1.1 | 0713149 | P12, T17 | not signed off: flat skew open |
+| 1.0 | 3525007 | P10, T14 | not signed off: top slack and electrical open |
 
-What changed from release 1.4 to 1.5 (records "P16 and T39: spare cells at
-both levels", "T41 to T41c: hold after the routed clock match, and the
-top's tree cells" and "Release run T42 and P18"):
-
-- Both levels carry spare cells for metal-only fixes: groups of two `inv_2`,
-  two `nand2_2`, two `nor2_2`, an `a21oi_2`, a `mux2_2`, a `buf_4`, an
-  `sdfxtp_1` and a `conb_1` tie, every input tied low and every output open.
-  The partition holds 36 groups on a 12 by 3 grid, the top 46 along both bands
-  and in the channels, so every logic cell has a whole group within 150 um
-  (partition) or 300 um (top). A stage of their own places and locks them
-  after placement (`flow/*/spares.tcl`), and the later stages leave them.
-- The layout check counts the groups and their cells, and fails on an
-  incomplete group, a spare input off its tie net, a spare output in use, a
-  spare on a scan chain and a reach over the limit. The census has a class for
-  spares, and the hand-off set a list of every spare of each level.
-- The partition's clock ECO tunes the groups a second time on the first
-  round's extraction when rerouting leaves the skew more than 15 ps over its
-  target, and repairs hold to 0.06 ns.
-- The top's repair after routing ends with a hold repair on its extraction,
-  with the inputs counted from the mean clock arrival at ff as sign-off counts
-  them, since the routed clock match moves leaves after the last hold repair.
-- A metal-only ECO stage (`make yaupon_cpa-metal-eco`) applies a patch of pin
-  connections to a released routed top, routes only the patch's nets and has
-  its own sign-off configuration whose frozen check holds the base layers to
-  the released database (records "Metal-only ECO stage on release 1.4's
-  routed top" and "Metal-only ECO trial on the release 1.5 candidate").
+Each release's record in [runs/](runs/README.rst) gives its run and what
+changed.
 
 ## RTL freeze and outline
 
@@ -186,16 +156,19 @@ ImageMagick's `convert`.
 The test command is `.ci/run`, which runs `make ci`: the reference model's
 unit checks, the generated cases against their generator, the testbench,
 coverage and mutants at both levels (`signoff run --only
-lock,design,bench,coverage,mutants`), the partition flow through placement,
+lock,design,bench,coverage,mutants`), the top bench on release 1.6's patched
+copy (`make clrerr-select-bench`), the partition flow through placement,
 the top's synthesis, and `signoff run --early` on both levels.
 
 | target | what it builds or checks |
 |---|---|
 | `make pe_cluster-gds pe_cluster-abstract` | the partition to GDS (with its clock skew ECO) and its hand-off views: LEF, netlist, and Liberty and SPEF at slow, typical and fast, each corner written in a session of its own, in `build/pe_cluster/` |
 | `make yaupon_cpa-final` | the top through its repair on the routed database to `final.odb`, `final.def`, `final.v`, `final.spef` and the merged `final.gds` in `build/yaupon_cpa/` |
-| `make signoff` | both levels from the checkout to GDS with eight threads, `signoff run` on each, the project's own checks below and the hand-off set, ending with a table of every verdict and check (PASS, FAIL, or open with its `signoff/pending` key); it runs outside CI |
+| `make signoff` | both levels from the checkout to GDS with eight threads, `signoff run` on each, release 1.6's fix on the routed top with its own sign-off and mask list, the project's own checks below on the fixed top and the hand-off set from it, ending with a table of every verdict and check (PASS, FAIL, or open with its `signoff/pending` key); it runs outside CI |
 | `make handoff` | the top's hand-off set in `build/handoff/`: GDS, LEF, a Liberty view for each mode at ss, tt and ff, SPEF at each corner, the netlists of both levels, the partition's Liberty views, the SDC of each mode with its port delays as numbers, the spare-cell list of each level, and a manifest with the insertion delay; read back against the layout and against each port's slack as sign-off times it (views within 20 ps at ss, tt and ff, SDC within 1 ps, spare lists cell by cell); `make handoff-faults` shows the read-back failing on eight wrong sets |
 | `make yaupon_cpa-metal-eco METAL_ECO_PATCH=eco/NAME.patch` | a metal-only fix on a released routed top (`METAL_ECO_RELEASE`, the release's build folder): the patch's pin connections applied and its nets routed with every other wire and cell as released, in `build/yaupon_cpa_metal_eco/`; `yaupon_cpa-metal-eco-check` checks a patch without routing, `yaupon_cpa-metal-eco-faults` shows six wrong patches refused, and `yaupon_cpa-metal-eco-signoff` runs the fix's own sign-off configuration with its frozen check against the release (see `eco/README.rst`) |
+| `make clrerr-select` | release 1.6's fix in `build/yaupon_cpa_clrerr_select/`: the sources copied with `eco/clrerr_select_source.patch` applied and the cases made again by the patched model (`clrerr-select-src`), the copy synthesized with the top's own settings (`synth/1_synth.v`, the fix's `files.synth`), and `eco/clrerr_select.patch` run by the metal ECO stage on the release's routed top (`eco/final.odb`, `final.gds`) |
+| `make clrerr-select-signoff`, `clrerr-select-masks`, `clrerr-select-faults` | the fix's own sign-off; the layer XOR of the fixed GDS against the release's, failing if any layer outside mcon, met1 to met4 and their vias differs; and the fix's checks failing on planted faults (a spare output used outside the patch, a used spare wired otherwise, shapes added on poly and met5) |
 | `make pe_cluster-image-spares` | a picture of the routed partition with a box round each spare group |
 | `make measure-census measure-wires measure-power` | the cells of both levels by class (spares by master, and the same on the final database as where they were inserted) and by the stage that inserted them, its long nets' layer shares and placement estimate against sign-off's extraction, and its own power by cell class from sign-off's power table, in `build/measure/` |
 | `python3 scripts/integration_tables.py` | the tables of the integration notes (`doc/generated/`) from one run's build |
@@ -212,17 +185,8 @@ Each project check was seen to fail once on a broken input (`tests/faults/`
 and `make ci-faults`). The SDC sets no clock-path slew limit
 (`set_max_transition -clock_path`), so no clock-pin slew report of our own is
 needed; sign-off's own clock slew check at tt applies.
-`make signoff` ran through in one piece at commit 83e1f1d, release 1.5, in
-2 h 37 min (runs P18 and T42, from a clone at that commit), at commit
-807e50e, the first run for release 1.5, in 2 h 45 min (runs P17 and T40; the
-top's sign-off failed its record check), at commit 8a2bfcc, release 1.4, in
-2 h 53 min (runs P15 and T38, from a clone at that commit), at commit d60a38a, release 1.3, in
-4 h 17 min (runs P14 and T36, in a clone moved to d60a38a from d34f12f before
-the top's repair, whose script alone differs; see its record), from a clean
-checkout at commit 8b1afd4, release 1.2, in 3 h 42 min (runs P13 and T27, with other runs beside
-it for part of the time), at commit 0713149, release 1.1, in 2 h 54 min (runs P12 and T17), before that at commit
-91d9a37 in 2 h 50 min (runs P11 and T16), and at commit 3525007, release 1.0,
-in 2 h 26 min (runs P10 and T14).
+`make signoff` takes about two and a half hours with eight threads; the
+releases table gives its runs.
 
 `build/` is a scratch folder; point it at a cache with a symbolic link if
 you like. Every stage is redone when the content of its inputs changes.
