@@ -27,3 +27,17 @@ yaupon_cpa,setup_slack_ns,0.108979
 yaupon_cpa,synth_cells,8929
 yaupon_cpa,timed_endpoints,20777
 yaupon_cpa,wire_length_um,2.13938e+06
+yaupon_cpa_clrerr_select,bench_line_cycles,160
+yaupon_cpa_clrerr_select,bench_send_cycles,5
+yaupon_cpa_clrerr_select,cell_area_um2,240920
+yaupon_cpa_clrerr_select,core_area_um2,6.77806e+06
+yaupon_cpa_clrerr_select,die_area_um2,7.19974e+06
+yaupon_cpa_clrerr_select,excepted_endpoints,0
+yaupon_cpa_clrerr_select,exceptions,8
+yaupon_cpa_clrerr_select,hold_slack_ns,0.081879
+yaupon_cpa_clrerr_select,period_ns,12.5
+yaupon_cpa_clrerr_select,power_mw,157.336
+yaupon_cpa_clrerr_select,setup_slack_ns,0.108983
+yaupon_cpa_clrerr_select,synth_cells,8959
+yaupon_cpa_clrerr_select,timed_endpoints,20777
+yaupon_cpa_clrerr_select,wire_length_um,2.13974e+06

@@ -517,7 +517,7 @@ def database_spares(path, design):
         match = re.match(r"spare_(\d+)_", inst.getName())
         entry = {"master": inst.getMaster().getName(), "group": int(match.group(1)) if match else None,
                  "origin": tuple(inst.getLocation()), "orientation": inst.getOrient(), "tied": set(), "open": set(),
-                 "inputs": set(), "nets": set(), "status": inst.getPlacementStatus(), "untouchable": inst.isDoNotTouch()}
+                 "inputs": set(), "nets": set(), "on_tie": set(), "status": inst.getPlacementStatus(), "untouchable": inst.isDoNotTouch()}
         for iterm in inst.getITerms():
             if iterm.getMTerm().getSigType() in ("POWER", "GROUND"):
                 continue
@@ -529,6 +529,8 @@ def database_spares(path, design):
             else:
                 entry["tied"].add(pin)
                 entry["nets"].add(iterm.getNet().getName())
+                if match and iterm.getNet().getName() == f"spare_{match.group(1)}_low":
+                    entry["on_tie"].add(pin)
         entry["tie_net"] = next(iter(entry["nets"])) if len(entry["nets"]) == 1 else sorted(entry["nets"])
         spares[inst.getName()] = entry
 
@@ -568,15 +570,23 @@ def read_spare_list(path, dbu):
             elif line.startswith("#"):
                 continue
             elif not header:
-                if line.split("\t") != SPARE_COLUMNS:
+                # A list written after a metal-only fix has a last column that marks the spares it uses.
+                columns = line.split("\t")
+                if columns not in (SPARE_COLUMNS, SPARE_COLUMNS + ["use"]):
                     raise ValueError
-                header = True
+                header = columns
             else:
-                name, master, group, x, y, orientation, tied, tie_net, opened = line.split("\t")
+                fields = line.split("\t")
+                if len(fields) != len(header):
+                    raise ValueError
+                name, master, group, x, y, orientation, tied, tie_net, opened = fields[:9]
+                use = fields[9] if len(fields) > 9 else "free"
+                if use != "free" and not re.fullmatch(r"used \S+", use):
+                    raise ValueError
                 listed["rows"].append({"instance": name, "master": master, "group": int(group),
                                        "origin": (units(x), units(y)), "orientation": orientation,
                                        "tied": set(tied.split(",")) - {"-"}, "tie_net": tie_net,
-                                       "open": set(opened.split(",")) - {"-"}})
+                                       "open": set(opened.split(",")) - {"-"}, "use": use})
         except ValueError:
             raise CannotRun(f"{path}:{number}: not understood: {line.strip()}")
     if not header:
@@ -593,12 +603,16 @@ def check_spare_list(check, design, database, listed, source):
     check.expect(spares, f"{source} has no spare cells")
     check.expect(listed["rows"], f"{name} lists no spare cells")
 
-    # the database's own spares: locked, not to be touched, every input on the group's tie net
+    # the database's own spares: locked, not to be touched, every input of a free spare on the
+    # group's tie net; the list's own rows give the pins of a spare that a fix uses
+    used = {row["instance"] for row in listed["rows"] if row["use"] != "free"}
     for instance, entry in sorted(spares.items()):
         tie_net = f"spare_{entry['group']}_low"
         check.expect(entry["group"] is not None, f"{source}: {instance} belongs to no spare group")
         check.expect(entry["status"] == "LOCKED" and entry["untouchable"],
                      f"{source}: {instance} is {entry['status']}{'' if entry['untouchable'] else ' and may be touched'}")
+        if instance in used:
+            continue
         check.expect(entry["tie_net"] == tie_net and entry["inputs"] <= entry["tied"],
                      f"{source}: {instance} has {sorted(entry['tied'])} on {entry['tie_net']}, "
                      f"inputs {sorted(entry['inputs'])} should all be on {tie_net}")
@@ -619,8 +633,13 @@ def check_spare_list(check, design, database, listed, source):
         seen.add(instance)
         if not check.expect(instance in spares, f"{name}: {instance} is no spare cell of {source}"):
             continue
+        # A used spare's list row gives only its pins on the tie net, and the tie net by name.
+        ours_of = dict(spares[instance])
+        if instance in used:
+            ours_of["tied"] = ours_of["on_tie"]
+            ours_of["tie_net"] = f"spare_{ours_of['group']}_low"
         for key in ("master", "group", "origin", "orientation", "tied", "tie_net", "open"):
-            ours, theirs = spares[instance][key], row[key]
+            ours, theirs = ours_of[key], row[key]
             check.expect(theirs == ours, f"{name}: {instance} {key} {shown(key, theirs)}, database {shown(key, ours)}")
     missing = sorted(set(spares) - seen)
     check.expect(not missing, f"{name}: {len(missing)} spare cells of {source} not listed: {missing[:6]}")
