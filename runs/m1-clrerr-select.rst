@@ -140,5 +140,103 @@ layouts (the spare section with the patch: 6 spares used in group 9, the
 reach over the 45 unused groups 425.9 um, reported against 300 um and no
 limit once spares are used), flat timing (setup +0.037, +11.005 and +0.037 ns
 in ``func``, ``scan`` and ``bist``, hold +0.076, +0.076 and +0.077 ns, skew
-0.231 ns from 6.126 to 6.357 ns), SRAM paths, test pins, taps, scan shift,
-reset and gate-level BIST.
+0.231 ns from 6.126 to 6.357 ns), SRAM paths, test pins, taps, scan shift
+(ten chains) and capture, the four-state reset run on the patched RTL, and
+gate-level BIST. The flat clock arrivals at ss by group (``python3
+scripts/clock_groups.py`` on the ``func`` session):
+
+.. code-block:: text
+
+   Flat clock arrivals at ss by group, run M1: 15272 clock pins, 6.126 to 6.357 ns, skew 0.231 ns
+   level      tap          pins   first    mean    last outside
+   partition  u_cluster_0  3222   6.126   6.177   6.242       0
+   partition  u_cluster_3  3222   6.165   6.216   6.281       0
+   partition  u_cluster_2  3222   6.176   6.228   6.293       0
+   partition  u_cluster_1  3222   6.181   6.232   6.298       0
+
+The whole configuration then ran once with eight threads and ``--record``,
+which wrote its first row in ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF PASS yaupon_cpa_clrerr_select: 32 passed; not applicable: rebuilt, record
+
+Its function checks ran on the patched copy. The top bench with the cases
+that the patched model made passed 15 of 15 items, on the patched RTL and, in
+gate simulation, on the patched synthesis and the fixed netlist (24 of 24).
+The error-register bench, which sign-off runs under coverage and mutants,
+passed its five runs. Coverage passed, and 50 of 51 drawn mutants were caught
+and one proved equivalent, so no mutant survived; none of the draw fell in
+the changed lines of ``op_issue``. The planted fault
+``tests/faults/clrerr_clear_all.patch`` (every bit cleared whatever ``imm``
+holds, as in release 1.5) failed the bench, and the faults check passed.
+
+The function change
+-------------------
+
+The error-register bench (``tb/yaupon_cpa_error_tb.sv`` in the source patch)
+was written from the interface description. Its five runs and what release
+1.5's RTL does under them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 55 30
+
+   * - run
+     - checks
+     - release 1.5 RTL
+   * - ``select``
+     - every ``imm[2:0]`` with all bits set, with ``imm[15:3]`` zero and not;
+       every start state against every ``imm[2:0]``; two ``CLRERR`` on
+       consecutive edges; header, data and CRC words with the ``CLRERR``
+       opcode in bits ``[37:32]`` and ``111`` in ``[2:0]``
+     - 134 of 10,233 checks fail
+   * - ``drops``
+     - ``CLRERR`` with ``imm[1]`` = 0 while drops from every PE still land
+     - 22 of 2,759 fail
+   * - ``same_edge``
+     - a sweep of one drop against the ``CLRERR``'s edge (the common edge hit
+       three times with ``imm[1]`` = 1 and once with 0), a ``CLRERR`` that is
+       itself the word cutting a packet short, an illegal instruction next to
+       a ``CLRERR``, and an illegal ``CLRERR``
+     - 78 of 7,276 fail
+   * - ``packet``
+     - 24 packets cut short by a ``CLRERR``, ``imm[0]`` 0 and 1
+     - 90 of 5,075 fail
+   * - ``reset``
+     - a ``CLRERR`` offered in the first cycle after each of seven resets
+       (2, 3 and 4 low edges), and a reset that cuts a taken ``CLRERR``
+     - 5 of 2,301 fail
+
+The release 1.5 figures are from the bench's own runs in Verilator before the
+``config_opcode`` group was added to ``select``. On an RTL copy that clears on
+any word with ``0x23`` in bits ``[37:32]``, that group fails in all six of
+its cases. The cases of the top bench (every earlier ``CLRERR`` given
+``imm`` = 7, and new steps that clear one bit, clear with ``imm[1]`` = 0 while
+a drop is in flight, cut a packet with ``imm[0]`` 0 and 1, and send an illegal
+``CLRERR``) fail on release 1.5's RTL in ``messages`` (final error ``010``
+against ``110``) and ``config`` (``100`` against ``101``).
+
+A four-state run of the error-register bench on the fixed netlists in Icarus
+was tried and left out. It compiled once the bench read the SRAM model's
+package by import, but ``status_error[1]`` went unknown after the first
+``SEND``: the partition's drop logic took unknown values from register file
+words that no instruction had written, which the two-state runs of sign-off
+never show. No gate-level run of that bench stands in the sign-off steps;
+sign-off's gate simulation of the top bench with the patched cases does.
+
+Hand-off and other checks
+-------------------------
+
+The hand-off set written from M1's fixed top reads back (``check_views:
+PASS``) with the top's spare list marking the six used spares, and ``make
+handoff-faults`` fails each of its eight wrong sets on it. The read-back
+also fails on the same list with the used spares marked free (18 findings).
+``make clrerr-select-faults`` fails the layout check on a spare output used
+outside the patch and on a used spare wired otherwise, and the mask list on a
+GDS with a box added on poly and on met5. On T42's build, which the release
+1.5 run did not cover with them, ``make check-flat-faults`` passed (the flat
+check fails on ``reset_n$_DFF_P_/CLK``, not reached) and ``make
+measure-wires`` passed.
+
+Not compared on M1: the hand-off's views against release 1.5's.
