@@ -50,9 +50,10 @@ clrerr-select-masks:
 	$(PYTHON_EXE) scripts/mask_diff.py --base build/yaupon_cpa/final.gds --changed $(CLRERR_BUILD)/eco/final.gds \
 		--top yaupon_cpa | tee $(CLRERR_BUILD)/mask_list.txt; test $${PIPESTATUS[0]} -eq 0
 
-# The fix's function on the patched RTL, as CI runs it
+# The fix's function on the patched RTL, as CI runs it: the top bench with the patched cases, and
+# the error-register bench, which sign-off runs under coverage
 clrerr-select-bench: clrerr-select-src
-	signoff run signoff/yaupon_cpa_clrerr_select.toml --only lock,design,bench --out $(BUILD)/ci/yaupon_cpa_clrerr_select
+	signoff run signoff/yaupon_cpa_clrerr_select.toml --only lock,design,bench,coverage --out $(BUILD)/ci/yaupon_cpa_clrerr_select
 
 # The fix's own checks must fail on a fixed top that is wrong on purpose: a spare output in use
 # outside the patch, a used spare wired otherwise than the patch, and a GDS with shapes added on
