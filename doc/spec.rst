@@ -478,9 +478,8 @@ only a packet cut short by the ``CLRERR`` itself can meet it.
 The clear is decoded only from an instruction word with a legal ``bsel``, so an
 illegal ``CLRERR`` sets bit 2 and clears nothing, and configuration words never
 clear. Release 1.6 makes this change on release 1.5's routed top in metal
-alone, with five spare cells, and leaves the partition and every other cell as
-released.
-The integration notes give the change record.
+alone, with six spare cells, and leaves the partition and every other cell as
+released. The integration notes give the change record.
 
 Broadcast op
 ~~~~~~~~~~~~

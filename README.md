@@ -30,9 +30,10 @@ in the build folder, so `make` still rebuilds release 1.5's database. The
 metal patch (`eco/clrerr_select.patch`) rewires six spare cells of group 9 on
 release 1.5's routed top, and the fix has its own sign-off configuration
 (`signoff/yaupon_cpa_clrerr_select.toml`). Run M1 made the fix on the routed
-top of run T42 (record "M1: the CLRERR fix on release 1.5's routed top").
-The release run of 1.6, `make signoff` from a clone at the release commit,
-has not been run yet, so release 1.6 is **not signed off**.
+top of run T42 and gave `SIGNOFF PASS yaupon_cpa_clrerr_select: 32 passed`
+(record "M1: the CLRERR fix on release 1.5's routed top"). Release 1.6 is
+commit 4eef780. Its release run, `make signoff` from a clone at that commit,
+has not finished, so release 1.6 is **not signed off**.
 
 | figure | release 1.5 (T42) | release 1.6 fix (M1, on T42's top) |
 |---|---|---|
@@ -57,7 +58,7 @@ extraction's noise on the patch's nets.
 
 | release | commit | runs | verdict |
 |---|---|---|---|
-| 1.6 | this branch | M1 (fix on T42's top) | fix signed off on release 1.5's database in M1; release run not yet made |
+| 1.6 | 4eef780 | M1 (fix on T42's top) | fix `SIGNOFF PASS` on release 1.5's database in M1; release run not finished |
 | 1.5 | 83e1f1d | P18, T42 | signed off; two regression goals missed |
 | 1.4 | 8a2bfcc | P15, T38 | signed off |
 | 1.3 | d60a38a | P14, T36 | not signed off: flat skew open |
