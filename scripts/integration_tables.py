@@ -1444,6 +1444,8 @@ def main():
     parser.add_argument("--run", required=True, help='the run\'s name, such as "T17 and P12"')
     parser.add_argument("--commit", required=True, help="commit of the run")
     parser.add_argument("--out", default="doc/generated")
+    parser.add_argument("--top-signoff", default=TOP,
+                        help="the top's sign-off folder under BUILD/signoff, such as a metal-only fix's")
     args = parser.parse_args()
     build = args.build
     flat_dir = args.flat or os.path.join(build, "checks", "flat")
@@ -1456,7 +1458,8 @@ def main():
         args.flat_text = args.flat if inside else "a folder outside the build (option --flat)"
 
     # inputs
-    reports = {level: read_report(os.path.join(build, "signoff", level, "report.json")) for level in (TOP, PARTITION)}
+    folders = {TOP: args.top_signoff, PARTITION: PARTITION}
+    reports = {level: read_report(os.path.join(build, "signoff", folders[level], "report.json")) for level in (TOP, PARTITION)}
     sdcs = {TOP: {}, PARTITION: {}}
     for level, modes in ((TOP, MODES), (PARTITION, PARTITION_MODES)):
         paths = [f"constraints/{level}_{mode}.sdc" for mode in modes]
@@ -1477,7 +1480,7 @@ def main():
     manifest = read_manifest(os.path.join(build, "handoff", "manifest.txt"))
     worst = {}
     for level, modes in ((TOP, MODES), (PARTITION, PARTITION_MODES)):
-        worst[level] = {mode: {check: worst_path(os.path.join(build, "signoff", level, "timing", mode, PVTS[corner],
+        worst[level] = {mode: {check: worst_path(os.path.join(build, "signoff", folders[level], "timing", mode, PVTS[corner],
                                                               f"{check}.rpt"))
                                for check, corner in CHECK_CORNERS.items()} for mode in modes}
     flat_logs = {mode: {check: read_flat_log(os.path.join(flat_dir, f"{mode}_{corner}.log"), mode, check)
