@@ -91,11 +91,12 @@ handoff-check:
 # The read-back must fail on a set with one fault each: a LEF pin moved, a GDS pin moved, a netlist
 # port renamed, a file left out of the manifest, the op link's setup arcs 50 ps optimistic in the func
 # view at ss and, as a second fault, at tt, one port delay of a hand-off SDC 10 ps smaller, and one
-# spare cell of the partition's list moved by a site. Each fault is a copy of the built set, and the
+# spare cell of the partition's list moved by a site, and, for a set from a metal-only fix, a spare that
+# the fix uses listed as free. Each fault is a copy of the built set, and the
 # part of the read-back that covers it must end with exit status 1.
 handoff_fault_dir = $(HANDOFF_WORK)/faults
 handoff_faults = lef:geometry gds:geometry netlist:netlist manifest:manifest lib:timing lib-tt:timing sdc:constraints \
-	spares:spares
+	spares:spares $(if $(HANDOFF_ECO_PATCH),spares-used:spares)
 
 handoff-faults:
 	@test -f $(HANDOFF_DIR)/manifest.txt || { echo "handoff-faults: no whole set in $(HANDOFF_DIR)"; exit 1; }

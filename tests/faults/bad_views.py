@@ -135,10 +135,22 @@ def move_spare_cell(source, target):
     raise ValueError(f"{source}: no spare cell {SPARE_CELL}")
 
 
+def free_used_spare(source, target):
+    lines = open(source).readlines()
+    for index, line in enumerate(lines):
+        fields = line.rstrip("\n").split("\t")
+        if len(fields) == 10 and fields[9].startswith("used "):
+            fields[9] = "free"
+            lines[index] = "\t".join(fields) + "\n"
+            open(target, "w").writelines(lines)
+            return f"{fields[0]}, which a metal-only fix uses, listed as free"
+    raise ValueError(f"{source}: no spare marked as used")
+
+
 FAULTS = {"lef": ("yaupon_cpa.lef", move_lef_pin), "gds": ("yaupon_cpa.gds", move_gds_pin), "lib": (LIB, optimistic_lib_group),
           "lib-tt": (LIB_TT, optimistic_lib_group), "sdc": (SDC, optimistic_sdc_delay),
           "netlist": ("yaupon_cpa.v", rename_netlist_port), "manifest": ("manifest.txt", drop_manifest_line),
-          "spares": (SPARE_LIST, move_spare_cell)}
+          "spares": (SPARE_LIST, move_spare_cell), "spares-used": ("spares_yaupon_cpa.tsv", free_used_spare)}
 
 
 def main():
