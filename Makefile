@@ -72,7 +72,7 @@ ci-faults:
 # is pinned, since the flow's results depend on it.
 SIGNOFF_THREADS ?= 8
 signoff_steps = pe_cluster-skew check-layouts check-flat-timing check-sram-paths check-test-ports \
-	check-tap-latency check-scan check-scan-capture check-reset-x check-bist-gates
+	check-tap-latency check-scan check-scan-capture check-reset-x check-bist-gates check-clrerr-gates
 
 # The steps run from a script, which calls make itself. A recipe line that names the make
 # variable runs even under make -n, and the flow's own recursion would then rewrite its logs.
@@ -81,7 +81,7 @@ signoff:
 	mkdir -p $(CHECKS_BUILD)/status
 	bash scripts/signoff_steps.sh $(CHECKS_BUILD)/status $(SIGNOFF_THREADS) $(signoff_steps)
 
-signoff-checks: pe_cluster-skew check-layouts check-flat-timing check-sram-paths check-test-ports check-tap-latency check-scan check-scan-capture check-reset-x check-bist-gates
+signoff-checks: pe_cluster-skew check-layouts check-flat-timing check-sram-paths check-test-ports check-tap-latency check-scan check-scan-capture check-reset-x check-bist-gates check-clrerr-gates
 
 # floorplan and scan targets on the final layouts
 check-layouts:

@@ -273,3 +273,9 @@ check-tap-latency:
 		grep -q "^TAP PASS" $(CHECKS_BUILD)/taps/$$corner.log || status=1; \
 	done; exit $$status
 
+# error-register bench of the release 1.6 fix on the final netlists
+CHECK_ERROR_BENCH ?= build/yaupon_cpa_clrerr_select/src/tb/yaupon_cpa_error_tb.sv
+.PHONY: check-clrerr-gates
+check-clrerr-gates: $(CHECK_PARTITION_NETLIST) $(CHECK_TOP_NETLIST)
+	ERROR_BENCH_TIMEOUT=$(CHECK_TIMEOUT) tests/gates/error_bench.sh $(CHECK_ERROR_BENCH) $(CHECK_TOP_NETLIST) \
+		$(CHECK_PARTITION_NETLIST) $(CHECKS_BUILD)/error_bench

@@ -56,11 +56,11 @@ clrerr-select-bench: clrerr-select-src
 	signoff run signoff/yaupon_cpa_clrerr_select.toml --only lock,design,bench,coverage --out $(BUILD)/ci/yaupon_cpa_clrerr_select
 
 # The fix's own checks must fail on a fixed top that is wrong on purpose: a spare output in use
-# outside the patch, a used spare wired otherwise than the patch, and a GDS with shapes added on
-# poly and met5.
+# outside the patch, a used spare wired otherwise than the patch, a GDS with shapes added on poly
+# and met5, and release 1.5's own top netlist under the error-register bench.
 clrerr_faults = $(CLRERR_BUILD)/faults
 clrerr_layout = openroad -python -no_splash scripts/check_floorplan.py --level top
-clrerr-select-faults:
+clrerr-select-faults: $(CHECK_PARTITION_NETLIST)
 	rm -rf $(clrerr_faults)
 	mkdir -p $(clrerr_faults)
 	for fault in eco_spare_output eco_spare_rewired; do \
@@ -77,4 +77,10 @@ clrerr-select-faults:
 		|| status=$$?; test $$status -eq 1 || { echo "eco_mask_layers: mask list exited $$status, not 1"; exit 1; }
 	grep -q "poly 66/20" $(clrerr_faults)/eco_mask_layers.log && grep -q "met5 72/20" $(clrerr_faults)/eco_mask_layers.log
 	tail -1 $(clrerr_faults)/eco_mask_layers.log
+	env EXPORT_ODB=build/yaupon_cpa/final.odb EXPORT_NETLIST=$(clrerr_faults)/release_top.v $(check_openroad) \
+		scripts/level_export.tcl > $(clrerr_faults)/release_top.log 2>&1
+	status=0; tests/gates/error_bench.sh $(CHECK_ERROR_BENCH) $(clrerr_faults)/release_top.v $(CHECK_PARTITION_NETLIST) \
+		$(clrerr_faults)/error_bench_release > $(clrerr_faults)/error_bench_release.log 2>&1 || status=$$?; \
+		test $$status -eq 1 || { echo "error bench on release 1.5's netlist: exited $$status, not 1"; exit 1; }
+	grep -c "^ERROR BENCH FAIL" $(clrerr_faults)/error_bench_release.log
 	@echo "clrerr-select-faults: PASS"

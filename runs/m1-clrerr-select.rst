@@ -218,12 +218,25 @@ a drop is in flight, cut a packet with ``imm[0]`` 0 and 1, and send an illegal
 against ``110``) and ``config`` (``100`` against ``101``).
 
 A four-state run of the error-register bench on the fixed netlists in Icarus
-was tried and left out. It compiled once the bench read the SRAM model's
-package by import, but ``status_error[1]`` went unknown after the first
-``SEND``: the partition's drop logic took unknown values from register file
-words that no instruction had written, which the two-state runs of sign-off
-never show. No gate-level run of that bench stands in the sign-off steps;
-sign-off's gate simulation of the top bench with the patched cases does.
+was tried first and left out. It compiled once the bench read the SRAM
+model's package by import, but ``status_error[1]`` went unknown after the
+first ``SEND``: the partition's drop logic took unknown values from register
+file words that no instruction had written. ``make check-clrerr-gates``
+(``tests/gates/error_bench.sh``) now runs the bench two-state in Verilator on
+the final netlists, with cell models that Yosys writes from the kit's tt
+Liberty view, our own model of the integrated clock gate (which has no
+function there), and registers started from random values. On M1's fixed top
+and P18's partition all five runs pass (select 11,243 checks, drops 2,745,
+same_edge 6,920, packet 4,977, reset 2,301, none failed); on T42's own
+netlist all five fail at their first partial clear, for example:
+
+.. code-block:: text
+
+   ERROR BENCH FAIL: select: BENCH FAIL select/all_set after edge 68: status_error[0] is 0, expected 1 (CLRERR imm[0]=0 taken at edge 67)
+
+The build takes about two minutes and the runs a few seconds. The target was
+added after commit 4eef780, so the release 1.6 run at that commit does not
+include it.
 
 Hand-off and other checks
 -------------------------

@@ -13,7 +13,8 @@ LEVELS = ("pe_cluster", "yaupon_cpa", "yaupon_cpa_clrerr_select")
 STEPS = (
     "clrerr-select", "clrerr-select-masks",
     "pe_cluster-skew", "check-layouts", "check-flat-timing", "check-sram-paths", "check-test-ports",
-    "check-tap-latency", "check-scan", "check-scan-capture", "check-reset-x", "check-bist-gates", "handoff",
+    "check-tap-latency", "check-scan", "check-scan-capture", "check-reset-x", "check-bist-gates", "check-clrerr-gates",
+    "handoff",
 )
 
 # project steps and their own pending keys

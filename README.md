@@ -179,6 +179,7 @@ the top's synthesis, and `signoff run --early` on both levels.
 | `make check-sram-paths` | setup slack of every SRAM's address, write-data and read-capture paths against 1.0 ns |
 | `make check-scan`, `make check-scan-capture` | shift through all ten chains, and the test-mode capture of every SRAM's input pins (384 patterns, Verilator, about 20 minutes) |
 | `make check-reset-x` | four-state simulation in Icarus: no control output unknown after reset |
+| `make check-clrerr-gates` | the release 1.6 error-register bench on the final netlists, two-state in Verilator with cell models written by Yosys from the kit's Liberty view |
 | `make check-bist-gates` | gate-level simulation of the final netlists in which BIST passes March C- on every SRAM |
 | `make cases`, `make model` | the bench cases from the reference model, and the Murphi model of the message bus (outside CI) |
 
