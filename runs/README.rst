@@ -711,6 +711,36 @@ and are estimates.
      - 0
      - 15,513 placed
      - 5,999.78 x 1,200.00 die
+   * - P19
+     - ``pe_cluster``
+     - sign-off
+     - +0.025
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 34,554 placed
+     - 1,456.82 x 337.28 die
+   * - T43
+     - ``yaupon_cpa``
+     - sign-off
+     - +0.109
+     - 0
+     - +0.082
+     - 0
+     - 0
+     - 15,513 placed
+     - 5,999.78 x 1,200.00 die
+   * - M2
+     - ``yaupon_cpa``
+     - metal ECO, sign-off
+     - +0.109
+     - 0
+     - +0.082
+     - 0
+     - 0
+     - 15,513 placed
+     - 5,999.78 x 1,200.00 die
 
 P1 and P2 compare synthesis settings on one RTL revision (record
 `p1-p2-synthesis.rst`). P3 is the partition at ``RF_ENTRIES`` = 12 with scan
@@ -898,3 +928,9 @@ group 9 (record "M1: the CLRERR fix on release 1.5's routed top"). No cell
 is added, removed, resized or moved, 11 nets are routed again, and only mcon,
 met1 to met4 and their vias change. The stage now puts an access via back at
 the start's place where its li1 pad would otherwise move.
+
+P19, T43 and M2 are the release 1.6 run, ``make signoff`` in a clone at
+commit 4eef780, stopped at the end of the session after all three sign-offs
+gave SIGNOFF PASS and the mask list passed, with the project's checks on the
+fixed top unfinished (record "Release 1.6 run, stopped"). Their final DEFs
+equal those of P18, T42 and M1.
