@@ -480,7 +480,8 @@ stage's placement on the partition's new views (runs record "T41 to T41c").
 The repeater count of run T36, 4,114 against 4,000, is the third. Flat hold,
 which the block keeps at +0.050 ns or more, is +0.075 ns in ``func`` and
 ``scan`` and +0.076 ns in ``bist`` in run T42, and 1 ps more on the fixed top
-of run M1. Release 1.6's release run was stopped before the project's checks on the fixed top, so release 1.6 is not signed off.
+of run M1. Release 1.6's release run was stopped in its scan capture check, so release
+1.6 is not signed off.
 
 The partition's floorplan derives its row count from the synthesized area,
 which lost cells at the RTL freeze, so its outline is lower than the frozen

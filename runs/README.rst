@@ -931,6 +931,6 @@ the start's place where its li1 pad would otherwise move.
 
 P19, T43 and M2 are the release 1.6 run, ``make signoff`` in a clone at
 commit 4eef780, stopped at the end of the session after all three sign-offs
-gave SIGNOFF PASS and the mask list passed, with the project's checks on the
-fixed top unfinished (record "Release 1.6 run, stopped"). Their final DEFs
+gave SIGNOFF PASS and the mask list and the project's checks through scan
+shift passed, before scan capture, reset, BIST and the hand-off set (record "Release 1.6 run, stopped"). Their final DEFs
 equal those of P18, T42 and M1.

@@ -34,8 +34,8 @@ top of run T42 and gave `SIGNOFF PASS yaupon_cpa_clrerr_select: 32 passed`
 (record "M1: the CLRERR fix on release 1.5's routed top"). Release 1.6 is
 commit 4eef780. Its release run, `make signoff` from a clone at that commit
 (runs P19, T43 and M2), gave `SIGNOFF PASS` at both levels and for the fix,
-and the mask list passed, but it was stopped at the end of the session before
-the project's checks on the fixed top had run (record "Release 1.6 run,
+the mask list and the project's checks through scan shift passed, but it was
+stopped at the end of the session in the scan capture check (record "Release 1.6 run,
 stopped"). Release 1.6 is therefore **not signed off**; its release run is to
 be made again in full.
 
@@ -62,7 +62,7 @@ extraction's noise on the patch's nets.
 
 | release | commit | runs | verdict |
 |---|---|---|---|
-| 1.6 | 4eef780 | M1 (fix on T42's top); P19, T43, M2 (release run, stopped) | not signed off: all three sign-offs pass, the project's checks on the fixed top not reached |
+| 1.6 | 4eef780 | M1 (fix on T42's top); P19, T43, M2 (release run, stopped) | not signed off: all three sign-offs pass, the run stopped before scan capture, reset, BIST and hand-off |
 | 1.5 | 83e1f1d | P18, T42 | signed off; two regression goals missed |
 | 1.4 | 8a2bfcc | P15, T38 | signed off |
 | 1.3 | d60a38a | P14, T36 | not signed off: flat skew open |
