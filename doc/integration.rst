@@ -210,17 +210,8 @@ Reset
 ``rst_n`` is synchronous and active low, and must be low for at least two
 rising edges of ``clk``. The top registers it once and each partition once
 more. The loader, the reader and the BIST controller also take it unregistered
-to close their ports in the first cycle. A reset clears every control
-register, the op pipeline, the message bus, every receive buffer, the loader
-and reader queues, the configuration registers (``RX_LINE``, the coefficients
-and ``MODE`` to 0), the status counts, the error bits and the BIST result. It
-leaves the register files, the accumulators and the line memory as they are.
-
-``op_ready`` and ``pix_ready`` go low in the cycle after the first edge that
-samples ``rst_n`` low. An op offered in the first cycle after ``rst_n``
-returns high is taken at the second rising edge after the return. Every
-status and BIST output holds its reset value from the cycle after the first
-low edge and is never unknown after it.
+to close their ports in the first cycle. What the reset clears, and what each
+output does around it, are given in the interface description, section Reset.
 
 Test
 ----
@@ -276,10 +267,12 @@ BIST tests all eight SRAMs at once with March C- and a byte-mask element.
 
 #. Wait until the array is idle, then raise ``bist_en`` and hold it for the
    whole run. ``op_ready``, ``pix_ready`` and ``res_valid`` stay low while it
-   is high, and dropping it stops the run.
+   is high. Dropping ``bist_en`` stops a run; ``bist_done``, ``bist_fail`` and
+   the line memory then hold any values until a run completes.
 #. Drive ``bist_start`` high for one cycle. The edge that samples it clears
    ``bist_done`` and ``bist_fail`` and starts the run. A ``bist_start`` still
-   high when the run ends starts another.
+   high when the run ends starts another after ``bist_done`` has been high for
+   one cycle.
 #. The run takes 22 x 512 port cycles, and ``bist_done`` rises a few cycles
    of pipeline after the last of them. The clean run in the second table
    gives the count from the edge that took ``bist_start``.

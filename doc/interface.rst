@@ -128,8 +128,8 @@ Reset
 
 ``rst_n`` is sampled at each rising edge. It must be low for at least two
 rising edges. The reset clears every control register, the op pipeline, the
-message bus, every receive buffer, the loader and reader queues, the
-configuration registers (``RX_LINE`` 0, coefficients 0, ``MODE`` 0), the
+message bus, every receive buffer, the PE flags, the loader and reader queues,
+the configuration registers (``RX_LINE`` 0, coefficients 0, ``MODE`` 0), the
 status counts, the error bits and the BIST result. It does not clear the
 register files, the accumulators or the line memory. A reset in mid-traffic
 drops every word that has been taken but not finished: ops in flight, messages,
@@ -154,8 +154,8 @@ a partly loaded or partly read line, and a configuration packet.
        samples ``rst_n`` low; none is ever unknown after that edge
 
 So an op offered in the first cycle after ``rst_n`` returns high is taken at
-the second rising edge after the return, and it executes as on a newly reset
-array.
+the third rising edge that samples ``rst_n`` high, and it executes as on a
+newly reset array.
 
 Op link
 -------
@@ -260,8 +260,7 @@ changes nothing: no register, flag, accumulator, memory byte or message.
      - ``rd`` = the larger of ``A`` and ``B``, signed
    * - ``0x0B``
      - ``ABSD``
-     - ``rd`` = the low 16 bits of ``|A - B|``, the difference taken signed in
-       17 bits
+     - ``rd`` = the low 16 bits of ``|A - B|``, with ``A`` and ``B`` signed
    * - ``0x0C``
      - ``MOV``
      - ``rd = B``
@@ -322,7 +321,8 @@ instruction does not use them, and the top-level instructions (``0x20`` to
 Results never depend on issue timing. An instruction that reads or writes the
 destination of an earlier ``LD``, or reads the accumulator after a ``MUL`` or
 ``MAC``, sees the earlier instruction's result, however the link is paced.
-The only exceptions are the cases listed as order-free below.
+The only exceptions are ``cond`` of ``11`` (see `Pending and SYNC`_) and the
+cases listed as order-free below.
 
 Line memory
 ~~~~~~~~~~~
@@ -350,12 +350,16 @@ The global pending flag is high from the cycle after a ``SEND`` is taken on
 the link until every message is written to line memory or dropped. It is high whenever
 any ``SEND`` has been taken and not yet placed in its outboxes, any outbox,
 bus register or receive buffer holds a message, or any message is partly
-written. ``status_pending`` shows this flag, ``cond`` of ``11`` tests it, and
-``SYNC`` waits for it to be low. A ``SEND`` counts itself, so a ``SEND`` with
-``cond`` of ``11`` always sends. It falls at most two cycles after the last
-message is written. A dropped message sets ``status_error[1]`` no later than
-the edge at which the flag falls, so every word behind a ``SYNC`` sees the
-errors of the messages sent before it.
+written. It falls at most two cycles after the last message is written.
+``status_pending`` shows this flag, and ``SYNC`` waits for it to be low. A
+dropped message sets ``status_error[1]`` no later than the edge at which the
+flag falls, so every word behind a ``SYNC`` sees the errors of the messages
+sent before it.
+
+``cond`` of ``11`` tests the flag in each PE. An op with ``cond`` of ``11``
+sees the flag as it stands when the op executes, so its outcome depends on
+timing. It counts a ``SEND`` issued in the next cycle and never one still
+waiting at the link. A ``SEND`` with ``cond`` of ``11`` always sends.
 
 Configuration packets
 ~~~~~~~~~~~~~~~~~~~~~
@@ -424,7 +428,10 @@ dropped whole, and ``status_error[0]`` is set, when:
 
 In the last case the interrupting word is then taken as it stands: an
 instruction runs, and a header starts a new packet. A data or CRC word outside
-any packet is ignored and sets ``status_error[0]``.
+any packet is ignored and sets ``status_error[0]``. ``status_error[0]`` sets at
+the edge at which the word that ends the packet acts (the CRC word, a data
+word beyond ``N``, or an interrupting instruction or header), and at the
+header's own edge when ``N`` = 0.
 
 Every instruction taken after a good CRC word sees the new values, and every
 instruction taken before it sees the old ones. A packet that writes
@@ -436,14 +443,18 @@ Loader and reader
 -----------------
 
 ``LDLINE L`` queues line ``L`` for the loader, and ``RDLINE L`` queues it for
-the reader. Each takes a queue of two lines, and the instruction waits at the
-link while its queue is full. The loader takes 160 pixel words for each line,
+the reader. Each takes a queue of two lines, the line in progress included; a
+line leaves the queue when it is counted. The instruction waits at the link
+while its queue is full. The loader takes 160 pixel words for each line,
 word ``j`` holding columns ``4j`` to ``4j+3``. A line is complete when its last
 row is written to line memory, and ``status_load_count`` then counts it. The
 reader sends 160 words for each line in the same order, and
 ``status_read_count`` counts a line when its last word is taken. With the
 sensor and the host never waiting, one line takes 160 cycles at each link,
-and the next queued line follows without a gap.
+and the next queued line follows without a gap. With the unit idle, nothing
+ahead on the link and port 0 free, the first pixel word can be taken at the
+fifth rising edge after the one that takes ``LDLINE``, and the first result
+word at the eleventh after the one that takes ``RDLINE``.
 
 Errors
 ------
@@ -489,13 +500,14 @@ that it cuts short, so it should not be sent inside a packet. The outcome when a
 Memory BIST
 -----------
 
-``bist_en`` selects the BIST mode. It must be changed only while the array
-is idle and no BIST run is in progress. With ``bist_en`` high, ``op_ready``,
-``pix_ready`` and ``res_valid`` stay low, and a rising edge that samples
-``bist_start`` high while no run is in progress starts a run on all eight
-SRAMs at once. The run clears ``bist_done`` and ``bist_fail``, then performs
-the March C- elements over addresses 0 to 511, with all-zero and all-one data
-words:
+``bist_en`` selects the BIST mode, and it must be changed only while the
+array is idle. Dropping ``bist_en`` stops a run; ``bist_done``, ``bist_fail``
+and the line memory then hold any values until a run completes. With
+``bist_en`` high, ``op_ready``, ``pix_ready`` and ``res_valid`` stay low, and
+a rising edge that samples ``bist_start`` high while no run is in progress
+starts a run on all eight SRAMs at once. The run clears ``bist_done`` and
+``bist_fail``, then performs the March C- elements over addresses 0 to 511,
+with all-zero and all-one data words:
 
 1. ascending, write 0;
 2. ascending, read 0 then write 1;
@@ -532,12 +544,19 @@ Where requests meet
      - order free; wait for ``status_load_count`` before touching the line
    * - ``LD`` of a line that the loader is filling
      - order free, as above
+   * - ``RDLINE`` of a line that the loader is filling
+     - order free; wait for ``status_load_count``
    * - ``ST`` before a ``RDLINE`` of that line
      - the reader sends the stored byte
    * - ``ST`` after a ``RDLINE`` of that line, before the line is sent
      - order free
+   * - ``LDLINE`` of a line that the reader is sending
+     - order free; wait for ``status_read_count``
    * - ``LD`` or ``ST`` on lines ``RX_LINE`` or ``RX_LINE + 1`` while pending
        is high
+     - order free; use ``SYNC`` first
+   * - ``LDLINE`` or ``RDLINE`` of line ``RX_LINE`` or ``RX_LINE + 1`` while
+       pending is high
      - order free; use ``SYNC`` first
    * - two messages for one PE and slot from one ``SEND``, arriving in one cycle
      - the one that travelled westward is written last and stays

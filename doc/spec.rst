@@ -166,8 +166,9 @@ Issue holds
 
 The sequencer cannot predict the bubbles that stalls, ``SEND`` spacing,
 ``SYNC``, configuration commits and port scheduling insert, so no result may
-depend on issue timing. ``op_issue`` holds the word at I while any of these
-holds:
+depend on issue timing, apart from ``cond`` = ``11`` and the order-free cases
+of the interface description. ``op_issue`` holds the word at I while any of
+these holds:
 
 - the array stall register is set;
 - the op reads or writes the destination register of an ``LD`` issued in the
@@ -206,7 +207,8 @@ is held.
 Message bus
 -----------
 
-A message is 26 bits: destination PE (5), column slot (5) and payload (16).
+A message is 26 bits: destination PE ``[25:21]``, column slot ``[20:16]`` and
+payload ``[15:0]``.
 Every node holds one register per lane, eastbound and westbound, so a message
 moves one hop per cycle. Each cycle node ``n`` looks at the message in the
 eastbound register of node ``n-1`` and in the westbound register of node
@@ -257,15 +259,17 @@ register. The global pending flag is the OR of the two. ``status_pending``,
 ``cond`` = ``11``, ``SYNC`` and the ``RX_LINE`` commit all use it, so a
 communication phase can never look finished before its messages leave.
 ``status_pending`` also counts a ``SEND`` still waiting in the input buffer.
-``SYNC`` and the commit leave those out, because such a ``SEND`` stands behind
-them in link order and counting it would hold them forever.
+``cond`` = ``11``, ``SYNC`` and the commit leave those out, because such a
+``SEND`` stands behind them in link order, and counting it would hold ``SYNC``
+and the commit forever. An illegal ``SEND`` never raises pending.
 
 A ``SEND`` issues only when no other ``SEND`` is in D, X or X+1 and the
 outbox-busy register is clear, so an outbox is never asked to hold two
 messages. With every lane free the outboxes empty in the cycle after they are
 loaded, and a ``SEND`` can issue every five cycles. A shift by one column,
-where each PE sends to its neighbour, therefore sustains one ``SEND`` every
-five cycles, and its drains (two port-0 cycles per SRAM) keep up.
+column ``c`` to column ``c + 1`` (PE 31 to PE 0 at the next slot), therefore
+sustains one ``SEND`` every five cycles, and its drains (two port-0 cycles per
+SRAM) keep up.
 
 The two-cycle path of the stall and of pending spans the strip through one
 register at the centre, inside the six cycles allowed for any PE to see it.
@@ -623,8 +627,10 @@ Partition interface
 and lane outputs are registered at the edge. The stall, pending and outbox ORs
 and their broadcasts (``ctl_stall``, ``ctl_gor``) cross the boundary without a
 register, because that is what keeps the receive buffer at five entries.
-``ctl_msg_error`` is a registered one-cycle pulse per dropped message, which
-the top makes sticky.
+``ctl_msg_error`` is high in the cycle after each cycle in which the partition
+drops one or more messages, and the top makes it sticky. Every ``LD`` or
+``ST`` drives ``mem<m>_cs``; a PE whose condition is false has its mask bit
+clear.
 
 Partition budgets
 ~~~~~~~~~~~~~~~~~

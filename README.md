@@ -111,7 +111,7 @@ figures of release 1.4, not targets of the specification.
 | sustained pixel rate | 160 cycles a line | 160 (`bench_line_cycles`) | bench, RTL |
 | load latency | 5 cycles | 5 (bench results and the interlock assertion) | bench, RTL |
 | stall and pending reach every PE | within 6 cycles | 2 cycles (assertion in `pe_cluster`) | bench, RTL |
-| sustained SEND rate, shift by one column | | one SEND every 5 cycles (`bench_send_cycles`) | bench, RTL |
+| sustained SEND rate, shift by one column, column c to column c + 1 (PE 31 to PE 0 at the next slot) | | one SEND every 5 cycles (`bench_send_cycles`) | bench, RTL |
 | partition utilization | 50% | 50.2% of the core (synthesized cells with scan, and spares); 53.9% placed | P18 |
 | channels between partitions | at most 30 um | 29.90 um, pitch 1,486.72 um on the met4 grid | T42 |
 | scan chains | 10, at most 2,000 flops each | 8 partition chains of 1,611, chains 8 and 9 of 1,188, no spare flop on a chain; shift and capture simulation of the final netlists pass | T42 |
