@@ -12,7 +12,6 @@ all: yaupon_cpa-place
 include flow/pe_cluster.mk
 include flow/yaupon_cpa.mk
 include flow/metal_eco.mk
-include flow/clrerr_select.mk
 include checks.mk
 include flow/handoff.mk
 include flow/measure.mk
@@ -35,7 +34,7 @@ ci:
 ci-function:
 	signoff run signoff/pe_cluster.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/pe_cluster
 	signoff run signoff/yaupon_cpa.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/yaupon_cpa
-	$(MAKE) clrerr-select-bench
+	$(MAKE) check-bench-rtl check-bench-faults
 
 # The flow runs one stage at a time: ORFS's own make must not share the job slots.
 ci-flow:
@@ -72,7 +71,7 @@ ci-faults:
 # is pinned, since the flow's results depend on it.
 SIGNOFF_THREADS ?= 8
 signoff_steps = pe_cluster-skew check-layouts check-flat-timing check-sram-paths check-test-ports \
-	check-tap-latency check-scan check-scan-capture check-reset-x check-bist-gates check-clrerr-gates
+	check-tap-latency check-scan check-scan-capture check-reset-x check-bist-gates check-bench-gates
 
 # The steps run from a script, which calls make itself. A recipe line that names the make
 # variable runs even under make -n, and the flow's own recursion would then rewrite its logs.
@@ -81,7 +80,7 @@ signoff:
 	mkdir -p $(CHECKS_BUILD)/status
 	bash scripts/signoff_steps.sh $(CHECKS_BUILD)/status $(SIGNOFF_THREADS) $(signoff_steps)
 
-signoff-checks: pe_cluster-skew check-layouts check-flat-timing check-sram-paths check-test-ports check-tap-latency check-scan check-scan-capture check-reset-x check-bist-gates check-clrerr-gates
+signoff-checks: pe_cluster-skew check-layouts check-flat-timing check-sram-paths check-test-ports check-tap-latency check-scan check-scan-capture check-reset-x check-bist-gates check-bench-gates
 
 # floorplan and scan targets on the final layouts
 check-layouts:

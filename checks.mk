@@ -273,9 +273,25 @@ check-tap-latency:
 		grep -q "^TAP PASS" $(CHECKS_BUILD)/taps/$$corner.log || status=1; \
 	done; exit $$status
 
-# error-register bench of the release 1.6 fix on the final netlists
-CHECK_ERROR_BENCH ?= build/yaupon_cpa_clrerr_select/src/tb/yaupon_cpa_error_tb.sv
-.PHONY: check-clrerr-gates
-check-clrerr-gates: $(CHECK_PARTITION_NETLIST) $(CHECK_TOP_NETLIST)
-	ERROR_BENCH_TIMEOUT=$(CHECK_TIMEOUT) tests/gates/error_bench.sh $(CHECK_ERROR_BENCH) $(CHECK_TOP_NETLIST) \
-		$(CHECK_PARTITION_NETLIST) $(CHECKS_BUILD)/error_bench
+# extra benches
+# The top's extra benches on the RTL and on the final netlists. Each planted RTL fault must make
+# the named bench run fail.
+check_extra_benches = python3 tests/gates/extra_benches.py --timeout $(CHECK_TIMEOUT)
+bench_faults = clrerr_select_lost:yaupon_cpa_error_tb
+.PHONY: check-bench-rtl check-bench-gates check-bench-faults
+check-bench-rtl:
+	$(check_extra_benches) --build $(CHECKS_BUILD)/benches/rtl
+
+check-bench-gates: $(CHECK_PARTITION_NETLIST) $(CHECK_TOP_NETLIST)
+	$(check_extra_benches) --build $(CHECKS_BUILD)/benches/gates --netlists $(CHECK_TOP_NETLIST) $(CHECK_PARTITION_NETLIST)
+
+check-bench-faults:
+	@status=0; for entry in $(bench_faults); do \
+		fault=$${entry%%:*}; run=$${entry#*:}; copy=$(CHECKS_BUILD)/benches/faults/$$fault; \
+		rm -rf $$copy; mkdir -p $$copy; cp -r rtl tb $$copy/; \
+		patch -s -p1 -d $$copy < tests/faults/$$fault.patch || { echo "$$fault: patch does not apply"; status=1; continue; }; \
+		result=0; $(check_extra_benches) --build $$copy/build --rtl-root $$copy > $$copy.log 2>&1 || result=$$?; \
+		if [ $$result -ne 1 ] || ! grep -q "^EXTRA BENCH FAIL: .*$$run" $$copy.log; then \
+			echo "$$fault: extra benches exited $$result without a failing $$run run"; status=1; \
+		else grep "^EXTRA BENCH FAIL" $$copy.log | head -3; fi; \
+	done; test $$status -eq 0 && echo "check-bench-faults: PASS"; exit $$status

@@ -472,13 +472,11 @@ Errors
    * - ``status_error[2]``
      - an illegal instruction
 
-A bit stays set until a reset, or until a ``CLRERR`` clears it. From release
-1.6, ``CLRERR`` clears bit ``k`` exactly when ``imm[k]`` is 1 (``k`` = 0, 1, 2)
-and leaves the other bits as they are. ``imm`` is the word's own field
-whatever ``bsel`` holds (a coefficient is never read), and ``imm[15:3]`` is
-ignored. A ``CLRERR``
-with ``imm[2:0]`` = 7 clears all three bits, which is what every ``CLRERR`` did
-up to release 1.5.
+A bit stays set until a reset, or until a ``CLRERR`` clears it. ``CLRERR``
+clears bit ``k`` exactly when ``imm[k]`` is 1 (``k`` = 0, 1, 2) and leaves the
+other bits as they are. ``imm`` is the word's own field whatever ``bsel`` holds
+(a coefficient is never read), and ``imm[15:3]`` is ignored. A ``CLRERR`` with
+``imm[2:0]`` = 7 clears all three bits.
 
 The host therefore clears only the bits that it has read. For example, the host
 reads ``status_error`` = ``100`` and sends ``CLRERR`` with ``imm`` = 4. A message

@@ -471,19 +471,16 @@ Error register
 ``op_issue`` holds ``status_error`` in three flops. Each sets on its own
 event (a dropped packet from ``cfg_decoder``, the OR of the four partitions'
 message-drop pulses, an illegal instruction at I) and clears when a ``CLRERR``
-is consumed at I with the matching bit of ``imm`` set. Up to release 1.5 every
-``CLRERR`` cleared all three bits, so a message dropped between the host's read
-and its ``CLRERR`` was cleared unseen. Release 1.6 makes the clear
-write-one-to-clear, ANDing each bit's clear with ``imm[k]`` from the head word.
-The message error is ORed in after the clear, so it wins at a common edge.
+is consumed at I with the matching bit of ``imm`` set, so a message dropped
+between the host's read and its ``CLRERR`` is never cleared unseen. Each bit's
+clear is ANDed with ``imm[k]`` from the head word. The message error is ORed
+in after the clear, so it wins at a common edge.
 The packet error and the illegal-instruction error pass through the clear, but
 only a packet cut short by the ``CLRERR`` itself can meet it.
 
 The clear is decoded only from an instruction word with a legal ``bsel``, so an
 illegal ``CLRERR`` sets bit 2 and clears nothing, and configuration words never
-clear. Release 1.6 makes this change on release 1.5's routed top in metal
-alone, with six spare cells, and leaves the partition and every other cell as
-released. The integration notes give the change record.
+clear.
 
 Broadcast op
 ~~~~~~~~~~~~

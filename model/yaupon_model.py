@@ -119,9 +119,15 @@ def describe(op_data):
     name = OPCODE_NAMES.get(fields['opcode'])
     if name is None:
         return 'illegal opcode 0x%02x' % fields['opcode']
-    if name in ('LDLINE', 'RDLINE'):
-        return '%s %d' % (name, fields['imm'] & 0x1F)
-    if name in TOP_LEVEL or name == 'NOP':
+    if name in TOP_LEVEL:
+        if name in ('LDLINE', 'RDLINE'):
+            text = '%s %d' % (name, fields['imm'] & 0x1F)
+        elif name == 'CLRERR':
+            text = 'CLRERR 0x%04x' % fields['imm']
+        else:
+            text = name
+        return text + (' bsel 11' if fields['bsel'] == BSEL_ILLEGAL else '')
+    if name == 'NOP':
         return name
     operand = ('r%d' % fields['rb'], '#%d' % fields['imm'], 'coef%d' % (fields['imm'] & 7), 'bsel 11')[fields['bsel']]
     if name in ('LD', 'ST'):
@@ -340,11 +346,17 @@ class YauponModel:
             self.settle_messages()
             self.hint = 'low'
         elif name == 'CLRERR':
-            if any(message.slot >= LINE_SLOTS for message in self.phase_messages):
-                raise ModelError('CLRERR while a dropped message may still be in flight')
-            self.error = 0
+            self.clear_errors(fields['imm'] & 7)
         elif name != 'NOP':
             self.pe_instruction(name, fields, idle, hint)
+
+    def clear_errors(self, selected):
+        # Packet and illegal-instruction errors are set by the word at issue,
+        # so they are settled here. A dropped message may set bit 1 before or
+        # after this CLRERR acts, which matters only when the CLRERR clears it.
+        if selected & ERROR_SLOT and any(message.slot >= LINE_SLOTS for message in self.phase_messages):
+            raise ModelError('CLRERR of status_error[1] while a dropped message may still be in flight')
+        self.error &= ~selected
 
     def operand_b(self, pe, fields):
         if fields['bsel'] == BSEL_REG:

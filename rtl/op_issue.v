@@ -352,7 +352,8 @@ module op_issue (
     assign cfg_word = head_word;
 
     // Status
-    wire clear_errors = consume & head_decode[DECODE_CLRERR];
+    // CLRERR clears only the bits that imm[2:0] selects
+    wire [2:0] clear_errors = {3{consume & head_decode[DECODE_CLRERR]}} & head_word[2:0];
     wire illegal = consume & head_decode[DECODE_ILLEGAL];
 
     always @(posedge clk) begin
@@ -365,11 +366,11 @@ module op_issue (
                 status_load_count <= status_load_count + 8'd1;
             if (read_line_done)
                 status_read_count <= status_read_count + 8'd1;
-            // A CLRERR that cuts a packet short clears the error it causes,
-            // because the packet is dropped before the CLRERR runs.
-            status_error[0] <= ~clear_errors & (status_error[0] | cfg_error);
-            status_error[1] <= (~clear_errors & status_error[1]) | msg_error;
-            status_error[2] <= ~clear_errors & (status_error[2] | illegal);
+            // A CLRERR that cuts a packet short and selects bit 0 clears the
+            // error it causes, because the packet is dropped before the CLRERR runs.
+            status_error[0] <= ~clear_errors[0] & (status_error[0] | cfg_error);
+            status_error[1] <= (~clear_errors[1] & status_error[1]) | msg_error;
+            status_error[2] <= ~clear_errors[2] & (status_error[2] | illegal);
         end
     end
 

@@ -30,32 +30,16 @@ for level in pe_cluster yaupon_cpa; do
 	record "signoff-$level" $result
 done
 
-# release 1.6: the CLRERR fix in metal on the routed top, and its own sign-off
-result=0
-make -j1 THREADS="$threads" clrerr-select || result=$?
-record clrerr-select $result
-result=0
-signoff run signoff/yaupon_cpa_clrerr_select.toml -j "$threads" || result=$?
-record signoff-yaupon_cpa_clrerr_select $result
-result=0
-make clrerr-select-masks || result=$?
-record clrerr-select-masks $result
-
-# project checks, on the fixed top and the patched RTL
-fix=build/yaupon_cpa_clrerr_select
-fixed_top=(CHECK_TOP_ODB=$fix/eco/final.odb CHECK_TOP_SPEF=build/signoff/yaupon_cpa_clrerr_select/parasitics/%PVT%.spef
-	CHECK_RTL=$fix/src/rtl CHECK_ECO_PATCH=eco/clrerr_select.patch)
+# project checks
 for check in "$@"; do
 	result=0
-	make -k THREADS="$threads" "${fixed_top[@]}" "$check" || result=$?
+	make -k THREADS="$threads" "$check" || result=$?
 	record "$check" $result
 done
 
-# hand-off set of the fixed top
+# hand-off set
 result=0
-make THREADS="$threads" HANDOFF_ODB=$fix/eco/final.odb HANDOFF_GDS=$fix/eco/final.gds \
-	HANDOFF_SPEF=build/signoff/yaupon_cpa_clrerr_select/parasitics/%PVT%.spef HANDOFF_ECO_PATCH=eco/clrerr_select.patch \
-	handoff || result=$?
+make THREADS="$threads" HANDOFF_SPEF=build/signoff/yaupon_cpa/parasitics/%PVT%.spef handoff || result=$?
 record handoff $result
 
 python3 scripts/signoff_summary.py --reports build/signoff --status "$status_folder" || status=1

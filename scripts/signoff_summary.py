@@ -8,12 +8,11 @@ import os
 import re
 import sys
 
-# The release's two levels and the release 1.6 fix on the top, each with its own sign-off
-LEVELS = ("pe_cluster", "yaupon_cpa", "yaupon_cpa_clrerr_select")
+# The release's two levels, each with its own sign-off
+LEVELS = ("pe_cluster", "yaupon_cpa")
 STEPS = (
-    "clrerr-select", "clrerr-select-masks",
     "pe_cluster-skew", "check-layouts", "check-flat-timing", "check-sram-paths", "check-test-ports",
-    "check-tap-latency", "check-scan", "check-scan-capture", "check-reset-x", "check-bist-gates", "check-clrerr-gates",
+    "check-tap-latency", "check-scan", "check-scan-capture", "check-reset-x", "check-bist-gates", "check-bench-gates",
     "handoff",
 )
 

@@ -44,3 +44,17 @@ hold = { scan_en = 0 }
 ports = ["scan_in[8]", "scan_in[9]", "scan_out[8]", "scan_out[9]"]
 stage = "layout"
 reason = "the top's own scan chains are stitched in the flow"
+
+# benches beside the top bench
+# The error-register bench checks every status_error bit after each CLRERR.
+[[extra_bench]]
+top = "yaupon_cpa_error_tb"
+files = ["tb/yaupon_cpa_error_tb.sv"]
+plusargs = ["+test=select", "+test=drops", "+test=same_edge", "+test=packet", "+test=reset"]
+
+# planted faults
+# Each takes back one function that a bench checks.
+[[fault]]
+patch = "tests/faults/clrerr_select_lost.patch"
+fails = "bench"
+

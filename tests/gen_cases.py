@@ -408,7 +408,7 @@ def build_messages():
     payload(5, 0xC020)
     case.op('SEND', ra=5, rb=4)
     case.op('SYNC')
-    case.op('CLRERR', idle=8)
+    case.op('CLRERR', imm=7, idle=8)
 
     case.note('same cycle, same slot: PE 4 and PE 6 to PE 5 slot 3, westbound stays')
     case.packet([(0, 6)])
@@ -471,6 +471,21 @@ def build_messages():
     case.note('a dropped message sets status_error[1] again after CLRERR')
     case.op('CMPEQ', ra=1, imm=9)
     case.op('SEND', ra=6, imm=message_target(1, 25), cond='F')
+    case.op('SYNC')
+
+    case.note('a bad CRC and an illegal opcode, then CLRERR of bit 1 alone')
+    case.packet([(1, 0x0101)], crc_flip=0x0010)
+    case.op('NOP', opcode=0x3E)
+    case.op('CLRERR', imm=2)
+
+    # The drop from PE 31 travels 31 hops, so it lands well after this
+    # CLRERR. With imm[1] = 0 bit 1 ends set whichever comes first.
+    case.note('a packet cut short by CLRERR of bit 0 alone, imm[15:3] set, with a drop on the bus')
+    case.op('CMPEQ', ra=1, imm=31)
+    case.op('SEND', ra=6, imm=message_target(0, 26), cond='F')
+    case.word(ym.header_word(2))
+    case.word(ym.data_word(2, 0x0202))
+    case.op('CLRERR', imm=0xFFF9)
     case.op('SYNC')
 
     case.note('read back every receive pair')
@@ -613,7 +628,7 @@ def build_config():
     snapshot(case, 6, 0xA6)
 
     case.note('CLRERR, then illegal instructions only')
-    case.op('CLRERR', idle=8)
+    case.op('CLRERR', imm=7, idle=8)
     case.op('MOV', rd=3, imm=0x33)
     case.op('MOV', rd=4, imm=0x44)
     case.op('MOV', rd=5, imm=0x55)
@@ -639,7 +654,19 @@ def build_config():
     case.op('ADD', rd=0, ra=0, imm=0x40)
     case.op('ADD', rd=1, ra=7, imm=15 << 5)
     case.op('SEND', ra=0, rb=1)
+    case.note('PE 12 to PE 28 at slot 23, dropped')
+    case.op('CMPEQ', ra=7, imm=12)
+    case.op('SEND', ra=0, imm=message_target(28, 23), cond='F')
     case.op('SYNC')
+
+    # Bit 1 is cleared, bit 2 stays from the illegal instructions and bit 0
+    # is set by the packet that this CLRERR cuts short
+    case.note('a packet cut short by CLRERR of bit 1 alone')
+    case.word(ym.header_word(3))
+    case.word(ym.data_word(3, 0x0D0D))
+    case.op('CLRERR', imm=2)
+    case.note('CLRERR with bsel 11 is illegal and clears nothing')
+    case.op('CLRERR', imm=7, bsel=ym.BSEL_ILLEGAL)
 
     case.note('read back')
     for line in (0, 1, 2, 3, 4, 5, 6, 7, 20, 21, 24):
@@ -947,7 +974,7 @@ def build_isa():
         case.op('ST', rd=register, ra=register, imm=address(2, 18))
         case.op('SEND', rd=register, ra=register, imm=message_target(register, 30))
     case.op('SYNC')
-    case.op('CLRERR', idle=8)
+    case.op('CLRERR', imm=7, idle=8)
     isa_dump(case, area)
     case.op('RDACC', rd=0, imm=0)
     area.store_word(0, 1)
@@ -1326,7 +1353,7 @@ def traffic_dropped_under_stall(traffic):
     for hotspot in (0, 31):
         case.note('slot 31 messages three hops from PE 0 to 31 while the bus stalls at PE %d' % hotspot)
         case.op('SYNC')
-        case.op('CLRERR', idle=8)
+        case.op('CLRERR', imm=7, idle=8)
         if hotspot == 0:
             case.op('ADD', rd=2, ra=0, imm=message_target(3, 31))
             case.op('CMPLTU', ra=0, imm=29)

@@ -113,8 +113,8 @@ bench.packet([(1, 0x1234)], crc_flip=1)
 check('bad CRC sets status_error[0]', bench.model.error, ym.ERROR_PACKET)
 bench.op('MOV', rd=5, coef=0)
 check('bad CRC leaves COEF0', bench.reg(0, 5), 0)
-bench.op('CLRERR')
-check('CLRERR', bench.model.error, 0)
+bench.op('CLRERR', imm=7)
+check('CLRERR of all bits', bench.model.error, 0)
 bench.word(ym.instr('ADD', bsel=ym.BSEL_ILLEGAL))
 check('bsel 11 is illegal', bench.model.error, ym.ERROR_ILLEGAL)
 
@@ -153,6 +153,74 @@ check('SEND with cond 11 after SYNC', len(bench.model.phase_messages), ym.PE_COU
 bench.op('SYNC')
 bench.model.step(ym.wait_entry(ym.ENTRY_WAIT_READ, 1))
 check('final status', bench.model.finish(), {'error': 0, 'load_count': 1, 'read_count': 1})
+
+# CLRERR clears the bits that imm[2:0] selects
+ALL_ERRORS = ym.ERROR_PACKET | ym.ERROR_SLOT | ym.ERROR_ILLEGAL
+
+
+def error_bench():
+    bench = Bench()
+    bench.op('PEID', rd=0)
+    bench.op('CMPEQ', ra=0, imm=3)
+    return bench
+
+
+def set_all_errors(bench):
+    bench.packet([(1, 0x1234)], crc_flip=1)
+    bench.word(ym.instr('NOP', opcode=0x30))
+    bench.op('SEND', ra=0, imm=7 | (24 << 5), cond=ym.COND_FLAG)
+    bench.op('SYNC')
+
+
+bench = error_bench()
+set_all_errors(bench)
+check('three errors set', bench.model.error, ALL_ERRORS)
+bench.op('CLRERR', imm=0)
+check('CLRERR 0 clears nothing', bench.model.error, ALL_ERRORS)
+bench.op('CLRERR', imm=0xFFF8)
+check('CLRERR ignores imm[15:3]', bench.model.error, ALL_ERRORS)
+for bit in range(3):
+    set_all_errors(bench)
+    bench.op('CLRERR', imm=1 << bit)
+    check('CLRERR of bit %d alone' % bit, bench.model.error, ALL_ERRORS & ~(1 << bit))
+set_all_errors(bench)
+bench.op('CLRERR', imm=0xA5A5)
+check('CLRERR 0xa5a5 clears bits 0 and 2', bench.model.error, ym.ERROR_SLOT)
+bench.word(ym.instr('CLRERR', bsel=ym.BSEL_ILLEGAL, imm=7))
+check('CLRERR with bsel 11 sets bit 2 and clears nothing', bench.model.error, ym.ERROR_SLOT | ym.ERROR_ILLEGAL)
+bench.op('CLRERR', imm=0xFFFF)
+check('CLRERR 0xffff clears all', bench.model.error, 0)
+
+# A packet cut short by CLRERR sets bit 0 at the same edge
+bench = error_bench()
+bench.word(ym.instr('NOP', opcode=0x30))
+bench.word(ym.header_word(2))
+bench.word(ym.data_word(1, 0x1111))
+bench.op('CLRERR', imm=4)
+check('cut short by CLRERR with imm[0] = 0', bench.model.error, ym.ERROR_PACKET)
+bench.word(ym.header_word(2))
+bench.word(ym.data_word(1, 0x1111))
+bench.op('CLRERR', imm=1)
+check('cut short by CLRERR with imm[0] = 1', bench.model.error, 0)
+check('cut-short packet not committed', bench.model.coef[0], 0)
+
+# Dropped messages in flight: only a CLRERR of bit 1 depends on timing
+bench = error_bench()
+bench.word(ym.instr('NOP', opcode=0x30))
+bench.packet([(1, 0x1234)], crc_flip=1)
+bench.op('SEND', ra=0, imm=28 | (21 << 5), cond=ym.COND_FLAG)
+bench.op('CLRERR', imm=5)
+check('CLRERR with imm[1] = 0 and a drop in flight', bench.model.error, ym.ERROR_SLOT)
+raises('CLRERR with imm[1] = 1 and a drop in flight', lambda: bench.op('CLRERR', imm=2))
+raises('CLRERR 7 and a drop in flight', lambda: bench.op('CLRERR', imm=7))
+bench.op('SYNC')
+bench.op('CLRERR', imm=2)
+check('CLRERR of bit 1 once pending is low', bench.model.error, 0)
+bench.op('SEND', ra=0, imm=28 | (5 << 5), cond=ym.COND_FLAG)
+bench.op('CLRERR', imm=7)
+check('CLRERR 7 with only written messages in flight', bench.model.error, 0)
+bench.op('SYNC')
+check('no error after the written message', bench.model.finish()['error'], 0)
 
 for failure in failures:
     print('FAIL ' + failure)
