@@ -274,10 +274,11 @@ check-tap-latency:
 	done; exit $$status
 
 # extra benches
-# The top's extra benches on the RTL and on the final netlists. Each planted RTL fault must make
-# the named bench run fail.
+# The top's extra benches (error register, SEND rate, reader rows) on the RTL and on the final
+# netlists. Each planted RTL fault must make the named bench run fail.
 check_extra_benches = python3 tests/gates/extra_benches.py --timeout $(CHECK_TIMEOUT)
-bench_faults = clrerr_select_lost:yaupon_cpa_error_tb
+bench_faults = clrerr_select_lost:yaupon_cpa_error_tb drain_idle_cycle:test=shift \
+	port_schedule_lag:test=reader_phase
 .PHONY: check-bench-rtl check-bench-gates check-bench-faults
 check-bench-rtl:
 	$(check_extra_benches) --build $(CHECKS_BUILD)/benches/rtl

@@ -105,17 +105,22 @@ Port-0 schedule
 ~~~~~~~~~~~~~~~
 
 A PE request reaches port 0 three cycles after issue and cannot wait there, so
-``op_issue`` schedules the port. At cycle ``t`` the ops in stages X+1, X and D
-own the port in cycles ``t``, ``t+1`` and ``t+2``. A load or store at I is held
-for one cycle when the number of waiting row requests (loader and reader, 0 to
-2) exceeds the number of those three cycles that carry no load or store. Each
-row therefore costs at most one hold. A waiting loader row is served within
+``op_issue`` schedules the port. At cycle ``t`` the ops in stages X and D own
+the port in cycles ``t+1`` and ``t+2``, and a load or store issued at I takes
+``t+3``. The loader and the reader each place a row in the first port cycle
+that no load or store owns, and each gives ``op_issue`` its next-state flag,
+which is high from the cycle in which the row places its first request, so
+the schedule sees a row before it takes a port cycle. A load or store at I is
+held for one cycle when the number of waiting rows (0 to 2) exceeds the number
+of cycles ``t+1`` to ``t+3`` that would be left free after it. Each row
+therefore costs at most one hold. A waiting loader row is served within
 four cycles. A reader row can wait five, because the fixed order lets a loader
 row that arrives later take the cycle kept free for it, and the reader asks
-for a row set eight cycles before it needs it. At the full pixel and result rates a line costs at most 40 holds, and
-neither the sensor nor the host is ever held off by PE traffic. Message drains
-take whatever cycles remain. A drain that is starved fills its receive buffers,
-and the resulting stall stops issue, so the drains always finish.
+for a row set eight cycles before it needs it. At the full pixel and result
+rates a line costs at most 40 holds, and neither the sensor nor the host is
+ever held off by PE traffic. Message drains take whatever cycles remain. A
+drain that is starved fills its receive buffers, and the resulting stall stops
+issue, so the drains always finish.
 
 Pipeline
 --------
@@ -236,7 +241,10 @@ message's slot, when port 0 is free. ``mem_lane`` takes the lowest-numbered of
 its four PEs with a valid head, together with every other head that has the
 same slot, and writes them with one byte mask, so a uniform shift costs two
 port-0 cycles per SRAM. Both addresses and the byte mask are fixed when the
-group's first write starts, and the entries are popped after the second.
+group is picked, and the entries are popped at the group's second write. The
+next group is picked in that same cycle from the heads that are not popped,
+so its first write can take the next port-0 cycle and a lane drains a group
+every two free cycles.
 
 Each PE registers a stall flag when its buffer will hold two or more entries
 after this cycle's deliveries and pops. The flags are ORed inside each
@@ -268,8 +276,10 @@ outbox-busy register is clear, so an outbox is never asked to hold two
 messages. With every lane free the outboxes empty in the cycle after they are
 loaded, and a ``SEND`` can issue every five cycles. A shift by one column,
 column ``c`` to column ``c + 1`` (PE 31 to PE 0 at the next slot), therefore
-sustains one ``SEND`` every five cycles, and its drains (two port-0 cycles per
-SRAM) keep up.
+sustains one ``SEND`` every five cycles, and its drains keep up. Each SEND
+brings SRAM 0 two groups, PEs 1 to 3 from PEs 0 to 2 and PE 0 from PE 31 at
+another slot and time, so four port-0 cycles in every five, and every other
+SRAM one group.
 
 The two-cycle path of the stall and of pending spans the strip through one
 register at the centre, inside the six cycles allowed for any PE to see it.

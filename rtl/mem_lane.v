@@ -102,9 +102,15 @@ module mem_lane #(
     reg [3:0]  drain_mask;
     reg [8:0]  drain_addr;
 
-    wire [1:0] first_head = rx_valid[0] ? 2'd0 :
-                            rx_valid[1] ? 2'd1 :
-                            rx_valid[2] ? 2'd2 : 2'd3;
+    // We pick the next group in the cycle of the current group's second
+    // write, from the heads that this write does not pop, so its first write
+    // can take the very next port-0 cycle.
+    wire       group_written;
+    wire [3:0] candidates = rx_valid & ~(drain_busy ? drain_mask : 4'b0000);
+
+    wire [1:0] first_head = candidates[0] ? 2'd0 :
+                            candidates[1] ? 2'd1 :
+                            candidates[2] ? 2'd2 : 2'd3;
     wire [4:0] first_slot = rx_slot[5*first_head +: 5];
 
     wire [3:0] group;
@@ -112,12 +118,13 @@ module mem_lane #(
     genvar head;
     generate
         for (head = 0; head < 4; head = head + 1) begin : g_group
-            assign group[head] = rx_valid[head] & (rx_slot[5*head +: 5] == first_slot);
+            assign group[head] = candidates[head] & (rx_slot[5*head +: 5] == first_slot);
         end
     endgenerate
 
     wire drain_request = (drain_state == DRAIN_LOW) | (drain_state == DRAIN_HIGH);
     wire drain_grant = drain_request & ~bist_en & ~pe_cs & ~row_write & ~row_read;
+    assign group_written = (drain_state == DRAIN_HIGH) & drain_grant;
 
     always @(posedge clk) begin
         if (!reset_n) begin
@@ -125,14 +132,14 @@ module mem_lane #(
         end else begin
             case (drain_state)
                 DRAIN_IDLE:
-                    if (|rx_valid)
+                    if (|candidates)
                         drain_state <= DRAIN_LOW;
                 DRAIN_LOW:
                     if (drain_grant)
                         drain_state <= DRAIN_HIGH;
                 default:
                     if (drain_grant)
-                        drain_state <= DRAIN_IDLE;
+                        drain_state <= (|candidates) ? DRAIN_LOW : DRAIN_IDLE;
             endcase
         end
     end
@@ -141,7 +148,7 @@ module mem_lane #(
     // its first write, so a head that turns valid later waits for the next
     // group.
     always @(posedge clk) begin
-        if (drain_state == DRAIN_IDLE) begin
+        if ((drain_state == DRAIN_IDLE) | group_written) begin
             drain_mask <= group;
             drain_addr <= rx_base + {4'd0, first_slot};
         end else if ((drain_state == DRAIN_LOW) & drain_grant) begin
@@ -149,7 +156,7 @@ module mem_lane #(
         end
     end
 
-    assign rx_pop = ((drain_state == DRAIN_HIGH) & drain_grant) ? drain_mask : 4'b0000;
+    assign rx_pop = group_written ? drain_mask : 4'b0000;
     assign drain_busy = (drain_state == DRAIN_HIGH);
 
     wire [31:0] drain_low_bytes = {rx_data[55:48], rx_data[39:32], rx_data[23:16], rx_data[7:0]};

@@ -6,8 +6,8 @@
 // and never reach the partitions. Nothing stalls after issue, so we keep our
 // own records of the ops in D, X and X+1, and those records schedule port 0,
 // space the SENDs, cover pending until sync_hub sees a SEND, and arm the
-// loader and reader in X+1. Every hold is decoded from registers, so the
-// issue decision at I stays shallow.
+// loader and reader in X+1. Every hold but the port-0 one is decoded from
+// registers, and that one adds only the row units' shallow next-state flags.
 module op_issue (
     input  wire         clk,
     input  wire         rst_n,
@@ -200,7 +200,6 @@ module op_issue (
     // Records of D, X and X+1
     reg        memory_d;
     reg        memory_x;
-    reg        memory_x1;
     reg        send_d;
     reg        send_x;
     reg        send_x1;
@@ -220,10 +219,13 @@ module op_issue (
         end
     endgenerate
 
+    // Port 0 from the next cycle on: the ops in X and D take t+1 and t+2 and
+    // an op issued now takes t+3. The row flags are the loader's and the
+    // reader's next-state flags, a row that wants the port from t+1 on.
     wire rows_any = load_row_waiting | read_row_waiting;
     wire rows_both = load_row_waiting & read_row_waiting;
-    wire port_full = memory_d & memory_x & memory_x1;
-    wire port_two = (memory_d & memory_x) | (memory_d & memory_x1) | (memory_x & memory_x1);
+    wire port_full = memory_d & memory_x;
+    wire port_two = memory_d | memory_x;
 
     reg [1:0] load_credit;
     reg [1:0] read_credit;
@@ -281,7 +283,6 @@ module op_issue (
         if (!reset_n) begin
             memory_d <= 1'b0;
             memory_x <= 1'b0;
-            memory_x1 <= 1'b0;
             send_d <= 1'b0;
             send_x <= 1'b0;
             send_x1 <= 1'b0;
@@ -292,7 +293,6 @@ module op_issue (
         end else begin
             memory_d <= issue_valid & head_decode[DECODE_MEMORY];
             memory_x <= memory_d;
-            memory_x1 <= memory_x;
             send_d <= issue_valid & head_decode[DECODE_SEND];
             send_x <= send_d;
             send_x1 <= send_x;

@@ -123,7 +123,9 @@ module pix_loader (
         row_write_addr <= set_addr[write_set_next];
     end
 
-    assign row_waiting = |waiting;
+    // op_issue plans port 0 from the next cycle on, so it sees the flag a
+    // row raises in the same cycle in which we place its write.
+    assign row_waiting = |waiting_next;
     assign line_done = row_write & set_last[row_write_set];
 
     // Pixel ready

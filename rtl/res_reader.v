@@ -140,7 +140,7 @@ module res_reader (
         end
     end
 
-    assign row_waiting = request;
+    assign row_waiting = request_next;
 
     // Lane word multiplexer
     reg [31:0] arriving;

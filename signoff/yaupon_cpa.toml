@@ -46,15 +46,31 @@ stage = "layout"
 reason = "the top's own scan chains are stitched in the flow"
 
 # benches beside the top bench
-# The error-register bench checks every status_error bit after each CLRERR.
+# The error-register bench checks every status_error bit after each CLRERR; the rate bench
+# measures the SEND rate of message patterns and the reader's rows under full load.
 [[extra_bench]]
 top = "yaupon_cpa_error_tb"
 files = ["tb/yaupon_cpa_error_tb.sv"]
 plusargs = ["+test=select", "+test=drops", "+test=same_edge", "+test=packet", "+test=reset"]
 
+[[extra_bench]]
+top = "yaupon_cpa_rate_tb"
+files = ["tb/yaupon_cpa_rate_tb.sv"]
+plusargs = ["+test=shift", "+test=self_pairs", "+test=shift_west", "+test=reader", "+test=reader_phase"]
+
 # planted faults
-# Each takes back one function that a bench checks.
+# Each takes back one function that a bench checks: the top bench must fail on the first, and
+# our own runs of the extra benches on the other two.
 [[fault]]
 patch = "tests/faults/clrerr_select_lost.patch"
 fails = "bench"
 
+[[fault]]
+patch = "tests/faults/drain_idle_cycle.patch"
+command = "make check-bench-rtl"
+says = "EXTRA BENCH FAIL: yaupon_cpa_rate_tb +test=shift"
+
+[[fault]]
+patch = "tests/faults/port_schedule_lag.patch"
+command = "make check-bench-rtl"
+says = "EXTRA BENCH FAIL: yaupon_cpa_rate_tb +test=reader_phase"
