@@ -70,7 +70,7 @@ ci-faults:
 # The target fails if any row does not pass, open rows included. The thread count
 # is pinned, since the flow's results depend on it.
 SIGNOFF_THREADS ?= 8
-signoff_steps = pe_cluster-skew check-layouts check-flat-timing check-sram-paths check-test-ports \
+signoff_steps = pe_cluster-skew check-layouts check-flat-timing check-sram-paths check-test-ports check-pop-pair \
 	check-tap-latency check-scan check-scan-capture check-reset-x check-bist-gates check-bench-gates
 
 # The steps run from a script, which calls make itself. A recipe line that names the make
@@ -80,7 +80,7 @@ signoff:
 	mkdir -p $(CHECKS_BUILD)/status
 	bash scripts/signoff_steps.sh $(CHECKS_BUILD)/status $(SIGNOFF_THREADS) $(signoff_steps)
 
-signoff-checks: pe_cluster-skew check-layouts check-flat-timing check-sram-paths check-test-ports check-tap-latency check-scan check-scan-capture check-reset-x check-bist-gates check-bench-gates
+signoff-checks: pe_cluster-skew check-layouts check-flat-timing check-sram-paths check-test-ports check-pop-pair check-tap-latency check-scan check-scan-capture check-reset-x check-bist-gates check-bench-gates
 
 # floorplan and scan targets on the final layouts
 check-layouts:

@@ -130,6 +130,23 @@ check-sram-paths:
 	grep -v "STA-1140" $(CHECKS_BUILD)/sram_paths.log; \
 	exit $$status
 
+# select-to-pop pair
+# The top's part of the path from each partition's mem<m>_cs through the drain grant to its
+# rx<m>_pop must fit what the partition's two budgets leave. The same check must fail when its
+# limit is cut by 5 ns.
+check_pop_pair = env PAIR_ODB=$(CHECK_TOP_ODB) PAIR_SDC=constraints/yaupon_cpa_func.sdc PAIR_SRAM_LIB=$(check_sram_lib) \
+	PAIR_PARTITION_LIB=$(CHECK_PARTITION_VIEWS)/pe_cluster_slow.lib PAIR_PARTITION_SDC=constraints/pe_cluster_func.sdc \
+	PAIR_SPEF=$(subst %PVT%,ss_100C_1v60,$(subst %CORNER%,slow,$(CHECK_TOP_SPEF))) PAIR_PROPAGATED=$(CHECK_PROPAGATED)
+.PHONY: check-pop-pair
+check-pop-pair:
+	@mkdir -p $(CHECKS_BUILD)
+	@status=0; $(check_pop_pair) $(check_openroad) scripts/pop_pair.tcl > $(CHECKS_BUILD)/pop_pair.log 2>&1 || status=$$?; \
+	grep -v "STA-1140" $(CHECKS_BUILD)/pop_pair.log; test $$status -eq 0 || exit $$status; \
+	result=0; $(check_pop_pair) PAIR_MARGIN=-5 $(check_openroad) scripts/pop_pair.tcl > $(CHECKS_BUILD)/pop_pair_cut.log 2>&1 \
+		|| result=$$?; tail -1 $(CHECKS_BUILD)/pop_pair_cut.log; \
+	test $$result -eq 1 && grep -q "^POP PAIR FAIL" $(CHECKS_BUILD)/pop_pair_cut.log \
+		|| { echo "check-pop-pair: the cut limit did not fail (status $$result)"; exit 1; }
+
 # parasitics faults
 # The level run, flat timing and the SRAM paths are each given a copy of their
 # SPEF with one net taken out. Each must stop and name that net's driver, and

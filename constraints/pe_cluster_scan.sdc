@@ -27,6 +27,10 @@ set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_8 -pin X [get_ports clk]
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs -no_clocks]
 set_load 0.020 [all_outputs]
 
+# slew limit
+# The block's own limit, the same as the top's, well inside the kit's limits at ss.
+set_max_transition 0.5 [current_design]
+
 # Port delays count from the mean clock arrival at the registers.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
@@ -53,7 +57,13 @@ set_input_delay {*}$outside -max [expr {0.10 * $period}] $ports
 set_input_delay {*}$outside -min 0.0 $ports
 
 # line memory requests and load data, north edge
-set ports [get_ports {mem?_cs mem?_we mem?_addr[*] mem?_wmask[*] mem?_wdata[*]}]
+# The selects feed the top's drain grant, which sends the pops straight back, so
+# mem?_cs and rx?_pop are budgeted as a pair that adds up to one period.
+set ports [get_ports {mem?_cs}]
+set_output_delay {*}$outside -max [expr {0.75 * $period}] $ports
+set_output_delay {*}$outside -min 0.0 $ports
+
+set ports [get_ports {mem?_we mem?_addr[*] mem?_wmask[*] mem?_wdata[*]}]
 set_output_delay {*}$outside -max [expr {0.50 * $period}] $ports
 set_output_delay {*}$outside -min 0.0 $ports
 
@@ -67,7 +77,7 @@ set_output_delay {*}$outside -max [expr {0.50 * $period}] $ports
 set_output_delay {*}$outside -min 0.0 $ports
 
 set ports [get_ports {rx?_pop[*]}]
-set_input_delay {*}$outside -max [expr {0.50 * $period}] $ports
+set_input_delay {*}$outside -max [expr {0.65 * $period}] $ports
 set_input_delay {*}$outside -min 0.0 $ports
 
 # message bus lanes, west and east edges

@@ -646,6 +646,22 @@ The partition SDC gives each group of ports a delay as a share of the period,
 taken from the worst of the four placements, so one set of constraints holds
 for all four. Flat timing over both levels confirms them.
 
+One path leaves the partition and comes back within the cycle. ``mem_lane``
+grants a drain write only when no PE request holds port 0, so ``mem<m>_cs``
+runs through the grant logic to ``rx<m>_pop`` and into the same partition's
+receive buffers, with no register at the top. The two budgets are therefore
+set as a pair whose shares add up to one period: 25% for the partition up to
+``mem<m>_cs`` (its request register and the wire to the pin), 40% for the
+top's wires and grant logic, and 35% for the partition from ``rx<m>_pop`` (the
+pop into the buffer count and the stall flag). The partition's own checks take
+the setup uncertainty on each side, so it must drive ``mem<m>_cs`` within
+2.75 ns and may take 4.0 ns from ``rx<m>_pop``. The top's part may then use
+5.375 ns, the rest of the period less one uncertainty, and ``make
+check-pop-pair`` measures it on the routed top in all four placements. A
+partition that meets both budgets therefore meets the path wherever it sits.
+At placement in run P21 the partition used about 2.1 ns up to the select and
+3.0 ns after the pop.
+
 The worst placements are partitions 0 and 3, whose south-centre pins lie about
 2.23 mm from the die centre, where ``op_issue`` and ``sync_hub`` sit. A
 register-to-register run of 2.25 mm on met4 with two ``buf_8`` repeaters takes
@@ -671,7 +687,12 @@ The outside delays of the top's logic are estimates read from its RTL.
        ``ctl_msg_error`` out
      - 40%
      - 2.23 mm, an OR of four and register setup, about 2.5 ns
-   * - ``mem*`` requests out
+   * - ``mem*_cs`` out
+     - 75%
+     - the port multiplexers' select and the SRAM pins, as for the other
+       requests, and the grant logic of ``mem_lane``, whose pops come straight
+       back (the pair below)
+   * - other ``mem*`` requests out
      - 50%
      - arbitration, the BIST multiplexer, about 0.4 mm, the SRAM's derated
        setup and the 1.0 ns margin, about 3.3 ns
@@ -682,8 +703,10 @@ The outside delays of the top's logic are estimates read from its RTL.
      - 50%
      - drain group selection and address registers, about 3.5 ns
    * - ``rx*_pop`` in
-     - 50%
-     - the grant logic of ``mem_lane``, about 2 ns
+     - 65%
+     - the loader's and the reader's row flags across up to 2.6 mm of the
+       band, or ``mem*_cs`` from the partition (25%), and the grant logic of
+       ``mem_lane``
    * - lanes in and out
      - 30% and 70%
      - the 29.9 um channel; the outputs leave from registers, and the two

@@ -161,6 +161,7 @@ if {[input FLAT_REFERENCE_ONLY 0]} {
 #   ctl_in     array control in
 #   ctl_out    array control out
 #   part_id    partition number, tied at the top
+#   mem_cs     line memory selects out, paired with rx_pop through the top
 #   mem_out    line memory requests out
 #   mem_rdata  line memory load data in
 #   rx_out     receive buffer heads out
@@ -174,7 +175,8 @@ set boundary_groups {
     ctl_in    {ctl_stall ctl_gor}
     ctl_out   {ctl_stall_req ctl_pending ctl_send_busy ctl_msg_error}
     part_id   {part_id[*]}
-    mem_out   {mem?_cs mem?_we mem?_addr[*] mem?_wmask[*] mem?_wdata[*]}
+    mem_cs    {mem?_cs}
+    mem_out   {mem?_we mem?_addr[*] mem?_wmask[*] mem?_wdata[*]}
     mem_rdata {mem?_rdata[*]}
     rx_out    {rx?_valid[*] rx?_slot[*] rx?_data[*]}
     rx_pop    {rx?_pop[*]}

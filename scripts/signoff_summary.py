@@ -11,7 +11,7 @@ import sys
 # The release's two levels, each with its own sign-off
 LEVELS = ("pe_cluster", "yaupon_cpa")
 STEPS = (
-    "pe_cluster-skew", "check-layouts", "check-flat-timing", "check-sram-paths", "check-test-ports",
+    "pe_cluster-skew", "check-layouts", "check-flat-timing", "check-sram-paths", "check-test-ports", "check-pop-pair",
     "check-tap-latency", "check-scan", "check-scan-capture", "check-reset-x", "check-bist-gates", "check-bench-gates",
     "handoff",
 )

@@ -2,6 +2,10 @@
 include = "signoff/pe_cluster.limits.toml"
 design = "designs/pe_cluster.json"
 
+# The block's slew limit at every level; the SDC of each mode sets it.
+[timing]
+max_slew_ns = 0.5
+
 [files]
 synth = "build/pe_cluster/1_synth.v"
 odb = "build/pe_cluster/final.odb"
@@ -49,7 +53,11 @@ name = ["ctl_stall_req", "ctl_pending", "ctl_send_busy", "ctl_msg_error"]
 output_pct = [0, 40]
 
 [[timing.port]]
-name = ["mem*_cs", "mem*_we", "mem*_addr*", "mem*_wmask*", "mem*_wdata*"]
+name = ["mem*_cs"]
+output_pct = [0, 75]
+
+[[timing.port]]
+name = ["mem*_we", "mem*_addr*", "mem*_wmask*", "mem*_wdata*"]
 output_pct = [0, 50]
 
 [[timing.port]]
@@ -62,7 +70,7 @@ output_pct = [0, 50]
 
 [[timing.port]]
 name = ["rx*_pop*"]
-input_pct = [0, 50]
+input_pct = [0, 65]
 
 [[timing.port]]
 name = ["eb_in_*", "wb_in_*"]

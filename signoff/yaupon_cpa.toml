@@ -3,6 +3,10 @@ include = ["signoff/yaupon_cpa.limits.toml", "signoff/yaupon_cpa.power.toml"]
 design = "designs/yaupon_cpa.json"
 patience = 4
 
+# The block's slew limit at every level; the SDC of each mode sets it.
+[timing]
+max_slew_ns = 0.5
+
 [files]
 synth = "build/yaupon_cpa/1_synth.v"
 odb = "build/yaupon_cpa/final.odb"
