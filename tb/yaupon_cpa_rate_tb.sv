@@ -329,12 +329,36 @@ module yaupon_cpa_rate_tb;
   // Words of a line must come in consecutive cycles. A line whose line op was
   // taken at least QUEUE_MARGIN cycles before the previous line's last word
   // must start in the cycle after that word.
+  // The link's counters are read and written here by name, since a coverage
+  // build of Verilator lost the writes of inout arguments.
   task automatic time_word(input string link, input integer index, input integer line,
-                           input integer queued_edge, inout integer last_edge,
-                           inout integer line_first, inout integer bubbles, inout integer line_gaps,
-                           inout integer lines_timed, inout integer line_min, inout integer line_max);
+                           input integer queued_edge);
     integer word;
     integer cycles;
+    integer last_edge;
+    integer line_first;
+    integer bubbles;
+    integer line_gaps;
+    integer lines_timed;
+    integer line_min;
+    integer line_max;
+    if (link == "pixel") begin
+      last_edge = pix_last_edge;
+      line_first = pix_line_first;
+      bubbles = pix_bubbles;
+      line_gaps = pix_line_gaps;
+      lines_timed = pix_lines_timed;
+      line_min = pix_line_min;
+      line_max = pix_line_max;
+    end else begin
+      last_edge = res_last_edge;
+      line_first = res_line_first;
+      bubbles = res_bubbles;
+      line_gaps = res_line_gaps;
+      lines_timed = res_lines_timed;
+      line_min = res_line_min;
+      line_max = res_line_max;
+    end
     word = index % LINE_WORDS;
     if (word == 0) begin
       line_first = edge_count;
@@ -361,6 +385,23 @@ module yaupon_cpa_rate_tb;
         line_max = cycles;
     end
     last_edge = edge_count;
+    if (link == "pixel") begin
+      pix_last_edge = last_edge;
+      pix_line_first = line_first;
+      pix_bubbles = bubbles;
+      pix_line_gaps = line_gaps;
+      pix_lines_timed = lines_timed;
+      pix_line_min = line_min;
+      pix_line_max = line_max;
+    end else begin
+      res_last_edge = last_edge;
+      res_line_first = line_first;
+      res_bubbles = bubbles;
+      res_line_gaps = line_gaps;
+      res_lines_timed = lines_timed;
+      res_line_min = line_min;
+      res_line_max = line_max;
+    end
   endtask
 
   task automatic take_pixel(input [31:0] data);
@@ -375,8 +416,7 @@ module yaupon_cpa_rate_tb;
       line = load_lines[line_index];
       model_word[line][word] = data;
       model_unknown[line][word] = 32'd0;
-      time_word("pixel", pix_count, line, load_take_edge[line_index], pix_last_edge, pix_line_first,
-                pix_bubbles, pix_line_gaps, pix_lines_timed, pix_line_min, pix_line_max);
+      time_word("pixel", pix_count, line, load_take_edge[line_index]);
     end
     pix_count = pix_count + 1;
   endtask
@@ -424,8 +464,7 @@ module yaupon_cpa_rate_tb;
         fail($sformatf("line %0d word %0d (columns %0d to %0d): got %h expected %h (unknown bytes %h)",
                        line, word, 4 * word, 4 * word + 3, data, expected, unknown));
       end
-      time_word("result", res_count, line, read_take_edge[line_index], res_last_edge, res_line_first,
-                res_bubbles, res_line_gaps, res_lines_timed, res_line_min, res_line_max);
+      time_word("result", res_count, line, read_take_edge[line_index]);
     end
     res_count = res_count + 1;
   endtask
