@@ -13,7 +13,11 @@ top's routed repair stage applies (Top clock tree in the specification), by a
 reviewer who had only the specification and that stage's script. Rows R33
 to R39 come from a review of the release 1.6 change to ``CLRERR`` (the
 interface description's Errors section and the fix plan) by a reviewer who
-had only the requirements, that text and the plan.
+had only the requirements, that text and the plan. Rows R40 to R43 are
+faults of the message drain, the port-0 schedule and the partition
+constraints found against the specification's own rates and budgets, and R44
+to R46 come from a review of their fixes by a reviewer who had only the
+requirements, the changed sections of the specification and the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -341,3 +345,71 @@ had only the requirements, that text and the plan.
      - Every ``CLRERR`` of the earlier cases takes ``imm`` = 7.
      - The cases of the patched copy, which fail on release 1.5's RTL in
        messages and config.
+   * - R40
+     - medium
+     - A shift by one column (PE 31 to PE 0 at the next slot) took SENDs 4 to
+       19 79 cycles apart instead of 75. The drain went idle after every
+       group and picked the next one there, so a group held it three cycles
+       for two port-0 writes, and SRAM 0 needs two groups a ``SEND``.
+     - The drain picks the next group from the heads that are not popped in
+       the cycle of the second write.
+     - Rate bench runs ``test=shift``, ``test=self_pairs`` and
+       ``test=shift_west``; the planted fault ``drain_idle_cycle``.
+   * - R41
+     - medium
+     - A reader row waited six cycles. ``op_issue`` read the loader's and the
+       reader's registered row flags, a cycle after each had placed its row
+       in the next port cycle, so a hold decision missed a loader row that
+       took the cycle it had counted free.
+     - The row units give their next-state flags, and ``op_issue`` counts the
+       free cycles t+1 to t+3 from the ops in X and D.
+     - ``row_read_within_five`` in ``res_reader``; rate bench runs
+       ``test=reader`` and ``test=reader_phase`` (RDLINE at eight phases of a
+       loader row); the planted fault ``port_schedule_lag``.
+   * - R42
+     - medium
+     - ``mem*_cs`` was budgeted at 50% out and ``rx*_pop`` at 50% in, while
+       the top's drain grant sends the pops straight back: a partition within
+       both budgets left the top 0.375 ns.
+     - A pair of 75% out and 65% in: 2.75 ns for the partition to the select,
+       4.0 ns after the pop, 5.375 ns for the top.
+     - ``make check-pop-pair`` on the routed top, and the flat timing.
+   * - R43
+     - low
+     - The README gave a 0.5 ns slew target for both levels, but only the
+       top's SDCs set it, so the partition was judged at the kit's 1.49 ns.
+     - The partition's SDCs set 0.5 ns and both sign-off configurations
+       declare it. The flow stops timing the arrival of ``scan_en`` and
+       ``test_mode`` at the functional period, whose tree grew to 6.6 ns.
+     - Sign-off's electrical and sdc checks of the partition.
+   * - R44
+     - low
+     - A PE with two entries and no other head waiting: after the first
+       group's pop no candidate is left, the drain goes idle and picks the
+       PE's next entry one cycle later, so that group takes three free
+       cycles.
+     - No change of function; the five-entry bound does not rest on the drain
+       rate. The specification says the two-cycle rate holds while another
+       PE's head waits.
+     - Text only.
+   * - R45
+     - medium
+     - With the loader and the reader at full rate, SRAM 0 has six port-0
+       cycles in eight, and the shift's drains need four in five, so the
+       shift stalls from time to time.
+     - No change of function. The specification states the rate of one
+       ``SEND`` every five cycles with no line moving, and at best one every
+       5.3 while both links run.
+     - Rate bench runs with no line moving; the rate with both links running
+       is not measured (open).
+   * - R46
+     - low
+     - ``res_reader`` counts a row read as served when no loader row took the
+       cycle, but ``mem_lane`` also needs no PE request and ``bist_en`` low.
+       A ``bist_en`` that rises in the cycle of a placed read leaves the
+       reader with a set it never filled.
+     - Not changed here. The interface description allows ``bist_en`` to
+       change only while the array is idle; the two terms are listed as an
+       open item.
+     - None yet (open).
+

@@ -243,8 +243,9 @@ same slot, and writes them with one byte mask, so a uniform shift costs two
 port-0 cycles per SRAM. Both addresses and the byte mask are fixed when the
 group is picked, and the entries are popped at the group's second write. The
 next group is picked in that same cycle from the heads that are not popped,
-so its first write can take the next port-0 cycle and a lane drains a group
-every two free cycles.
+so while another PE's head waits, its first write can take the next port-0
+cycle and the lane drains a group every two free cycles. A PE's own next entry
+becomes a head only after the pop, and waits for a pick in the idle state.
 
 Each PE registers a stall flag when its buffer will hold two or more entries
 after this cycle's deliveries and pops. The flags are ORed inside each
@@ -276,10 +277,13 @@ outbox-busy register is clear, so an outbox is never asked to hold two
 messages. With every lane free the outboxes empty in the cycle after they are
 loaded, and a ``SEND`` can issue every five cycles. A shift by one column,
 column ``c`` to column ``c + 1`` (PE 31 to PE 0 at the next slot), therefore
-sustains one ``SEND`` every five cycles, and its drains keep up. Each SEND
-brings SRAM 0 two groups, PEs 1 to 3 from PEs 0 to 2 and PE 0 from PE 31 at
-another slot and time, so four port-0 cycles in every five, and every other
-SRAM one group.
+sustains one ``SEND`` every five cycles when no line is loaded or read, and
+its drains keep up. Each ``SEND`` brings SRAM 0 two groups, PEs 1 to 3 from
+PEs 0 to 2 and PE 0 from PE 31 at another slot and time, so four port-0 cycles
+in every five, and every other SRAM one group. While the loader and the reader
+both run at full rate they leave SRAM 0 six port-0 cycles in eight, less than
+the four in five that its drains need, so the shift then stalls the array
+from time to time and runs at one ``SEND`` every 5.3 cycles at best.
 
 The two-cycle path of the stall and of pending spans the strip through one
 register at the centre, inside the six cycles allowed for any PE to see it.
