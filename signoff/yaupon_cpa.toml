@@ -60,7 +60,7 @@ plusargs = ["+test=select", "+test=drops", "+test=same_edge", "+test=packet", "+
 [[extra_bench]]
 top = "yaupon_cpa_rate_tb"
 files = ["tb/yaupon_cpa_rate_tb.sv"]
-plusargs = ["+test=shift", "+test=self_pairs", "+test=shift_west", "+test=reader", "+test=reader_phase"]
+plusargs = ["+test=shift", "+test=self_pairs", "+test=shift_west", "+test=self_alternate", "+test=reader", "+test=reader_phase"]
 
 # planted faults
 # Each takes back one function that a bench checks: the top bench must fail on the first, and

@@ -38,6 +38,7 @@ module yaupon_cpa_rate_tb;
   localparam integer PATTERN_SHIFT = 0;
   localparam integer PATTERN_SELF_PAIRS = 1;
   localparam integer PATTERN_SHIFT_WEST = 2;
+  localparam integer PATTERN_SELF_ALTERNATE = 3;
 
   // Mixes of the LD and ST stream
   localparam integer MIX_RANDOM = 0;
@@ -534,6 +535,10 @@ module yaupon_cpa_rate_tb;
         target = source;
         slot = send + (source / 2) % 2;
       end
+      PATTERN_SELF_ALTERNATE: begin
+        target = source;
+        slot = send + source % 2;
+      end
       default: begin
         target = (source + PES - 1) % PES;
         slot = send + (source == 0 ? 1 : 0);
@@ -573,6 +578,11 @@ module yaupon_cpa_rate_tb;
       PATTERN_SELF_PAIRS: begin
         add_word(immediate_op(OP_SHR, 4'd3, 4'd4, 16'd1));
         add_word(immediate_op(OP_AND, 4'd3, 4'd3, 16'd1));
+        add_word(immediate_op(OP_SHL, 4'd3, 4'd3, 16'd5));
+        add_word(instruction(OP_ADD, 4'd6, 4'd6, 4'd3, BSEL_REGISTER, COND_ALWAYS, 16'd0));
+      end
+      PATTERN_SELF_ALTERNATE: begin
+        add_word(immediate_op(OP_AND, 4'd3, 4'd4, 16'd1));
         add_word(immediate_op(OP_SHL, 4'd3, 4'd3, 16'd5));
         add_word(instruction(OP_ADD, 4'd6, 4'd6, 4'd3, BSEL_REGISTER, COND_ALWAYS, 16'd0));
       end
@@ -1069,6 +1079,8 @@ module yaupon_cpa_rate_tb;
       run_messages(PATTERN_SELF_PAIRS);
     else if (test_name == "shift_west")
       run_messages(PATTERN_SHIFT_WEST);
+    else if (test_name == "self_alternate")
+      run_messages(PATTERN_SELF_ALTERNATE);
     else if (test_name == "reader")
       run_reader();
     else if (test_name == "reader_phase")
