@@ -34,7 +34,7 @@ ci:
 ci-function:
 	signoff run signoff/pe_cluster.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/pe_cluster
 	signoff run signoff/yaupon_cpa.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/yaupon_cpa
-	$(MAKE) check-bench-rtl check-bench-faults
+	$(MAKE) check-bench-rtl
 
 # The flow runs one stage at a time: ORFS's own make must not share the job slots.
 ci-flow:

@@ -132,7 +132,9 @@ def main():
         for source in sources:
             if not pathlib.Path(source).is_file():
                 raise CannotRun(f"missing file {source}")
-        binaries = [compile_bench(bench, sources, build, args.jobs, args.timeout) for bench in benches]
+        share = max(1, args.jobs // len(benches))
+        with ThreadPoolExecutor(max_workers=len(benches)) as pool:
+            binaries = list(pool.map(lambda bench: compile_bench(bench, sources, build, share, args.timeout), benches))
     except (CannotRun, subprocess.TimeoutExpired, KeyError, OSError) as error:
         fail(error)
 
