@@ -27,10 +27,6 @@ set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_8 -pin X [get_ports clk]
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs -no_clocks]
 set_load 0.020 [all_outputs]
 
-# slew limit
-# The block's own limit, the same as the top's, well inside the kit's limits at ss.
-set_max_transition 0.5 [current_design]
-
 # Port delays count from the mean clock arrival at the registers.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]

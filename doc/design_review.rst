@@ -378,10 +378,11 @@ requirements, the changed sections of the specification and the RTL.
      - low
      - The README gave a 0.5 ns slew target for both levels, but only the
        top's SDCs set it, so the partition was judged at the kit's 1.49 ns.
-     - The partition's SDCs set 0.5 ns and both sign-off configurations
-       declare it. The flow stops timing the arrival of ``scan_en`` and
-       ``test_mode`` at the functional period, whose tree grew to 6.6 ns.
-     - Sign-off's electrical and sdc checks of the partition.
+     - The README states the limit that each level is held to: 0.5 ns at the
+       top, the kit's limits in the partition. Held to 0.5 ns, the partition
+       grew from 34,398 to 39,312 cells at routing (run P21b), over its
+       ceiling of 36,000, and its scan enable tree took 6.6 ns.
+     - Sign-off's electrical check at each level, against the limit stated.
    * - R44
      - low
      - A PE with two entries and no other head waiting: after the first

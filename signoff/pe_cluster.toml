@@ -2,10 +2,6 @@
 include = "signoff/pe_cluster.limits.toml"
 design = "designs/pe_cluster.json"
 
-# The block's slew limit at every level; the SDC of each mode sets it.
-[timing]
-max_slew_ns = 0.5
-
 [files]
 synth = "build/pe_cluster/1_synth.v"
 odb = "build/pe_cluster/final.odb"

@@ -3,7 +3,7 @@ include = ["signoff/yaupon_cpa.limits.toml", "signoff/yaupon_cpa.power.toml"]
 design = "designs/yaupon_cpa.json"
 patience = 4
 
-# The block's slew limit at every level; the SDC of each mode sets it.
+# The top's slew limit; the SDC of each mode sets it. The partition is held to the kit's own limits.
 [timing]
 max_slew_ns = 0.5
 

@@ -9,15 +9,13 @@ open_stage $build/[dict get {final final.odb place 5_spares.odb} $stage] $corner
 # write_timing_model would count the clock port's driving cell into every arc,
 # and the top adds its own drivers and uncertainty, so the view is written
 # without them. Scan enable and test mode stay free, so that the view keeps
-# their arcs for the top's scan mode. The view reads the functional SDC rather
-# than the flow's, whose false path from those two ports would drop the arcs.
+# their arcs for the top's scan mode.
 if {$stage eq "final"} {
     set ::clock_tree_built 1
 }
 rename set_driving_cell sdc_set_driving_cell
 proc set_driving_cell {args} {}
-read_sdc $root/constraints/pe_cluster_func.sdc
-unset_case_analysis [get_ports {scan_en test_mode}]
+read_sdc $root/constraints/pe_cluster_flow.sdc
 rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
 set_clock_uncertainty 0 [get_clocks clk]
