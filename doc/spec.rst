@@ -663,8 +663,8 @@ the setup uncertainty on each side, so it must drive ``mem<m>_cs`` within
 5.375 ns, the rest of the period less one uncertainty, and ``make
 check-pop-pair`` measures it on the routed top in all four placements. A
 partition that meets both budgets therefore meets the path wherever it sits.
-At placement in run P21 the partition used about 2.1 ns up to the select and
-3.0 ns after the pop.
+On run P20's placed partition, timed with placement parasitics, the select
+reaches its pin 2.05 ns after the clock and the worst pop path takes 3.0 ns.
 
 The worst placements are partitions 0 and 3, whose south-centre pins lie about
 2.23 mm from the die centre, where ``op_issue`` and ``sync_hub`` sit. A
