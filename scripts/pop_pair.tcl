@@ -20,7 +20,7 @@ proc existing {path} {
 # The share of the period in the -max delay set on one group of the partition SDC
 proc share {sdc ports command} {
     set text [read [open [existing $sdc]]]
-    set pattern [string cat {set ports \[get_ports \{} [string map {? \? * \* [ \[ ] \]} $ports] \
+    set pattern [string cat {set ports \[get_ports \{} [string map {? \\? * \\* [ \\[ ] \\]} $ports] \
         {\}\]\n} $command { \{\*\}\$outside -max \[expr \{([0-9.]+) \* \$period\}\] \$ports}]
     if {![regexp $pattern $text -> value]} {
         error "$sdc: no $command -max share for {$ports}"
