@@ -384,6 +384,9 @@ The top's routed database for integration is then
 ``build/yaupon_cpa_clrerr_select/eco/final.odb``, with its GDS beside it, and
 the hand-off set is written from it.
 
+These steps run at release 1.6's commit, a36b905. From the next release the
+function is part of the RTL, and the metal fix is no longer built.
+
 SRAM read time
 --------------
 
@@ -416,6 +419,13 @@ netlist and sign-off SPEF. Each slack is the worst path through any pin of the
 group on any of the four copies, with the pin where that path crosses the
 boundary. ``bist`` runs the partition in ``func``, so the table gives
 ``func`` and ``scan``. ``part_id`` is tied by the top and held constant.
+
+The table is release 1.6's, with ``mem*_cs`` among the requests at 50% and
+``rx*_pop`` at 50%. From the next release ``mem*_cs`` has 75% outside and
+``rx*_pop`` 65%, a pair that adds up to one period with the top's drain grant
+between them (specification, section Partition budgets), and ``make
+check-pop-pair`` holds the top's part to the 5.375 ns that the two budgets
+leave.
 
 .. include:: generated/partition.rst
 
@@ -473,8 +483,18 @@ stage's placement on the partition's new views (runs record "T41 to T41c").
 The repeater count of run T36, 4,114 against 4,000, is the third. Flat hold,
 which the block keeps at +0.050 ns or more, is +0.075 ns in ``func`` and
 ``scan`` and +0.076 ns in ``bist`` in run T42, and 1 ps more on the fixed top
-of run M1. Release 1.6's release run was stopped in its scan capture check, so release
-1.6 is not signed off.
+of run M1. Release 1.6's release runs were both stopped before their end (runs table), so release 1.6 is not signed off.
+
+Release 1.6 misses two rates of the specification that the next release
+mends in its RTL: a shift by one column with PE 31 sending to PE 0 takes 79
+cycles for 15 ``SEND`` intervals instead of 75, and a reader row can wait six
+cycles under full pixel and LD/ST traffic, one more than the schedule
+allows. Its partition is held only to the kit's slew limits. With the
+loader and the reader both at full rate, a shift by one column runs at one
+``SEND`` every 5.3 cycles at best in any release (design review R45), and a
+``bist_en`` that rises in the cycle of a placed row read leaves the reader a
+set it never filled (R46); ``bist_en`` must therefore change only while the
+array is idle.
 
 The partition's floorplan derives its row count from the synthesized area,
 which lost cells at the RTL freeze, so its outline is lower than the frozen

@@ -49,7 +49,8 @@ Patches
      - release 1.6: ``CLRERR`` clears only the ``status_error`` bits that
        ``imm[2:0]`` selects, with six cells of spare group 9; the RTL, model,
        case and bench change is ``clrerr_select_source.patch``, which
-       ``make clrerr-select-src`` applies to a copy in the build folder
+       ``make clrerr-select-src`` applies to a copy in the build folder; both
+       run at commit a36b905, since the RTL now carries the change
    * - ``trial_inverter_pair.patch``
      - trial: an inverter pair of group 9 into one net, with no change of
        function

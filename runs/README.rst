@@ -741,6 +741,56 @@ and are estimates.
      - 0
      - 15,513 placed
      - 5,999.78 x 1,200.00 die
+   * - P20
+     - ``pe_cluster``
+     - sign-off
+     - +0.025
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 34,554 placed
+     - 1,456.82 x 337.28 die
+   * - T44
+     - ``yaupon_cpa``
+     - sign-off
+     - +0.109
+     - 0
+     - +0.082
+     - 0
+     - 0
+     - 15,513 placed
+     - 5,999.78 x 1,200.00 die
+   * - P21
+     - ``pe_cluster``
+     - global route, stopped
+     - -0.257
+     -
+     - +0.067
+     -
+     -
+     -
+     - 1,456.82 x 337.28 die
+   * - P21b
+     - ``pe_cluster``
+     - routing and clock ECO, stopped
+     - +0.105
+     - 0
+     - +0.038
+     - 0
+     - 0
+     - 39,312 routed
+     - 319,712 at global route
+   * - P22
+     - ``pe_cluster``
+     - global route (stopped in routing)
+     - +0.033
+     - 0
+     - +0.063
+     -
+     -
+     -
+     - 1,456.82 x 337.28 die
 
 P1 and P2 compare synthesis settings on one RTL revision (record
 `p1-p2-synthesis.rst`). P3 is the partition at ``RF_ENTRIES`` = 12 with scan
@@ -934,3 +984,22 @@ commit 4eef780, stopped at the end of the session after all three sign-offs
 gave SIGNOFF PASS and the mask list and the project's checks through scan
 shift passed, before scan capture, reset, BIST and the hand-off set (record "Release 1.6 run, stopped"). Their final DEFs
 equal those of P18, T42 and M1.
+
+P20 and T44 are release 1.6's second release run, ``make signoff`` with
+eight threads in a clone at commit a36b905, started at 16:25 UTC on
+2026-12-28 with ``build/`` empty on a new machine, beside the runs below. P20
+gave SIGNOFF PASS pe_cluster: 29 passed, with its record check against P18's
+row, and T44 SIGNOFF PASS yaupon_cpa: 31 passed. Their figures equal P18's
+(setup +0.025 ns, hold +0.058 ns, 34,554 placed cells) and T42's (setup
++0.109 ns, hold +0.082 ns, 15,513 placed cells, IR drop 1.135%). The session
+ended there, before the metal fix (M3), its sign-off, the mask list, the
+project's checks and the hand-off set.
+
+P21, P21b and P22 are the partition with the budgets of ``mem*_cs`` and
+``rx*_pop`` as a pair (record "Rates, the select-to-pop budget pair and the
+partition's slew"). P21 and P21b also held it to a 0.5 ns slew: P21 stopped at
+global route on the scan enable's tree, and P21b, with the flow no longer
+timing that tree at the functional period, routed clean but grew to 39,312
+cells, over the ceiling of 36,000, and was stopped in its ECO stage. P22 has
+the budget pair alone and the kit's slew limits.
+

@@ -12,32 +12,44 @@ the hardened partition `pe_cluster` (eight PEs) four times.
 
 The picture is the flow's own (`flow/yaupon_cpa/image_route.tcl`, `final.png`) of run T42, scaled to 1,600 pixels wide.
 
-Release 1.5 (commit 83e1f1d) is the signed-off release: its one `make
-signoff` run, in a clone made at that commit with `build/` empty and eight
-threads (runs P18 and T42, record "Release run T42 and P18"), gave `SIGNOFF
-PASS` at both levels with the lock check passed, and every row of its
-closing table passed. Two regression goals of the project were missed in that
-run, and they stand in `signoff/pending` with their causes: the top's
-repeaters (4,150 against about 4,130 kept from release 1.4) and its clock
-tree cells (964 against 944). Both follow the top's band stage placement on
-the partition's new views, not the spares (record "T41 to T41c").
+## Release status
 
-Release 1.6 is release 1.5 with one functional fix made in metal alone:
-`CLRERR` clears only the `status_error` bits that its immediate selects
-(interface description, section Errors). The RTL, model, case and bench change
-is a patch (`eco/clrerr_select_source.patch`) that `make` applies to a copy
-in the build folder, so `make` still rebuilds release 1.5's database. The
-metal patch (`eco/clrerr_select.patch`) rewires six spare cells of group 9 on
-release 1.5's routed top, and the fix has its own sign-off configuration
-(`signoff/yaupon_cpa_clrerr_select.toml`). Run M1 made the fix on the routed
-top of run T42 and gave `SIGNOFF PASS yaupon_cpa_clrerr_select: 32 passed`
-(record "M1: the CLRERR fix on release 1.5's routed top"). Release 1.6 is
-commit 4eef780. Its release run, `make signoff` from a clone at that commit
-(runs P19, T43 and M2), gave `SIGNOFF PASS` at both levels and for the fix,
-the mask list and the project's checks through scan shift passed, but it was
-stopped at the end of the session in the scan capture check (record "Release 1.6 run,
-stopped"). Release 1.6 is therefore **not signed off**; its release run is to
-be made again in full.
+Release 1.6 (commit a36b905) is release 1.5's layout with one functional
+fix made in metal alone: `CLRERR` clears only the `status_error` bits that
+its immediate selects. The RTL, model, case and bench change was a patch that
+`make` applied to a copy, and the metal patch rewired six spare cells of
+group 9 on release 1.5's routed top, with the fix's own sign-off
+configuration. Its release run was made again (runs P20 and T44, `make
+signoff` from a clone at commit a36b905 with `build/` empty and eight
+threads). P20 gave `SIGNOFF PASS pe_cluster: 29 passed` and T44 `SIGNOFF PASS
+yaupon_cpa: 31 passed`, but the session ended before the metal fix (M3), its
+sign-off, the mask list, the project's checks and the hand-off set, so
+release 1.6 is still **not signed off** (runs table).
+
+Both releases miss two figures of the specification, found after release
+1.6's first run. Neither is a check of sign-off or of the closing table, so
+they do not change the verdicts in the releases table:
+
+| figure | specification | releases 1.5 and 1.6 | this commit |
+|---|---|---|---|
+| SEND rate, shift by one column (PE 31 to PE 0 at the next slot) | one `SEND` every 5 cycles | SENDs 4 to 19 taken 79 cycles apart, 75 wanted (rate bench `test=shift` on release 1.6's RTL) | 75 cycles (rate bench, RTL) |
+| reader row wait | 5 cycles at most | 6 cycles under full pixel and LD/ST traffic (`row_read_within_five` fires in rate bench runs `reader` and `reader_phase`) | 5 at most (rate bench, RTL) |
+
+The tree at this commit is the next release in progress and is **not signed
+off**. It carries the `CLRERR` function in its RTL, the two rate mends (the
+drain picks its next group at a group's second write, and the port-0
+schedule counts rows from the loader's and the reader's next-state flags),
+and the partition budgets of `mem*_cs` and `rx*_pop` as a pair that adds up
+to one period. No top has been laid out with it yet. Partition runs P21 and
+P21b held the partition to a 0.5 ns slew and outgrew its cell ceiling, and
+P22, with the budget pair alone, reached global route at +0.033 ns (record
+"Rates, the select-to-pop budget pair and the partition's slew"). Its
+release run, `make signoff` from a clean clone, has not been made. Release
+1.6's metal fix (`flow/clrerr_select.mk`, `eco/clrerr_select.patch`,
+`eco/clrerr_select_source.patch`, `signoff/yaupon_cpa_clrerr_select.toml`,
+`tests/gates/error_bench.sh`) stays in the tree for the record and runs at
+commit a36b905; `make` no longer includes it, since the source patch is now
+part of the RTL.
 
 | figure | release 1.5 (T42) | release 1.6 fix (M1, on T42's top) |
 |---|---|---|
@@ -62,7 +74,8 @@ extraction's noise on the patch's nets.
 
 | release | commit | runs | verdict |
 |---|---|---|---|
-| 1.6 | 4eef780 | M1 (fix on T42's top); P19, T43, M2 (release run, stopped) | not signed off: all three sign-offs pass, the run stopped before scan capture, reset, BIST and hand-off |
+| next | this commit | P21, P21b, P22 (partition only) | not signed off: no top layout, no release run |
+| 1.6 | a36b905 | M1; P19, T43, M2 (stopped); P20, T44 (stopped after both level sign-offs) | not signed off: no release run has ended; sign-offs passed in each, the project's checks through scan shift in P19, T43, M2 |
 | 1.5 | 83e1f1d | P18, T42 | signed off; two regression goals missed |
 | 1.4 | 8a2bfcc | P15, T38 | signed off |
 | 1.3 | d60a38a | P14, T36 | not signed off: flat skew open |
@@ -78,7 +91,9 @@ changed.
 The RTL is frozen as of commit d63c75a. Its last change, to the assertions'
 start after a reset, was asked for by the top's gate-level reset run and
 changes no synthesized logic. Later RTL changes need a reason from a report, a review or a failing
-test. The die outline is fixed with it and never grows:
+test. Three have come since, each with its failing test: the `CLRERR` bit
+select (release 1.6), and the drain's group pick and the port-0 schedule's
+row flags (design review R40 and R41). The die outline is fixed with it and never grows:
 
 | item | value |
 |---|---|
@@ -111,20 +126,23 @@ figures of release 1.4, not targets of the specification.
 | sustained pixel rate | 160 cycles a line | 160 (`bench_line_cycles`) | bench, RTL |
 | load latency | 5 cycles | 5 (bench results and the interlock assertion) | bench, RTL |
 | stall and pending reach every PE | within 6 cycles | 2 cycles (assertion in `pe_cluster`) | bench, RTL |
-| sustained SEND rate, shift by one column, column c to column c + 1 (PE 31 to PE 0 at the next slot) | | one SEND every 5 cycles (`bench_send_cycles`) | bench, RTL |
+| sustained SEND rate, shift by one column, column c to column c + 1 (PE 31 to PE 0 at the next slot) | one `SEND` every 5 cycles | 5 in the workload's pattern (`bench_send_cycles`); with PE 31 to PE 0 at the next slot 79 cycles for 15 intervals on release 1.6's RTL, 75 at this commit (rate bench `test=shift`) | bench, RTL |
 | partition utilization | 50% | 50.2% of the core (synthesized cells with scan, and spares); 53.9% placed | P18 |
 | channels between partitions | at most 30 um | 29.90 um, pitch 1,486.72 um on the met4 grid | T42 |
 | scan chains | 10, at most 2,000 flops each | 8 partition chains of 1,611, chains 8 and 9 of 1,188, no spare flop on a chain; shift and capture simulation of the final netlists pass | T42 |
 | routing layers | partition met1 to met4, top to met5 | as specified | P18, T42 |
 | static IR drop | 3% per rail (2% top, 1% partition) | top 1.135%, partition 0.008% | P18, T42 |
 | cells | about 81,000 placed plus 8 SRAMs (estimate) | partition 34,554 placed; top's own 15,513 placed | P18, T42 |
-| electrical, ss | slew 0.5 ns | no pin over the limit | P18, T42 |
+| electrical, ss | slew 0.5 ns at the top, the kit's limits in the partition | top: no pin over 0.5 ns (T42); partition: no pin over the kit's limits, about 1.49 ns at ss (P18) | P18, T42 |
 | clock skew, ss | 0.15 ns in a partition, 0.25 ns flat | partition 0.111 ns; top port skew 0.173 ns against 0.5; flat 0.231 ns (6.125 to 6.356 ns over 15,272 clock pins) | P18, T42 |
 | clock transition at tt | 150 ps | partition 131 ps; top 117 ps | P18, T42 |
 | DRC, LVS, antennas | clean | clean at both levels | P18, T42 |
 | gate-level BIST, March C- and byte mask on each SRAM | passes | passes on the final netlists in 11,268 cycles, and each planted fault sets its own `bist_fail` bit | T42 |
 
-Every figure comes from a run in [runs/](runs/README.rst). Figures that rest on
+The top's SDCs hold it to a 0.5 ns slew; the partition is held only to the
+kit's limits, since a run that held it to 0.5 ns (P21b) grew it from 34,398
+to 39,312 cells at routing, over its ceiling of 36,000. Every figure comes
+from a run in [runs/](runs/README.rst). Figures that rest on
 the SRAM's typical-only view are estimates, and so is the top's power
 (157.3 mW on the workload, SRAMs at 5 mW each on top of their Liberty, T42).
 Release 1.5's hand-off set, with the spare lists of both levels, was written
@@ -161,19 +179,18 @@ ImageMagick's `convert`.
 The test command is `.ci/run`, which runs `make ci`: the reference model's
 unit checks, the generated cases against their generator, the testbench,
 coverage and mutants at both levels (`signoff run --only
-lock,design,bench,coverage,mutants`), the top bench on release 1.6's patched
-copy (`make clrerr-select-bench`), the partition flow through placement,
+lock,design,bench,coverage,mutants`, with the extra benches of the top under
+coverage and mutants), the extra benches on the RTL (`make check-bench-rtl`),
+the partition flow through placement,
 the top's synthesis, and `signoff run --early` on both levels.
 
 | target | what it builds or checks |
 |---|---|
 | `make pe_cluster-gds pe_cluster-abstract` | the partition to GDS (with its clock skew ECO) and its hand-off views: LEF, netlist, and Liberty and SPEF at slow, typical and fast, each corner written in a session of its own, in `build/pe_cluster/` |
 | `make yaupon_cpa-final` | the top through its repair on the routed database to `final.odb`, `final.def`, `final.v`, `final.spef` and the merged `final.gds` in `build/yaupon_cpa/` |
-| `make signoff` | both levels from the checkout to GDS with eight threads, `signoff run` on each, release 1.6's fix on the routed top with its own sign-off and mask list, the project's own checks below on the fixed top and the hand-off set from it, ending with a table of every verdict and check (PASS, FAIL, or open with its `signoff/pending` key); it runs outside CI |
+| `make signoff` | both levels from the checkout to GDS with eight threads, `signoff run` on each, the project's own checks below and the hand-off set, ending with a table of every verdict and check (PASS, FAIL, or open with its `signoff/pending` key); it runs outside CI |
 | `make handoff` | the top's hand-off set in `build/handoff/`: GDS, LEF, a Liberty view for each mode at ss, tt and ff, SPEF at each corner, the netlists of both levels, the partition's Liberty views, the SDC of each mode with its port delays as numbers, the spare-cell list of each level, and a manifest with the insertion delay; read back against the layout and against each port's slack as sign-off times it (views within 20 ps at ss, tt and ff, SDC within 1 ps, spare lists cell by cell); `make handoff-faults` shows the read-back failing on eight wrong sets |
 | `make yaupon_cpa-metal-eco METAL_ECO_PATCH=eco/NAME.patch` | a metal-only fix on a released routed top (`METAL_ECO_RELEASE`, the release's build folder): the patch's pin connections applied and its nets routed with every other wire and cell as released, in `build/yaupon_cpa_metal_eco/`; `yaupon_cpa-metal-eco-check` checks a patch without routing, `yaupon_cpa-metal-eco-faults` shows six wrong patches refused, and `yaupon_cpa-metal-eco-signoff` runs the fix's own sign-off configuration with its frozen check against the release (see `eco/README.rst`) |
-| `make clrerr-select` | release 1.6's fix in `build/yaupon_cpa_clrerr_select/`: the sources copied with `eco/clrerr_select_source.patch` applied and the cases made again by the patched model (`clrerr-select-src`), the copy synthesized with the top's own settings (`synth/1_synth.v`, the fix's `files.synth`), and `eco/clrerr_select.patch` run by the metal ECO stage on the release's routed top (`eco/final.odb`, `final.gds`) |
-| `make clrerr-select-signoff`, `clrerr-select-masks`, `clrerr-select-faults` | the fix's own sign-off; the layer XOR of the fixed GDS against the release's, failing if any layer outside mcon, met1 to met4 and their vias differs; and the fix's checks failing on planted faults (a spare output used outside the patch, a used spare wired otherwise, shapes added on poly and met5) |
 | `make pe_cluster-image-spares` | a picture of the routed partition with a box round each spare group |
 | `make measure-census measure-wires measure-power` | the cells of both levels by class (spares by master, and the same on the final database as where they were inserted) and by the stage that inserted them, its long nets' layer shares and placement estimate against sign-off's extraction, and its own power by cell class from sign-off's power table, in `build/measure/` |
 | `python3 scripts/integration_tables.py` | the tables of the integration notes (`doc/generated/`) from one run's build |
@@ -183,7 +200,8 @@ the top's synthesis, and `signoff run --early` on both levels.
 | `make check-sram-paths` | setup slack of every SRAM's address, write-data and read-capture paths against 1.0 ns |
 | `make check-scan`, `make check-scan-capture` | shift through all ten chains, and the test-mode capture of every SRAM's input pins (384 patterns, Verilator, about 20 minutes) |
 | `make check-reset-x` | four-state simulation in Icarus: no control output unknown after reset |
-| `make check-clrerr-gates` | the release 1.6 error-register bench on the final netlists, two-state in Verilator with cell models written by Yosys from the kit's Liberty view |
+| `make check-bench-rtl`, `make check-bench-gates` | the top's extra benches (`tb/yaupon_cpa_error_tb.sv`, the error register; `tb/yaupon_cpa_rate_tb.sv`, the SEND rate of message patterns and the reader's rows under full pixel and LD/ST traffic) on the RTL and on the final netlists, two-state in Verilator with cell models written by Yosys from the kit's Liberty view; `make check-bench-faults` shows them failing on three planted RTL faults |
+| `make check-pop-pair` | the top's part of the path from each partition's `mem<m>_cs` through the drain grant to its `rx<m>_pop`, in all four placements, against what the partition's two budgets leave (5.375 ns), and the same check failing with its limit cut by 5 ns |
 | `make check-bist-gates` | gate-level simulation of the final netlists in which BIST passes March C- on every SRAM |
 | `make cases`, `make model` | the bench cases from the reference model, and the Murphi model of the message bus (outside CI) |
 
