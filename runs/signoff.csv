@@ -24,7 +24,7 @@ yaupon_cpa,hold_slack_ns,0.081859
 yaupon_cpa,period_ns,12.5
 yaupon_cpa,power_mw,157.335
 yaupon_cpa,setup_slack_ns,0.108979
-yaupon_cpa,synth_cells,8929
+yaupon_cpa,synth_cells,9346
 yaupon_cpa,timed_endpoints,20777
 yaupon_cpa,wire_length_um,2.13938e+06
 yaupon_cpa_clrerr_select,bench_line_cycles,160
