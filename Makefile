@@ -15,6 +15,7 @@ include flow/metal_eco.mk
 include checks.mk
 include flow/handoff.mk
 include flow/measure.mk
+include tests/formal/formal.mk
 
 # reference model and cases
 cases:
