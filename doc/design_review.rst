@@ -365,7 +365,11 @@ requirements, the changed sections of the specification and the RTL.
        free cycles t+1 to t+3 from the ops in X and D.
      - ``row_read_within_five`` in ``res_reader``; rate bench runs
        ``test=reader`` and ``test=reader_phase`` (RDLINE at eight phases of a
-       loader row); the planted fault ``port_schedule_lag``.
+       loader row); the planted fault ``port_schedule_lag``; ``make
+       formal-schedule``, a proof with abc pdr that the row and queue
+       assertions of ``op_issue``, ``pix_loader`` and ``res_reader`` hold for
+       every op, pixel and result sequence with ``bist_en`` static, and that
+       fails on the planted fault.
    * - R42
      - medium
      - ``mem*_cs`` was budgeted at 50% out and ``rx*_pop`` at 50% in, while

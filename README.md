@@ -177,7 +177,9 @@ ImageMagick's `convert`.
 ## Building and testing
 
 The test command is `.ci/run`, which runs `make ci`: the reference model's
-unit checks, the generated cases against their generator, the testbench,
+unit checks, the generated cases against their generator, the port-0
+schedule proof and its planted fault (`make formal-schedule
+formal-schedule-fault`), the testbench,
 coverage and mutants at both levels (`signoff run --only
 lock,design,bench,coverage,mutants`, with the extra benches of the top under
 coverage and mutants), the extra benches on the RTL (`make check-bench-rtl`),
@@ -202,6 +204,7 @@ the top's synthesis, and `signoff run --early` on both levels.
 | `make check-reset-x` | four-state simulation in Icarus: no control output unknown after reset |
 | `make check-bench-rtl`, `make check-bench-gates` | the top's extra benches (`tb/yaupon_cpa_error_tb.sv`, the error register; `tb/yaupon_cpa_rate_tb.sv`, the SEND rate of message patterns and the reader's rows under full pixel and LD/ST traffic) on the RTL and on the final netlists, two-state in Verilator with cell models written by Yosys from the kit's Liberty view; `make check-bench-faults` shows them failing on three planted RTL faults |
 | `make check-pop-pair` | the top's part of the path from each partition's `mem<m>_cs` through the drain grant to its `rx<m>_pop`, in all four placements, against what the partition's two budgets leave (5.375 ns), and the same check failing with its limit cut by 5 ns |
+| `make formal-schedule` | an unbounded proof (SymbiYosys, abc pdr) that the ten assertions of `op_issue`, `pix_loader` and `res_reader` hold for every input sequence with `bist_en` static: a loader row written within four cycles, a reader row read within five, and the line queues, the link buffer and the reader's output buffer never overrun; 24 invariants of the harness are proved with them, and none is assumed. No cover property shows that a full line or a full queue is reached in the proof. `make formal-schedule-fault` shows the proof failing on the planted fault `port_schedule_lag` |
 | `make check-bist-gates` | gate-level simulation of the final netlists in which BIST passes March C- on every SRAM |
 | `make cases`, `make model` | the bench cases from the reference model, and the Murphi model of the message bus (outside CI) |
 
