@@ -477,13 +477,15 @@ latest pins of each mode are in the flat clock skew table under `Clock`_.
 
 Three items are open in the project's list of open items, all of them
 regression goals of the project rather than targets of the specification.
-The top's repeaters are 4,150 in run T42 against about 4,130 kept from
+The top's repeaters are 4,150 in runs T42 and T44 against about 4,130 kept from
 release 1.4, and its clock tree cells 964 against 944; both follow the band
 stage's placement on the partition's new views (runs record "T41 to T41c").
 The repeater count of run T36, 4,114 against 4,000, is the third. Flat hold,
 which the block keeps at +0.050 ns or more, is +0.075 ns in ``func`` and
 ``scan`` and +0.076 ns in ``bist`` in run T42, and 1 ps more on the fixed top
-of run M1. Release 1.6's release runs were both stopped before their end (runs table), so release 1.6 is not signed off.
+of runs M1 and M3. Release 1.6's release run (P20, T44 and M3) passes every
+row of its closing table, so release 1.6 is signed off with these three
+goals missed.
 
 Release 1.6 misses two rates of the specification that the next release
 mends in its RTL: a shift by one column with PE 31 sending to PE 0 takes 79

@@ -761,6 +761,16 @@ and are estimates.
      - 0
      - 15,513 placed
      - 5,999.78 x 1,200.00 die
+   * - M3
+     - ``yaupon_cpa``
+     - metal ECO, sign-off
+     - +0.109
+     - 0
+     - +0.082
+     - 0
+     - 0
+     - 15,513 placed
+     - 5,999.78 x 1,200.00 die
    * - P21
      - ``pe_cluster``
      - global route, stopped
@@ -992,8 +1002,12 @@ gave SIGNOFF PASS pe_cluster: 29 passed, with its record check against P18's
 row, and T44 SIGNOFF PASS yaupon_cpa: 31 passed. Their figures equal P18's
 (setup +0.025 ns, hold +0.058 ns, 34,554 placed cells) and T42's (setup
 +0.109 ns, hold +0.082 ns, 15,513 placed cells, IR drop 1.135%). The session
-ended there, before the metal fix (M3), its sign-off, the mask list, the
-project's checks and the hand-off set.
+ended there, in the metal fix (M3). The same ``make signoff`` was started
+again at 22:01 UTC in the same clone and build folder with six threads, and
+redid only what the stop had cut off or what runs at every call, since no
+stage's inputs had changed (record "Release 1.6 run: P20, T44 and M3"). All
+26 rows of its closing table pass, with SIGNOFF PASS at all three levels, so
+release 1.6 is signed off.
 
 P21, P21b and P22 are the partition with the budgets of ``mem*_cs`` and
 ``rx*_pop`` as a pair (record "Rates, the select-to-pop budget pair and the

@@ -19,12 +19,13 @@ fix made in metal alone: `CLRERR` clears only the `status_error` bits that
 its immediate selects. The RTL, model, case and bench change was a patch that
 `make` applied to a copy, and the metal patch rewired six spare cells of
 group 9 on release 1.5's routed top, with the fix's own sign-off
-configuration. Its release run was made again (runs P20 and T44, `make
-signoff` from a clone at commit a36b905 with `build/` empty and eight
-threads). P20 gave `SIGNOFF PASS pe_cluster: 29 passed` and T44 `SIGNOFF PASS
-yaupon_cpa: 31 passed`, but the session ended before the metal fix (M3), its
-sign-off, the mask list, the project's checks and the hand-off set, so
-release 1.6 is still **not signed off** (runs table).
+configuration. Its release run (P20, T44 and M3, `make signoff` in a clone
+at commit a36b905 with `build/` empty) gave `SIGNOFF PASS` at all three
+levels and passed all 26 rows of its closing table, so release 1.6 is
+**signed off**, with the three regression goals of `signoff/pending`
+missed. The run was stopped once by the end of a session and called again
+in the same clone and build folder (record "Release 1.6 run: P20, T44 and
+M3").
 
 Both releases miss two figures of the specification, found after release
 1.6's first run. Neither is a check of sign-off or of the closing table, so
@@ -75,7 +76,7 @@ extraction's noise on the patch's nets.
 | release | commit | runs | verdict |
 |---|---|---|---|
 | next | this commit | P21, P21b, P22 (partition only) | not signed off: no top layout, no release run |
-| 1.6 | a36b905 | M1; P19, T43, M2 (stopped); P20, T44 (stopped after both level sign-offs) | not signed off: no release run has ended; sign-offs passed in each, the project's checks through scan shift in P19, T43, M2 |
+| 1.6 | a36b905 | M1; P19, T43, M2 (stopped); P20, T44, M3 | signed off; three regression goals missed |
 | 1.5 | 83e1f1d | P18, T42 | signed off; two regression goals missed |
 | 1.4 | 8a2bfcc | P15, T38 | signed off |
 | 1.3 | d60a38a | P14, T36 | not signed off: flat skew open |
@@ -112,7 +113,9 @@ synthesis, runs P8 and P9 are two rows lower, 1,456.82 x 337.28 um.
 
 The figures are those of runs P18 (partition) and T42 (top), the release 1.5
 run. P18 repeats P17 and P16 figure for figure, and T42 repeats T40 up to
-the repair after routing (records in [runs/](runs/README.rst)). Every target
+the repair after routing; release 1.6's run repeats both (P20, T44), and its
+fixed top M3 differs only as the table above shows (records in
+[runs/](runs/README.rst)). Every target
 of the specification below is met; the two missed figures above are kept
 figures of release 1.4, not targets of the specification.
 
@@ -145,10 +148,10 @@ to 39,312 cells at routing, over its ceiling of 36,000. Every figure comes
 from a run in [runs/](runs/README.rst). Figures that rest on
 the SRAM's typical-only view are estimates, and so is the top's power
 (157.3 mW on the workload, SRAMs at 5 mW each on top of their Liberty, T42).
-Release 1.5's hand-off set, with the spare lists of both levels, was written
-from T42 and reads back (`check_views: PASS`), and `make handoff-faults`
-fails each of its eight wrong sets on it. The [integration
-notes](doc/integration.rst) take every figure from T42 and P18 through tables
+Release 1.6's hand-off set, with the spare lists of both levels, was written
+from the fixed top M3 and reads back (`check_views: PASS`), and `make
+handoff-faults` fails each of its eight wrong sets on it. The [integration
+notes](doc/integration.rst) take every figure from T44, M3 and P20 through tables
 that `scripts/integration_tables.py` writes from the run's build.
 
 ## Layout of the repository
