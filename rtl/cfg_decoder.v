@@ -63,12 +63,21 @@ module cfg_decoder (
                    (data_word & ~(open & ~complete)) |
                    (crc_word & ~commit);
 
-    wire [15:0] crc_next;
+    // Both CRC steps start from registers, and consume only picks one. It
+    // waits on the port-0 row flags, too late to feed a 40-bit step.
+    wire [15:0] crc_start;
+    wire [15:0] crc_running;
 
-    crc16_ccitt u_crc (
-        .crc_in (header_word ? 16'hFFFF : crc),
+    crc16_ccitt u_crc_start (
+        .crc_in (16'hFFFF),
         .data   (word),
-        .crc_out(crc_next)
+        .crc_out(crc_start)
+    );
+
+    crc16_ccitt u_crc_running (
+        .crc_in (crc),
+        .data   (word),
+        .crc_out(crc_running)
     );
 
     always @(posedge clk) begin
@@ -91,11 +100,11 @@ module cfg_decoder (
             bad <= 1'b0;
             received <= 4'd0;
             length <= word[3:0];
-            crc <= crc_next;
+            crc <= crc_start;
         end else if (data_accept) begin
             bad <= bad | ~value_legal;
             received <= received + 4'd1;
-            crc <= crc_next;
+            crc <= crc_running;
         end
     end
 
