@@ -801,6 +801,36 @@ and are estimates.
      -
      -
      - 1,456.82 x 337.28 die
+   * - P23
+     - ``pe_cluster``
+     - clock skew ECO (run stopped before sign-off)
+     - +0.030
+     - 0
+     - +0.053
+     - 0
+     - 0
+     -
+     - 1,456.82 x 337.28 die
+   * - T45
+     - ``yaupon_cpa``
+     - routed repair, stopped
+     - -0.669
+     - -5.894
+     - +0.001
+     - 0
+     - 0
+     -
+     - 5,999.78 x 1,200.00 die
+   * - T46
+     - ``yaupon_cpa``
+     - global route
+     - +0.075
+     - 0
+     - +0.049
+     - 0
+     -
+     - 15,427 placed
+     - 5,999.78 x 1,200.00 die
 
 P1 and P2 compare synthesis settings on one RTL revision (record
 `p1-p2-synthesis.rst`). P3 is the partition at ``RF_ENTRIES`` = 12 with scan
@@ -1017,3 +1047,10 @@ timing that tree at the functional period, routed clean but grew to 39,312
 cells, over the ceiling of 36,000, and was stopped in its ECO stage. P22 has
 the budget pair alone and the kit's slew limits.
 
+P23 and T45 are the first release run of the RTL with the rate mends and the
+budget pair (record "Release run P23 and T45, and the CRC step (T46)"). P23
+routed clean and met timing after its clock ECO; T45's routed repair ended
+0.669 ns short on a path from the reader's next-state row flag through the
+issue decision into the configuration CRC step, and the run was stopped
+before sign-off. T46 is the top with both CRC steps computed from registers,
+on P23's views, to global route with six threads.

@@ -41,11 +41,14 @@ off**. It carries the `CLRERR` function in its RTL, the two rate mends (the
 drain picks its next group at a group's second write, and the port-0
 schedule counts rows from the loader's and the reader's next-state flags),
 and the partition budgets of `mem*_cs` and `rx*_pop` as a pair that adds up
-to one period. No top has been laid out with it yet. Partition runs P21 and
-P21b held the partition to a 0.5 ns slew and outgrew its cell ceiling, and
-P22, with the budget pair alone, reached global route at +0.033 ns (record
-"Rates, the select-to-pop budget pair and the partition's slew"). Its
-release run, `make signoff` from a clean clone, has not been made. Release
+to one period. Its first release run (P23, T45) routed the partition clean
+with +0.030 ns setup and +0.053 ns hold, but the top's routed repair ended
+0.669 ns short, on a path from the reader's row flag through the issue
+decision into the configuration CRC step, and the run was stopped before
+sign-off. The CRC step now starts from registers alone, and the top with it
+(T46) reaches global route at +0.075 ns with no overflow (record "Release
+run P23 and T45, and the CRC step (T46)"). The release run of this commit has
+not been made. Release
 1.6's metal fix (`flow/clrerr_select.mk`, `eco/clrerr_select.patch`,
 `eco/clrerr_select_source.patch`, `signoff/yaupon_cpa_clrerr_select.toml`,
 `tests/gates/error_bench.sh`) stays in the tree for the record and runs at
@@ -75,7 +78,7 @@ extraction's noise on the patch's nets.
 
 | release | commit | runs | verdict |
 |---|---|---|---|
-| next | this commit | P21, P21b, P22 (partition only) | not signed off: no top layout, no release run |
+| next | this commit | P21, P21b, P22; P23, T45 (stopped in the top's routed repair); T46 (global route) | not signed off: no release run of this commit |
 | 1.6 | a36b905 | M1; P19, T43, M2 (stopped); P20, T44, M3 | signed off; three regression goals missed |
 | 1.5 | 83e1f1d | P18, T42 | signed off; two regression goals missed |
 | 1.4 | 8a2bfcc | P15, T38 | signed off |
@@ -92,9 +95,11 @@ changed.
 The RTL is frozen as of commit d63c75a. Its last change, to the assertions'
 start after a reset, was asked for by the top's gate-level reset run and
 changes no synthesized logic. Later RTL changes need a reason from a report, a review or a failing
-test. Three have come since, each with its failing test: the `CLRERR` bit
-select (release 1.6), and the drain's group pick and the port-0 schedule's
-row flags (design review R40 and R41). The die outline is fixed with it and never grows:
+test. Four have come since: the `CLRERR` bit select (release 1.6), and the
+drain's group pick and the port-0 schedule's row flags (design review R40
+and R41), each with its failing test, and the configuration CRC step
+computed from registers alone, for the top's timing (run T45), proved equal
+to the step before by `yosys` equivalence. The die outline is fixed with it and never grows:
 
 | item | value |
 |---|---|
