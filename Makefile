@@ -30,7 +30,7 @@ ci:
 	python3 tests/test_model.py
 	python3 tests/gen_cases.py --check
 	$(MAKE) check-reset-x
-	$(MAKE) formal-schedule formal-schedule-fault
+	$(MAKE) formal-schedule formal-schedule-fault formal-schedule-cover formal-schedule-cover-fault
 	$(MAKE) -j2 ci-function ci-flow
 
 ci-function:

@@ -212,4 +212,55 @@ module port_schedule (
         end
     end
 
+    // Covers
+    // Each one is taken with the checks on, reset released and bist_en low,
+    // the states in which the block checks apply. Each task of the .sby file
+    // keeps its own covers by name.
+    wire cover_on = checks_on & reset_n & ~bist_en;
+
+    wire       read_served = u_res_reader.request & u_res_reader.served;
+    wire [2:0] read_wait = u_res_reader.read_wait;
+    wire       load_written = u_pix_loader.row_write;
+    wire [2:0] load_wait = u_pix_loader.write_wait;
+    wire       port_hold = u_op_issue.head_valid & u_op_issue.hold_port & ~u_op_issue.hold_all &
+                           ~(u_op_issue.hold_load_use | u_op_issue.hold_rdacc | u_op_issue.hold_send);
+
+    always @* begin
+        if (cover_on) begin
+            // longest row waits
+            read_wait_four: cover (read_served && read_wait == 3'd4);
+            load_wait_two: cover (load_written && load_wait == 3'd2);
+
+            // row waits at the bounds of row_read_within_five and row_write_within_four
+            read_wait_five: cover (read_served && read_wait == 3'd5);
+            load_wait_four: cover (load_written && load_wait == 3'd4);
+
+            // load or store held at I for a waiting row
+            port_hold_load_row: cover (port_hold && load_row_waiting && !read_row_waiting);
+            port_hold_read_row: cover (port_hold && read_row_waiting && !load_row_waiting);
+            port_hold_both_rows: cover (port_hold && load_row_waiting && read_row_waiting &&
+                                        !(u_op_issue.memory_d && u_op_issue.memory_x));
+
+            // full queues and buffers
+            line_queues_full: cover (load_open == 2'd2 && read_open == 2'd2);
+            output_buffer_full: cover (read_buffered == 2'd3);
+            link_buffer_full: cover (u_op_issue.next_valid);
+
+            // whole lines
+            load_line_complete: cover (load_line_done);
+            read_line_complete: cover (read_line_done);
+        end
+    end
+
+`ifdef LINE_COVERS
+    // A whole line is some 170 cycles deep, and the solver reaches that depth
+    // in about a minute only with the environment fixed. Assumptions can only
+    // remove traces, so a line reached under them is reached without them too.
+    always @* begin
+        line_reset: assume (rst_n == checks_on);
+        line_traffic: assume (!bist_en && !stall && pix_valid && res_ready);
+        line_ops_only: assume (op_data[39:33] == 7'b0010000);
+    end
+`endif
+
 endmodule
