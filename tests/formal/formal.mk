@@ -3,6 +3,7 @@
 .PHONY: formal-schedule formal-schedule-fault formal-schedule-cover formal-schedule-cover-fault \
 	formal-schedule-bounds
 
+FORMAL_SCHEDULE_BOUNDS := read_wait_within_four|load_wait_within_two
 FORMAL_SCHEDULE_CHECKS := link_buffer_room|load_queue_credit|read_queue_credit|row_write_within_four|row_written_before_reuse|load_queue_room|row_read_within_five|output_buffer_room|read_queue_room|row_load_after_send
 
 # sby exits non-zero on FAIL, UNKNOWN, TIMEOUT and ERROR alike
@@ -12,7 +13,8 @@ formal-schedule:
 	grep -q "DONE (PASS, rc=0)" $(BUILD)/formal/schedule/logfile.txt
 
 # The same proof on a copy of the RTL with the row flags a cycle late must fail
-# on one of the block checks, not on a harness invariant or an error.
+# on a schedule check (one of the block checks or the harness's two wait
+# bounds), not on a harness invariant or an error.
 formal-schedule-fault:
 	rm -rf $(BUILD)/formal/fault
 	mkdir -p $(BUILD)/formal/fault/tests
@@ -22,7 +24,7 @@ formal-schedule-fault:
 	status=0; (cd $(BUILD)/formal/fault && sby -f -d run tests/formal/port_schedule.sby prove) || status=$$?; \
 		test $$status -eq 2
 	grep "failed assertion" $(BUILD)/formal/fault/run/logfile.txt | tee $(BUILD)/formal/fault/failed.txt
-	grep -qE "failed assertion port_schedule\.\\\\?u_(op_issue|pix_loader|res_reader)\.($(FORMAL_SCHEDULE_CHECKS)) " \
+	grep -qE "failed assertion port_schedule\.(\\\\?u_(op_issue|pix_loader|res_reader)\.($(FORMAL_SCHEDULE_CHECKS))|$(FORMAL_SCHEDULE_BOUNDS)) " \
 		$(BUILD)/formal/fault/failed.txt
 
 # Covers, in sby tasks of their own. Each task's select counts its covers, sby

@@ -252,6 +252,16 @@ module port_schedule (
         end
     end
 
+    // Row waits as the schedule keeps them
+    // The blocks' own checks allow a reader wait of five and a loader wait of
+    // four, one and two cycles more than the schedule ever gives. We assert the
+    // real bounds here, so that a schedule one cycle slower fails the proof.
+    always @*
+        if (checks_on && !bist_en) begin
+            read_wait_within_four: assert (read_wait <= 3'd4);
+            load_wait_within_two: assert (load_wait <= 3'd2);
+        end
+
 `ifdef LINE_COVERS
     // A whole line is some 170 cycles deep, and the solver reaches that depth
     // in about a minute only with the environment fixed. Assumptions can only

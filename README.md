@@ -212,7 +212,7 @@ the top's synthesis, and `signoff run --early` on both levels.
 | `make check-reset-x` | four-state simulation in Icarus: no control output unknown after reset |
 | `make check-bench-rtl`, `make check-bench-gates` | the top's extra benches (`tb/yaupon_cpa_error_tb.sv`, the error register; `tb/yaupon_cpa_rate_tb.sv`, the SEND rate of message patterns and the reader's rows under full pixel and LD/ST traffic) on the RTL and on the final netlists, two-state in Verilator with cell models written by Yosys from the kit's Liberty view; `make check-bench-faults` shows them failing on three planted RTL faults |
 | `make check-pop-pair` | the top's part of the path from each partition's `mem<m>_cs` through the drain grant to its `rx<m>_pop`, in all four placements, against what the partition's two budgets leave (5.375 ns), and the same check failing with its limit cut by 5 ns |
-| `make formal-schedule` | an unbounded proof (SymbiYosys, abc pdr) that the ten assertions of `op_issue`, `pix_loader` and `res_reader` hold for every input sequence with `bist_en` static: a loader row written within four cycles, a reader row read within five, and the line queues, the link buffer and the reader's output buffer never overrun; 24 invariants of the harness are proved with them, and none is assumed. `make formal-schedule-cover` shows with covers (smtbmc) that the states of these assertions are reached: a reader row read after four cycles of waiting and a loader row written after two, the longest waits found, a load or store held at I for a loader row, for a reader row and for both, both line queues full at once, and the reader's output buffer and the op link buffer full, all within 19 cycles, and then a whole line loaded and a whole line read, at cycles 170 and 174 with the reset, the links and the op words fixed. The bounds themselves are not reached. `make formal-schedule-bounds` covers a reader wait of five and a loader wait of four and fails, because neither is reached within 40 cycles, so the two wait checks would still pass a wait one (reader) or two (loader) cycles longer than any found. It runs outside CI. `make formal-schedule-fault` shows the proof failing on the planted fault `port_schedule_lag`, and `make formal-schedule-cover-fault` the covers failing on `port_schedule_cover` |
+| `make formal-schedule` | an unbounded proof (SymbiYosys, abc pdr) that the ten assertions of `op_issue`, `pix_loader` and `res_reader` hold for every input sequence with `bist_en` static: a loader row written within four cycles, a reader row read within five, and the line queues, the link buffer and the reader's output buffer never overrun; 24 invariants of the harness are proved with them, and none is assumed. `make formal-schedule-cover` shows with covers (smtbmc) that the states of these assertions are reached: a reader row read after four cycles of waiting and a loader row written after two, the longest waits found, a load or store held at I for a loader row, for a reader row and for both, both line queues full at once, and the reader's output buffer and the op link buffer full, all within 19 cycles, and then a whole line loaded and a whole line read, at cycles 170 and 174 with the reset, the links and the op words fixed. The blocks' own wait checks are looser than the schedule, so the harness also proves a reader wait of at most four cycles and a loader wait of at most two (`read_wait_within_four`, `load_wait_within_two`), and the covers above reach both. `make formal-schedule-bounds` covers a reader wait of five and a loader wait of four, the blocks' bounds, and fails because neither is reached; it runs outside CI. `make formal-schedule-fault` shows the proof failing on the planted fault `port_schedule_lag`, and `make formal-schedule-cover-fault` the covers failing on `port_schedule_cover` |
 | `make check-bist-gates` | gate-level simulation of the final netlists in which BIST passes March C- on every SRAM |
 | `make cases`, `make model` | the bench cases from the reference model, and the Murphi model of the message bus (outside CI) |
 
