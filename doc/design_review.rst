@@ -368,8 +368,11 @@ requirements, the changed sections of the specification and the RTL.
        loader row); the planted fault ``port_schedule_lag``; ``make
        formal-schedule``, a proof with abc pdr that the row and queue
        assertions of ``op_issue``, ``pix_loader`` and ``res_reader`` hold for
-       every op, pixel and result sequence with ``bist_en`` static, and that
-       fails on the planted fault.
+       every op, pixel and result sequence with ``bist_en`` static, with a
+       reader wait of at most four and a loader wait of at most two, and that
+       fails on the planted fault; ``make formal-schedule-cover``, covers that
+       reach both waits, the holds for each kind of row, full queues and whole
+       lines.
    * - R42
      - medium
      - ``mem*_cs`` was budgeted at 50% out and ``rx*_pop`` at 50% in, while
