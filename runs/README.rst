@@ -829,7 +829,27 @@ and are estimates.
      - +0.049
      - 0
      -
-     - 15,427 placed
+     - 16,377 placed
+     - 5,999.78 x 1,200.00 die
+   * - P24
+     - ``pe_cluster``
+     - sign-off
+     - +0.028
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 34,623 placed
+     - 1,456.82 x 337.28 die
+   * - T47
+     - ``yaupon_cpa``
+     - routed repair (sign-off stopped)
+     - +0.098
+     - 0
+     - +0.027
+     - 0
+     - 0
+     - 16,903 placed
      - 5,999.78 x 1,200.00 die
 
 P1 and P2 compare synthesis settings on one RTL revision (record
@@ -1054,3 +1074,10 @@ routed clean and met timing after its clock ECO; T45's routed repair ended
 issue decision into the configuration CRC step, and the run was stopped
 before sign-off. T46 is the top with both CRC steps computed from registers,
 on P23's views, to global route with six threads.
+
+P24 and T47 are the release run of commit 3fce53d (RTL of fd7fbdd), ``make
+signoff`` with eight threads in a clone with ``build/`` empty, stopped by the
+end of a session before the project's checks (record "Release run P24 and
+T47, stopped before the project's checks"). P24 repeats P23 and gave SIGNOFF
+PASS pe_cluster: 29 passed. T47 repeats T46 to global route and ended its
+routed repair at +0.098 ns setup and +0.027 ns hold.

@@ -116,7 +116,7 @@ views, with six threads:
      - -0.335 ns, TNS -0.335 ns (one endpoint, ``u_lane_7/drain_addr[7]``)
    * - global route
      - -0.455 ns, TNS -3.2 ns
-     - +0.075 ns, TNS 0, hold +0.049 ns, no overflow, 15,427 cells
+     - +0.075 ns, TNS 0, hold +0.049 ns, no overflow, 16,377 cells
 
 At global route T46 is 0.53 ns better than T45 and 0.12 ns better than
 release 1.6's T44, with no overflow, so the change was kept and the next

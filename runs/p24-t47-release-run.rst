@@ -1,0 +1,92 @@
+Release run P24 and T47, stopped before the project's checks
+============================================================
+
+The release run of the tree with the rate mends, the select-to-pop budget
+pair, the ``CLRERR`` bit select and the CRC step from registers was ``make
+signoff SIGNOFF_THREADS=8`` in a clone beside the project at commit 3fce53d,
+with ``build/`` empty, started at 03:56 UTC on 2026-12-29 alone on the
+machine. Commit 3fce53d holds the RTL of commit fd7fbdd and only records
+after it. The flow of both levels ran to GDS and the run was stopped at
+09:50 UTC by the end of a session, in the top's sign-off.
+
+P24
+---
+
+P24 repeats P23 stage for stage. It routed with no violation, and after its
+clock skew ECO:
+
+.. code-block:: text
+
+   worst slack max 0.030
+   worst slack min 0.053
+   tns max 0.000
+   clock clk at slow: 3222 sinks (0 not reached), insertion delay 2.309 to 2.445 ns, mean 2.365 ns, skew 0.136 ns
+
+Besides the run's own sign-off step, ``signoff run signoff/pe_cluster.toml
+-j 4`` ran on P24's final database with an output folder of its own while
+the top was routed:
+
+.. code-block:: text
+
+   figures: ... synth_cells=31851 ... cell_area_um2=2.6314e+05 wire_length_um=1.128e+06
+     power_mw=20.894 period_ns=12.5 setup_slack_ns=0.028415 hold_slack_ns=0.054177
+   SIGNOFF PASS pe_cluster: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+
+The record check passed (16 of 16) against P18's row. P24 has 34,623 placed
+cells, 69 more than P20. Where the 69 came from was not broken down.
+
+T47
+---
+
+T47 repeats T46 to global route, figure for figure. The path that T46 left
+at the clock tree stage (``u_lane_7/drain_addr[7]``) was closed by global
+route, and every round of the routed repair ended with setup margin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage, flow SDC, ss
+     - T44 (release 1.6)
+     - T47
+   * - placement, ideal clock
+     - -1.834 ns
+     - -0.830 ns, TNS -1.6 ns
+   * - clock tree
+     - -0.308 ns, TNS -1.7 ns
+     - -0.335 ns, TNS -0.335 ns
+   * - global route
+     - -0.049 ns, TNS -0.09 ns
+     - +0.075 ns, hold +0.049 ns, no overflow
+   * - routed repair, first round
+     - +0.005 ns, hold -0.003 ns
+     - +0.036 ns, hold -0.005 ns
+   * - routed repair, second round
+     - +0.002 ns, hold -0.022 ns
+     - +0.119 ns, hold -0.012 ns
+   * - routed repair, last round
+     - +0.107 ns, hold +0.020 ns
+     - +0.098 ns, hold +0.027 ns
+
+The run's sign-off of the partition gave the same verdict and figures as
+the run above (SIGNOFF PASS pe_cluster: 29 passed). The top's sign-off was
+still running at the stop and gave no verdict.
+
+The top grew from 15,513 placed cells (T44) to 16,903, counted the same way
+(every instance but fill, tap and decap cells, the four partitions and the
+eight SRAMs). Its synthesis grew only from 9,346 to 9,511 cells. By master,
+most of the growth is in ``clkbuf`` cells (1,213 to 1,847) and in the
+and-or-invert mix of the new drain pick and port schedule. Where the
+``clkbuf`` cells sit (clock tree or data repair) was not broken down. T46 and T47
+both hold 16,377 cells at global route.
+
+Not done
+--------
+
+The project's own checks (layouts, flat timing, SRAM paths, test ports, the
+pop pair, tap latency, scan shift and capture, the reset run, gate-level
+BIST and the extra benches on the final netlists) and the hand-off set did
+not run, so ``make signoff`` gave no closing table and this tree is not
+signed off. The flow's stages decide by content whether they are redone, so
+``make signoff`` called again in a clone at the same path, with the same
+build folder, redoes only the sign-off steps, the checks and the hand-off
+set.

@@ -47,8 +47,13 @@ with +0.030 ns setup and +0.053 ns hold, but the top's routed repair ended
 decision into the configuration CRC step, and the run was stopped before
 sign-off. The CRC step now starts from registers alone, and the top with it
 (T46) reaches global route at +0.075 ns with no overflow (record "Release
-run P23 and T45, and the CRC step (T46)"). The release run of this commit has
-not been made. Release
+run P23 and T45, and the CRC step (T46)"). Its release run (P24, T47, at
+commit 3fce53d, whose RTL and scripts this commit keeps) built both levels to
+GDS with the top's routed repair at +0.098 ns setup and +0.027 ns hold, and
+the partition gave `SIGNOFF PASS`. The top's sign-off was still running when
+the run was stopped by the end of a session, before the project's checks and the hand-off set, so there is no
+closing table yet (record "Release run P24 and T47, stopped before the
+project's checks"). Release
 1.6's metal fix (`flow/clrerr_select.mk`, `eco/clrerr_select.patch`,
 `eco/clrerr_select_source.patch`, `signoff/yaupon_cpa_clrerr_select.toml`,
 `tests/gates/error_bench.sh`) stays in the tree for the record and runs at
@@ -78,7 +83,7 @@ extraction's noise on the patch's nets.
 
 | release | commit | runs | verdict |
 |---|---|---|---|
-| next | this commit | P21, P21b, P22; P23, T45 (stopped in the top's routed repair); T46 (global route) | not signed off: no release run of this commit |
+| next | this commit | P21, P21b, P22; P23, T45 (stopped in the top's routed repair); T46 (global route); P24, T47 (stopped before the project's checks) | not signed off: the release run has no closing table yet |
 | 1.6 | a36b905 | M1; P19, T43, M2 (stopped); P20, T44, M3 | signed off; three regression goals missed |
 | 1.5 | 83e1f1d | P18, T42 | signed off; two regression goals missed |
 | 1.4 | 8a2bfcc | P15, T38 | signed off |
