@@ -71,13 +71,44 @@ The run's sign-off of the partition gave the same verdict and figures as
 the run above (SIGNOFF PASS pe_cluster: 29 passed). The top's sign-off was
 still running at the stop and gave no verdict.
 
-The top grew from 15,513 placed cells (T44) to 16,903, counted the same way
-(every instance but fill, tap and decap cells, the four partitions and the
-eight SRAMs). Its synthesis grew only from 9,346 to 9,511 cells. By master,
-most of the growth is in ``clkbuf`` cells (1,213 to 1,847) and in the
-and-or-invert mix of the new drain pick and port schedule. Where the
-``clkbuf`` cells sit (clock tree or data repair) was not broken down. T46 and T47
-both hold 16,377 cells at global route.
+The top grew from 15,513 placed cells (T44) to 16,903, while its synthesis
+grew only from 9,346 to 9,511 cells. ``scripts/cell_census.tcl`` on both
+final databases (run by hand with their stage databases, outside ``make``)
+splits the growth:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - T44
+     - T47
+   * - logic
+     - 8,399
+     - 8,941
+   * - repeaters (of them placed by the band stage)
+     - 4,150 (3,527)
+     - 4,809 (4,217)
+   * - antenna diodes
+     - 1,006
+     - 1,126
+   * - clock tree
+     - 964
+     - 991
+   * - hold buffers
+     - 44
+     - 66
+   * - total, every cell but macros, taps and fill
+     - 15,513
+     - 16,903
+
+Most of the growth is wire and slew buffers of the band stage (wire 2,460 to
+2,948, load slew 435 to 646). Their cause has not been looked for yet. The
+top's cell area is 250,590 um2 against the record's 240,920 (4.0%, by a sum
+over the final database that gives 240,920 on T44's), over the record check's 2%, so the top's sign-off is expected to
+fail its record check until the cause is fixed or the record is renewed with
+a reason. The regression goals ``top_repeaters_kept``, ``top_repeaters`` and
+``top_clock_cells`` move further from their targets (4,809 repeaters against
+4,130 and 4,000, 991 clock cells against 944).
 
 Not done
 --------
