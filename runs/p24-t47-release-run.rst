@@ -7,7 +7,7 @@ signoff SIGNOFF_THREADS=8`` in a clone beside the project at commit 3fce53d,
 with ``build/`` empty, started at 03:56 UTC on 2026-12-29 alone on the
 machine. Commit 3fce53d holds the RTL of commit fd7fbdd and only records
 after it. The flow of both levels ran to GDS and the run was stopped at
-09:50 UTC by the end of a session, in the top's sign-off.
+about 09:52 UTC by the end of a session, in the top's sign-off.
 
 P24
 ---
@@ -69,7 +69,10 @@ route, and every round of the routed repair ended with setup margin:
 
 The run's sign-off of the partition gave the same verdict and figures as
 the run above (SIGNOFF PASS pe_cluster: 29 passed). The top's sign-off was
-still running at the stop and gave no verdict.
+still running at the stop. By then 27 of its checks had passed, among them
+slack (54 items), corners, electrical, routing, LVS, IR drop, gate-level
+simulation and mutants, and ``drc``, ``levels``, ``goals`` and ``record``
+had not reported, so it gave no verdict.
 
 The top grew from 15,513 placed cells (T44) to 16,903, while its synthesis
 grew only from 9,346 to 9,511 cells. ``scripts/cell_census.tcl`` on both

@@ -50,8 +50,8 @@ sign-off. The CRC step now starts from registers alone, and the top with it
 run P23 and T45, and the CRC step (T46)"). Its release run (P24, T47, at
 commit 3fce53d, whose RTL and scripts this commit keeps) built both levels to
 GDS with the top's routed repair at +0.098 ns setup and +0.027 ns hold, and
-the partition gave `SIGNOFF PASS`. The top's sign-off was still running when
-the run was stopped by the end of a session, before the project's checks and the hand-off set, so there is no
+the partition gave `SIGNOFF PASS`. The top's sign-off had passed 27 checks, with DRC,
+levels, goals and record still to report, when the run was stopped by the end of a session, before the project's checks and the hand-off set, so there is no
 closing table yet (record "Release run P24 and T47, stopped before the
 project's checks"). Release
 1.6's metal fix (`flow/clrerr_select.mk`, `eco/clrerr_select.patch`,
