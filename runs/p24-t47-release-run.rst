@@ -105,13 +105,98 @@ splits the growth:
      - 16,903
 
 Most of the growth is wire and slew buffers of the band stage (wire 2,460 to
-2,948, load slew 435 to 646). Their cause has not been looked for yet. The
-top's cell area is 250,590 um2 against the record's 240,920 (4.0%, by a sum
-over the final database that gives 240,920 on T44's), over the record check's 2%, so the top's sign-off is expected to
-fail its record check until the cause is fixed or the record is renewed with
-a reason. The regression goals ``top_repeaters_kept``, ``top_repeaters`` and
+2,948, load slew 435 to 646). The top's cell area is 250,590 um2 against
+the record's 240,920 (4.0%), over the record check's 2%.
+
+Where the band stage's repeaters went
+-------------------------------------
+
+The band stage's repair found 1,688 slew and 149 capacitance violations and
+inserted 3,703 buffers in 1,660 nets, against 1,569, 89 and 2,985 in 1,549
+nets in T44. Tracing every repeater of ``5_bands.odb`` back through buffers
+to the cell that drives its net, in both runs (a short OpenROAD script run by
+hand and not kept in the tree), puts almost all of the
+difference in the ``mem_lane`` units:
+
+.. list-table::
+   :header-rows: 1
+
+   * - repeaters at the band stage, by root driver
+     - T44
+     - T47
+   * - ``mem_lane``, all eight
+     - 1,421
+     - 2,084
+   * - of them, single-load nets inside a lane
+     - 253 (197 nets)
+     - 611 (312 nets)
+   * - of them, nets of 20 or more loads
+     - 149
+     - 291
+   * - of them, SRAM address nets
+     - 171
+     - 252
+   * - every other unit and port
+     - 1,598
+     - 1,651
+
+The mend of the drain loads the group registers (``drain_mask``,
+``drain_addr``) in the cycle of a group's second write, when that write is
+granted, so their enable now depends on the port-0 grant (``pe_cs``,
+``row_write``, ``row_read``) instead of on the drain's idle state alone.
+Synthesis gives each lane a ``nor3_4`` of ``row_read``, ``row_write`` and
+the drain state that drives 41 ``a211oi_4``/``a221oi_4`` register inputs
+over 310 to 340 um, and repair put 27 to 30 repeaters on each of these
+nets (lanes 1, 2, 5 and 6). In T44 no lane net of 20 or more loads took
+more than 8 repeaters. Why the single-load nets inside the lanes more than doubled was
+not looked for. The function and the timing are met, and changing the RTL
+or the band stage again would need another layout of the top, so the
+growth is kept and the record renewed from this build (below). The
+regression goals ``top_repeaters_kept``, ``top_repeaters`` and
 ``top_clock_cells`` move further from their targets (4,809 repeaters against
 4,130 and 4,000, 991 clock cells against 944).
+
+The record renewed
+------------------
+
+The partition's sign-off was run again on P24 (SIGNOFF PASS, 29 passed, its
+record check 16 of 16), so that the top's power takes the partition's
+figure, and then ``signoff run signoff/yaupon_cpa.toml --only
+size,bench,placement,routing,parasitics,slack,power,constrained,exceptions
+--record`` on T47 in the same clone wrote the top's rows of
+``runs/signoff.csv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - T44 (recorded before)
+     - T47
+   * - ``cell_area_um2``
+     - 240,920
+     - 250,590
+   * - ``synth_cells``
+     - 9,346
+     - 9,499
+   * - ``wire_length_um``
+     - 2.139e6
+     - 2.130e6
+   * - ``power_mw`` (an estimate)
+     - 157.3
+     - 157.8
+   * - ``setup_slack_ns``
+     - 0.109
+     - 0.099
+   * - ``hold_slack_ns``
+     - 0.082
+     - 0.083
+   * - ``timed_endpoints``
+     - 20,777
+     - 20,779
+
+Only the cell area was outside its bound. A first attempt, made after the
+partition's sign-off folder had been emptied by an interrupted run, gave
+74.2 mW, without the partitions' power, and was not kept.
 
 Not done
 --------

@@ -15,18 +15,18 @@ pe_cluster,timed_endpoints,16988
 pe_cluster,wire_length_um,1.12571e+06
 yaupon_cpa,bench_line_cycles,160
 yaupon_cpa,bench_send_cycles,5
-yaupon_cpa,cell_area_um2,240920
+yaupon_cpa,cell_area_um2,250590
 yaupon_cpa,core_area_um2,6.77806e+06
 yaupon_cpa,die_area_um2,7.19974e+06
 yaupon_cpa,excepted_endpoints,0
 yaupon_cpa,exceptions,8
-yaupon_cpa,hold_slack_ns,0.081859
+yaupon_cpa,hold_slack_ns,0.082749
 yaupon_cpa,period_ns,12.5
-yaupon_cpa,power_mw,157.335
-yaupon_cpa,setup_slack_ns,0.108979
-yaupon_cpa,synth_cells,9346
-yaupon_cpa,timed_endpoints,20777
-yaupon_cpa,wire_length_um,2.13938e+06
+yaupon_cpa,power_mw,157.789
+yaupon_cpa,setup_slack_ns,0.098817
+yaupon_cpa,synth_cells,9499
+yaupon_cpa,timed_endpoints,20779
+yaupon_cpa,wire_length_um,2.12966e+06
 yaupon_cpa_clrerr_select,bench_line_cycles,160
 yaupon_cpa_clrerr_select,bench_send_cycles,5
 yaupon_cpa_clrerr_select,cell_area_um2,240920
