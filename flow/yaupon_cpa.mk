@@ -46,7 +46,7 @@ yaupon_cpa-cts: yaupon_cpa-spares $(YAUPON_BUILD)/6_cts.odb
 yaupon_cpa-grt: yaupon_cpa-cts $(YAUPON_BUILD)/7_grt.odb
 yaupon_cpa-route: yaupon_cpa-grt $(YAUPON_BUILD)/8_route.odb
 yaupon_cpa-eco: yaupon_cpa-route $(YAUPON_BUILD)/8_eco.odb
-yaupon_cpa-final: yaupon_cpa-eco $(YAUPON_BUILD)/final.odb $(YAUPON_BUILD)/final.gds
+yaupon_cpa-final: yaupon_cpa-eco $(YAUPON_BUILD)/8_sram.odb $(YAUPON_BUILD)/final.odb $(YAUPON_BUILD)/final.gds
 
 # content of the inputs
 # A stage's hash file is rewritten only when the content of its inputs changes, and the stage follows its time.
@@ -198,14 +198,23 @@ $(YAUPON_BUILD)/8_eco.odb: $(YAUPON_BUILD)/hash/eco.sha
 	$(call yaupon_run,8_eco_repair,env ECO_PHASE=3 $(YAUPON_OPENROAD) $(YAUPON_FLOW)/eco.tcl)
 	@grep -h "^ECO \|^worst slack\|^tns\|^Antenna" $(YAUPON_LOGS)/8_eco_repair.log | tail -12
 
+# SRAM input margin on the routed database
+$(YAUPON_BUILD)/hash/sram_margin.sha: yaupon_cpa-inputs $(YAUPON_BUILD)/8_eco.odb
+	$(call yaupon_hash,$(addprefix $(YAUPON_FLOW)/,sram_margin.tcl north_margin.tcl) $(YAUPON_COMMON) $(YAUPON_SDC) \
+		$(YAUPON_PARTITION) $(YAUPON_BUILD)/8_eco.odb)
+
+$(YAUPON_BUILD)/8_sram.odb: $(YAUPON_BUILD)/hash/sram_margin.sha
+	$(call yaupon_run,8_sram_margin,$(YAUPON_OPENROAD) $(YAUPON_FLOW)/sram_margin.tcl)
+	@grep -h "^SRAM \|^worst slack\|^tns\|^Antenna" $(YAUPON_LOGS)/8_sram_margin.log | tail -12
+
 # final database, layout and picture
 # The partition's GDS is the routed one from its own flow, the SRAM's the kit's.
 YAUPON_GDS = $(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds $(YAUPON_SRAM_DIR)/gds/$(YAUPON_SRAM).gds \
 	$(PE_CLUSTER_VIEWS)/final.gds
 
-$(YAUPON_BUILD)/hash/final.sha: yaupon_cpa-inputs $(YAUPON_BUILD)/8_eco.odb
+$(YAUPON_BUILD)/hash/final.sha: yaupon_cpa-inputs $(YAUPON_BUILD)/8_sram.odb
 	$(call yaupon_hash,$(addprefix $(YAUPON_FLOW)/,final.tcl latency.tcl image_route.tcl image_clock.tcl) $(YAUPON_COMMON) $(YAUPON_SDC) \
-		$(YAUPON_ROOT)/scripts/clock_skew.tcl $(YAUPON_PARTITION) $(YAUPON_BUILD)/8_eco.odb)
+		$(YAUPON_ROOT)/scripts/clock_skew.tcl $(YAUPON_PARTITION) $(YAUPON_BUILD)/8_sram.odb)
 
 $(YAUPON_BUILD)/final.odb $(YAUPON_BUILD)/final.def &: $(YAUPON_BUILD)/hash/final.sha
 	$(call yaupon_run,9_final,$(YAUPON_OPENROAD) $(YAUPON_FLOW)/final.tcl)

@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] common.tcl]
 source $::env(YAUPON_ROOT)/scripts/clock_skew.tcl
 source [file join [file dirname [info script]] latency.tcl]
 read_views
-read_db $::env(YAUPON_BUILD)/8_eco.odb
+read_db $::env(YAUPON_BUILD)/8_sram.odb
 set_layers
 set block [ord::get_db_block]
 
