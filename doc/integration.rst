@@ -384,7 +384,7 @@ The top's routed database for integration is then
 ``build/yaupon_cpa_clrerr_select/eco/final.odb``, with its GDS beside it, and
 the hand-off set is written from it.
 
-These steps run at release 1.6's commit, a36b905. From the next release the
+These steps run at release 1.6's commit, a36b905. From release 1.7 the
 function is part of the RTL, and the metal fix is no longer built.
 
 SRAM read time
@@ -398,7 +398,9 @@ as the functional SDC sets them. The functional address, write-data and
 read-capture paths must keep 1.0 ns of setup slack after the derate
 (specification, section SRAM timing). The SRAM path check times them at ss in
 ``func`` with sign-off's SPEF. Every figure that rests on the SRAM view is an
-estimate.
+estimate. The top's flow holds the address, write-data and control paths to
+1.2 ns in a stage of its own after the routed repair, since the repair works
+to zero slack and left 0.653 ns on one write-data path in run T47.
 
 .. include:: generated/sram.rst
 
@@ -420,12 +422,12 @@ group on any of the four copies, with the pin where that path crosses the
 boundary. ``bist`` runs the partition in ``func``, so the table gives
 ``func`` and ``scan``. ``part_id`` is tied by the top and held constant.
 
-The table is release 1.6's, with ``mem*_cs`` among the requests at 50% and
-``rx*_pop`` at 50%. From the next release ``mem*_cs`` has 75% outside and
-``rx*_pop`` 65%, a pair that adds up to one period with the top's drain grant
-between them (specification, section Partition budgets), and ``make
-check-pop-pair`` holds the top's part to the 5.375 ns that the two budgets
-leave.
+``mem*_cs`` has 75% of the period outside the partition and ``rx*_pop``
+65%, a pair that adds up to one period with the top's drain grant between
+them (specification, section Partition budgets), and ``make check-pop-pair``
+holds the top's part to the 5.375 ns that the two budgets leave. In run T48
+the top's worst part is 4.519 ns, from ``u_cluster_2/mem0_cs`` to its
+``rx0_pop[2]``.
 
 .. include:: generated/partition.rst
 
@@ -477,26 +479,22 @@ latest pins of each mode are in the flat clock skew table under `Clock`_.
 
 Three items are open in the project's list of open items, all of them
 regression goals of the project rather than targets of the specification.
-The top's repeaters are 4,150 in runs T42 and T44 against about 4,130 kept from
-release 1.4, and its clock tree cells 964 against 944; both follow the band
-stage's placement on the partition's new views (runs record "T41 to T41c").
-The repeater count of run T36, 4,114 against 4,000, is the third. Flat hold,
-which the block keeps at +0.050 ns or more, is +0.075 ns in ``func`` and
-``scan`` and +0.076 ns in ``bist`` in run T42, and 1 ps more on the fixed top
-of runs M1 and M3. Release 1.6's release run (P20, T44 and M3) passes every
-row of its closing table, so release 1.6 is signed off with these three
-goals missed.
+The top's repeaters are 4,819 in run T48 against about 4,130 kept from
+release 1.4 and 4,000 set earlier, and its clock tree cells 991 against 944.
+Most of the repeaters that came with release 1.7 sit in the ``mem_lane``
+units, on the drain's register enables that the group pick now gates with
+the port-0 grant and on single-load nets inside the lanes (runs record
+"Release run P24 and T47"). Flat hold, which the block keeps at +0.050 ns
+or more, is +0.072 ns in every mode in run T48. Release 1.7's release run
+(P24, T47 and T48) passes every row of its closing table, so release 1.7 is
+signed off with these three goals missed.
 
-Release 1.6 misses two rates of the specification that the next release
-mends in its RTL: a shift by one column with PE 31 sending to PE 0 takes 79
-cycles for 15 ``SEND`` intervals instead of 75, and a reader row can wait six
-cycles under full pixel and LD/ST traffic, one more than the schedule
-allows. Its partition is held only to the kit's slew limits. With the
-loader and the reader both at full rate, a shift by one column runs at one
-``SEND`` every 5.3 cycles at best in any release (design review R45), and a
+With the loader and the reader both at full rate, a shift by one column runs
+at one ``SEND`` every 5.3 cycles at best (design review R45), and a
 ``bist_en`` that rises in the cycle of a placed row read leaves the reader a
 set it never filled (R46); ``bist_en`` must therefore change only while the
-array is idle.
+array is idle. The partition is held only to the kit's slew limits, and the
+top to 0.5 ns.
 
 The partition's floorplan derives its row count from the synthesized area,
 which lost cells at the RTL freeze, so its outline is lower than the frozen

@@ -843,13 +843,23 @@ and are estimates.
      - 1,456.82 x 337.28 die
    * - T47
      - ``yaupon_cpa``
-     - routed repair (sign-off stopped)
+     - sign-off passed, SRAM write data 0.653 ns
      - +0.098
      - 0
      - +0.027
      - 0
      - 0
      - 16,903 placed
+     - 5,999.78 x 1,200.00 die
+   * - T48
+     - ``yaupon_cpa``
+     - sign-off (SRAM input margin stage on T47)
+     - +0.097
+     - 0
+     - +0.027
+     - 0
+     - 0
+     - 16,917 placed
      - 5,999.78 x 1,200.00 die
 
 P1 and P2 compare synthesis settings on one RTL revision (record
@@ -1081,3 +1091,11 @@ end of a session before the project's checks (record "Release run P24 and
 T47, stopped before the project's checks"). P24 repeats P23 and gave SIGNOFF
 PASS pe_cluster: 29 passed. T47 repeats T46 to global route and ended its
 routed repair at +0.098 ns setup and +0.027 ns hold.
+
+T48 is T47 with the stage that holds the SRAM input paths to 1.2 ns of setup
+slack after the routed repair, made when the run was called again in the
+same clone at commit 2b0a7ea. T47 had passed both sign-offs and failed the
+SRAM path check on ``u_mem_0``'s write data (0.653 ns against 1.0); T48 has
+1.189 ns. P24 and T48 are release 1.7 (record "Release 1.7 run: P24, T47 and
+T48"). The WNS and hold of T48's row are the flow's figures after the
+stage.

@@ -198,14 +198,10 @@ Only the cell area was outside its bound. A first attempt, made after the
 partition's sign-off folder had been emptied by an interrupted run, gave
 74.2 mW, without the partitions' power, and was not kept.
 
-Not done
---------
+Not done in this run
+--------------------
 
-The project's own checks (layouts, flat timing, SRAM paths, test ports, the
-pop pair, tap latency, scan shift and capture, the reset run, gate-level
-BIST and the extra benches on the final netlists) and the hand-off set did
-not run, so ``make signoff`` gave no closing table and this tree is not
-signed off. The flow's stages decide by content whether they are redone, so
-``make signoff`` called again in a clone at the same path, with the same
-build folder, redoes only the sign-off steps, the checks and the hand-off
-set.
+The project's own checks and the hand-off set did not run before the stop.
+The run was called again in the same clone and build folder, where T47
+passed both sign-offs and failed the SRAM path check, and the stage added for
+it made T48 (record "Release 1.7 run: P24, T47 and T48").

@@ -8,82 +8,51 @@ strip of 6.0 by 1.2 mm. The top level `yaupon_cpa` holds the SRAMs, the
 instruction, pixel and result links, configuration and memory BIST, and places
 the hardened partition `pe_cluster` (eight PEs) four times.
 
-![yaupon_cpa routed, run T42: SRAM row at the north, the SRAM band, the four partitions, the south band](doc/img/yaupon_cpa_routed.png)
+![yaupon_cpa routed, run T48: SRAM row at the north, the SRAM band, the four partitions, the south band](doc/img/yaupon_cpa_routed.png)
 
-The picture is the flow's own (`flow/yaupon_cpa/image_route.tcl`, `final.png`) of run T42, scaled to 1,600 pixels wide.
+The picture is the flow's own (`flow/yaupon_cpa/image_route.tcl`, `final.png`) of run T48, scaled to 1,600 pixels wide.
 
 ## Release status
 
-Release 1.6 (commit a36b905) is release 1.5's layout with one functional
-fix made in metal alone: `CLRERR` clears only the `status_error` bits that
-its immediate selects. The RTL, model, case and bench change was a patch that
-`make` applied to a copy, and the metal patch rewired six spare cells of
-group 9 on release 1.5's routed top, with the fix's own sign-off
-configuration. Its release run (P20, T44 and M3, `make signoff` in a clone
-at commit a36b905 with `build/` empty) gave `SIGNOFF PASS` at all three
-levels and passed all 26 rows of its closing table, so release 1.6 is
-**signed off**, with the three regression goals of `signoff/pending`
-missed. The run was stopped once by the end of a session and called again
-in the same clone and build folder (record "Release 1.6 run: P20, T44 and
-M3").
+Release 1.7 (commit 2b0a7ea) is **signed off**. Its release run (P24, T47
+and T48) was `make signoff` with eight threads in a clone that started with
+`build/` empty and was called again there as the tree moved to 2b0a7ea. It
+gave `SIGNOFF PASS` at both levels and passed all 22 rows of its closing
+table, with the three regression goals of
+`signoff/pending` missed (record "Release 1.7 run: P24, T47 and T48").
 
-Both releases miss two figures of the specification, found after release
-1.6's first run. Neither is a check of sign-off or of the closing table, so
-they do not change the verdicts in the releases table:
+Release 1.7 changes release 1.6 as follows:
 
-| figure | specification | releases 1.5 and 1.6 | this commit |
+- `CLRERR` clears only the `status_error` bits that its immediate selects,
+  now in the RTL (release 1.6 made it in metal).
+- The message drain picks its next group in the cycle of a group's second
+  write, so a shift by one column sustains one `SEND` every five cycles.
+- The port-0 schedule counts rows from the loader's and the reader's
+  next-state flags, so a reader row waits at most five cycles and the result
+  link has no bubble.
+- The configuration CRC step is computed from registers alone, for the top's
+  timing.
+- The partition budgets of `mem*_cs` and `rx*_pop` form a pair that adds up
+  to one period with the top's drain grant between them.
+- The top's flow has a stage after the routed repair that holds the SRAM
+  input paths to 1.2 ns of setup slack (`flow/yaupon_cpa/sram_margin.tcl`).
+
+| figure | specification | releases 1.5 and 1.6 | release 1.7 |
 |---|---|---|---|
-| SEND rate, shift by one column (PE 31 to PE 0 at the next slot) | one `SEND` every 5 cycles | SENDs 4 to 19 taken 79 cycles apart, 75 wanted (rate bench `test=shift` on release 1.6's RTL) | 75 cycles (rate bench, RTL) |
-| reader row wait | 5 cycles at most | 6 cycles under full pixel and LD/ST traffic (`row_read_within_five` fires in rate bench runs `reader` and `reader_phase`) | 5 at most (rate bench, RTL) |
+| SEND rate, shift by one column (PE 31 to PE 0 at the next slot) | one `SEND` every 5 cycles | SENDs 4 to 19 taken 79 cycles apart, 75 wanted (rate bench `test=shift` on release 1.6's RTL) | 75 cycles (rate bench, RTL and final netlists) |
+| reader row wait | 5 cycles at most | 6 cycles under full pixel and LD/ST traffic (`row_read_within_five` fires in rate bench runs `reader` and `reader_phase`) | 5 at most (rate bench, RTL and final netlists; the port-0 schedule proof gives at most 4) |
 
-The tree at this commit is the next release in progress and is **not signed
-off**. It carries the `CLRERR` function in its RTL, the two rate mends (the
-drain picks its next group at a group's second write, and the port-0
-schedule counts rows from the loader's and the reader's next-state flags),
-and the partition budgets of `mem*_cs` and `rx*_pop` as a pair that adds up
-to one period. Its first release run (P23, T45) routed the partition clean
-with +0.030 ns setup and +0.053 ns hold, but the top's routed repair ended
-0.669 ns short, on a path from the reader's row flag through the issue
-decision into the configuration CRC step, and the run was stopped before
-sign-off. The CRC step now starts from registers alone, and the top with it
-(T46) reaches global route at +0.075 ns with no overflow (record "Release
-run P23 and T45, and the CRC step (T46)"). Its release run (P24, T47, at
-commit 3fce53d, whose RTL and scripts this commit keeps) built both levels to
-GDS with the top's routed repair at +0.098 ns setup and +0.027 ns hold, and
-the partition gave `SIGNOFF PASS`. The top's sign-off had passed 27 checks, with DRC,
-levels, goals and record still to report, when the run was stopped by the end of a session, before the project's checks and the hand-off set, so there is no
-closing table yet (record "Release run P24 and T47, stopped before the
-project's checks"). Release
-1.6's metal fix (`flow/clrerr_select.mk`, `eco/clrerr_select.patch`,
+Release 1.6's metal fix (`flow/clrerr_select.mk`, `eco/clrerr_select.patch`,
 `eco/clrerr_select_source.patch`, `signoff/yaupon_cpa_clrerr_select.toml`,
 `tests/gates/error_bench.sh`) stays in the tree for the record and runs at
-commit a36b905; `make` no longer includes it, since the source patch is now
-part of the RTL.
-
-| figure | release 1.5 (T42) | release 1.6 fix (M1, on T42's top) |
-|---|---|---|
-| function | `CLRERR` clears all three error bits | `CLRERR` clears bit k exactly when `imm[k]` is 1 |
-| spare cells used | none | 6 of 506, all in group 9: `buf_4`, `mux2_2`, two `nand2_2`, two `inv_2` |
-| nets rerouted | | 11 (the patch's 6 new nets, `cfg_word[2:0]`, `head_decode[10]` and the tie net `spare_9_low`) |
-| cells added, removed, resized, moved | | 0, 0, 0, 0 (sign-off's frozen check) |
-| masks changed (shapes in the XOR) | | mcon 23, met1 32, via 41, met2 29, via2 11, met3 10, via3 9, met4 4; every other layer unchanged |
-| top setup at ss, func / bist / scan | +0.109 / +0.109 / +10.983 ns | +0.109 / +0.109 / +10.983 ns |
-| top hold at ff, worst mode | +0.082 ns | +0.082 ns |
-| flat setup at ss, func / bist / scan | +0.037 / +0.037 / +11.005 ns | +0.037 / +0.037 / +11.005 ns |
-| flat hold at ff, func / bist / scan | +0.075 / +0.076 / +0.075 ns | +0.076 / +0.077 / +0.076 ns |
-| flat skew at ss | 0.231 ns, 6.125 to 6.356 ns | 0.231 ns, 6.126 to 6.357 ns |
-| DRC, LVS, antennas | clean | clean |
-| IR drop at the top | 1.135% | 1.135% |
-
-The M1 figures are sign-off's on the fixed top and `make check-flat-timing`
-with the fixed top's extraction. The flat hold rose by 1 ps, within the
-extraction's noise on the patch's nets.
+commit a36b905 (record "M1: the CLRERR fix on release 1.5's routed top");
+`make` no longer includes it, since the function is now part of the RTL.
 
 ## Releases
 
 | release | commit | runs | verdict |
 |---|---|---|---|
-| next | this commit | P21, P21b, P22; P23, T45 (stopped in the top's routed repair); T46 (global route); P24, T47 (stopped before the project's checks) | not signed off: the release run has no closing table yet |
+| 1.7 | 2b0a7ea | P21, P21b, P22; P23, T45 (stopped in the top's routed repair); T46 (global route); P24, T47, T48 | signed off; three regression goals missed |
 | 1.6 | a36b905 | M1; P19, T43, M2 (stopped); P20, T44, M3 | signed off; three regression goals missed |
 | 1.5 | 83e1f1d | P18, T42 | signed off; two regression goals missed |
 | 1.4 | 8a2bfcc | P15, T38 | signed off |
@@ -121,47 +90,41 @@ synthesis, runs P8 and P9 are two rows lower, 1,456.82 x 337.28 um.
 
 ## Targets and results
 
-The figures are those of runs P18 (partition) and T42 (top), the release 1.5
-run. P18 repeats P17 and P16 figure for figure, and T42 repeats T40 up to
-the repair after routing; release 1.6's run repeats both (P20, T44), and its
-fixed top M3 differs only as the table above shows (records in
-[runs/](runs/README.rst)). Every target
-of the specification below is met; the two missed figures above are kept
-figures of release 1.4, not targets of the specification.
+The figures are those of runs P24 (partition) and T48 (top), the release
+1.7 run (record "Release 1.7 run: P24, T47 and T48"). Every target of the
+specification below is met.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock at ss 1.60 V 100 C, OCV 5%, 375 ps | 12.5 ns, slack >= 0 | partition +0.025 ns; top +0.109 ns in func and bist, +10.983 ns in scan | P18, T42 |
-| hold at ff (and every corner) | slack >= 0 | partition +0.058 ns; top +0.082 ns | P18, T42 |
-| flat timing over both levels | slack >= 0 | setup at ss +0.037 ns in func and bist, +11.005 ns in scan; hold at ff +0.075 ns in func and scan, +0.076 ns in bist | P18, T42 |
-| SRAM address, write-data, read-capture setup slack | >= 1.0 ns | address 4.984 ns, write data 2.705 ns, read capture 4.129 ns, control 3.568 ns at the least (estimate, typical-only SRAM view, derated) | T42 |
-| test pins, 40% of the period | slack >= 0 | func +0.751 ns, bist +0.252 ns, scan +10.983 ns | T42 |
+| clock at ss 1.60 V 100 C, OCV 5%, 375 ps | 12.5 ns, slack >= 0 | partition +0.028 ns; top +0.098 ns in func and bist, +13.818 ns in scan | P24, T48 |
+| hold at ff (and every corner) | slack >= 0 | partition +0.054 ns; top +0.083 ns | P24, T48 |
+| flat timing over both levels | slack >= 0 | setup at ss +0.041 ns in func and bist, +13.810 ns in scan; hold at ff +0.072 ns in every mode | P24, T48 |
+| SRAM address, write-data, read-capture setup slack | >= 1.0 ns | address 2.602 ns, write data 1.189 ns, read capture 3.955 ns, control 4.716 ns at the least (estimate, typical-only SRAM view, derated) | T48 |
+| test pins, 40% of the period | slack >= 0 | func +1.091 ns, bist +0.585 ns, scan +13.818 ns | T48 |
 | sustained pixel rate | 160 cycles a line | 160 (`bench_line_cycles`) | bench, RTL |
 | load latency | 5 cycles | 5 (bench results and the interlock assertion) | bench, RTL |
 | stall and pending reach every PE | within 6 cycles | 2 cycles (assertion in `pe_cluster`) | bench, RTL |
-| sustained SEND rate, shift by one column, column c to column c + 1 (PE 31 to PE 0 at the next slot) | one `SEND` every 5 cycles | 5 in the workload's pattern (`bench_send_cycles`); with PE 31 to PE 0 at the next slot 79 cycles for 15 intervals on release 1.6's RTL, 75 at this commit (rate bench `test=shift`) | bench, RTL |
-| partition utilization | 50% | 50.2% of the core (synthesized cells with scan, and spares); 53.9% placed | P18 |
-| channels between partitions | at most 30 um | 29.90 um, pitch 1,486.72 um on the met4 grid | T42 |
-| scan chains | 10, at most 2,000 flops each | 8 partition chains of 1,611, chains 8 and 9 of 1,188, no spare flop on a chain; shift and capture simulation of the final netlists pass | T42 |
-| routing layers | partition met1 to met4, top to met5 | as specified | P18, T42 |
-| static IR drop | 3% per rail (2% top, 1% partition) | top 1.135%, partition 0.008% | P18, T42 |
-| cells | about 81,000 placed plus 8 SRAMs (estimate) | partition 34,554 placed; top's own 15,513 placed | P18, T42 |
-| electrical, ss | slew 0.5 ns at the top, the kit's limits in the partition | top: no pin over 0.5 ns (T42); partition: no pin over the kit's limits, about 1.49 ns at ss (P18) | P18, T42 |
-| clock skew, ss | 0.15 ns in a partition, 0.25 ns flat | partition 0.111 ns; top port skew 0.173 ns against 0.5; flat 0.231 ns (6.125 to 6.356 ns over 15,272 clock pins) | P18, T42 |
-| clock transition at tt | 150 ps | partition 131 ps; top 117 ps | P18, T42 |
-| DRC, LVS, antennas | clean | clean at both levels | P18, T42 |
-| gate-level BIST, March C- and byte mask on each SRAM | passes | passes on the final netlists in 11,268 cycles, and each planted fault sets its own `bist_fail` bit | T42 |
+| sustained SEND rate, shift by one column, column c to column c + 1 (PE 31 to PE 0 at the next slot) | one `SEND` every 5 cycles | 5 in the workload's pattern (`bench_send_cycles`); 75 cycles for 15 intervals with PE 31 to PE 0 at the next slot (rate bench `test=shift`) | bench, RTL and final netlists |
+| partition utilization | 50% | 50.2% of the core (synthesized cells with scan, and spares); 53.9% placed | P24 |
+| channels between partitions | at most 30 um | 29.90 um, pitch 1,486.72 um on the met4 grid | T48 |
+| scan chains | 10, at most 2,000 flops each | 8 partition chains of 1,611, chains 8 and 9 of 1,187 and 1,188, no spare flop on a chain; shift and capture simulation of the final netlists pass | T48 |
+| routing layers | partition met1 to met4, top to met5 | as specified | P24, T48 |
+| static IR drop | 3% per rail (2% top, 1% partition) | top 1.137%, partition 0.007% | P24, T48 |
+| cells | about 81,000 placed plus 8 SRAMs (estimate) | partition 34,623 placed; top's own 16,917 placed | P24, T48 |
+| electrical, ss | slew 0.5 ns at the top, the kit's limits in the partition | top: no pin over 0.5 ns; partition: no pin over the kit's limits, about 1.49 ns at ss | P24, T48 |
+| clock skew, ss | 0.15 ns in a partition, 0.25 ns flat | partition 0.136 ns; top port skew 0.173 ns against 0.5; flat 0.222 ns (6.132 to 6.354 ns over 15,271 clock pins) | P24, T48 |
+| clock transition at tt | 150 ps | partition 133 ps; top 125 ps | P24, T48 |
+| DRC, LVS, antennas | clean | clean at both levels | P24, T48 |
+| gate-level BIST, March C- and byte mask on each SRAM | passes | passes on the final netlists in 11,268 cycles, and each planted fault sets its own `bist_fail` bit | T48 |
 
 The top's SDCs hold it to a 0.5 ns slew; the partition is held only to the
 kit's limits, since a run that held it to 0.5 ns (P21b) grew it from 34,398
 to 39,312 cells at routing, over its ceiling of 36,000. Every figure comes
-from a run in [runs/](runs/README.rst). Figures that rest on
-the SRAM's typical-only view are estimates, and so is the top's power
-(157.3 mW on the workload, SRAMs at 5 mW each on top of their Liberty, T42).
-Release 1.6's hand-off set, with the spare lists of both levels, was written
-from the fixed top M3 and reads back (`check_views: PASS`), and `make
-handoff-faults` fails each of its eight wrong sets on it. The [integration
-notes](doc/integration.rst) take every figure from T44, M3 and P20 through tables
+from a run in [runs/](runs/README.rst). Figures that rest on the SRAM's
+typical-only view are estimates, and so is the top's power (157.8 mW on the
+workload, SRAMs at 5 mW each on top of their Liberty, T48). The hand-off set
+was written from T48 and reads back (`check_views: PASS`). The [integration
+notes](doc/integration.rst) take every figure from T48 and P24 through tables
 that `scripts/integration_tables.py` writes from the run's build.
 
 ## Layout of the repository
@@ -202,7 +165,7 @@ the top's synthesis, and `signoff run --early` on both levels.
 | target | what it builds or checks |
 |---|---|
 | `make pe_cluster-gds pe_cluster-abstract` | the partition to GDS (with its clock skew ECO) and its hand-off views: LEF, netlist, and Liberty and SPEF at slow, typical and fast, each corner written in a session of its own, in `build/pe_cluster/` |
-| `make yaupon_cpa-final` | the top through its repair on the routed database to `final.odb`, `final.def`, `final.v`, `final.spef` and the merged `final.gds` in `build/yaupon_cpa/` |
+| `make yaupon_cpa-final` | the top through its repair on the routed database and the stage that holds the SRAM input paths to 1.2 ns of setup slack, to `final.odb`, `final.def`, `final.v`, `final.spef` and the merged `final.gds` in `build/yaupon_cpa/` |
 | `make signoff` | both levels from the checkout to GDS with eight threads, `signoff run` on each, the project's own checks below and the hand-off set, ending with a table of every verdict and check (PASS, FAIL, or open with its `signoff/pending` key); it runs outside CI |
 | `make handoff` | the top's hand-off set in `build/handoff/`: GDS, LEF, a Liberty view for each mode at ss, tt and ff, SPEF at each corner, the netlists of both levels, the partition's Liberty views, the SDC of each mode with its port delays as numbers, the spare-cell list of each level, and a manifest with the insertion delay; read back against the layout and against each port's slack as sign-off times it (views within 20 ps at ss, tt and ff, SDC within 1 ps, spare lists cell by cell); `make handoff-faults` shows the read-back failing on eight wrong sets |
 | `make yaupon_cpa-metal-eco METAL_ECO_PATCH=eco/NAME.patch` | a metal-only fix on a released routed top (`METAL_ECO_RELEASE`, the release's build folder): the patch's pin connections applied and its nets routed with every other wire and cell as released, in `build/yaupon_cpa_metal_eco/`; `yaupon_cpa-metal-eco-check` checks a patch without routing, `yaupon_cpa-metal-eco-faults` shows six wrong patches refused, and `yaupon_cpa-metal-eco-signoff` runs the fix's own sign-off configuration with its frozen check against the release (see `eco/README.rst`) |
